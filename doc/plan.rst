@@ -1,0 +1,259 @@
+Mayville-TSU specification
+==========================
+
+Mayville-TSU is the multi-view tile setup unit of a headset GPU. It transforms every primitive from the geometry front end for up to four views, culls it, and for each visible triangle-view writes one plane-cache entry and sends one triangle descriptor. The rasterizer reads the plane entries by index and the binner takes the descriptors. The GPU carries two of these units, one for each raster pipe.
+
+The block is one flat level, ``tsu``, on ASAP7, with one clock ``clk`` at 901 ps (1.11 GHz). Its ports, packets, entry formats and ordering rules are given in the interface document. This document gives the arithmetic, the units, the pipeline, the memories and the physical plan.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - clock
+     - 901 ps in mode ``func``, 10 ns in mode ``shift``, at SS 0.63 V 100 C with 5% OCV, hold also at FF
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+   * - west ports
+     - 405 ps input and output delay
+   * - east ports
+     - 450 ps input delay, 495 ps output delay
+   * - north ports
+     - 45% of the period, input and output
+   * - size
+     - about 82,000 placed cells with ten SRAM macros
+   * - floorplan
+     - rectangle at 62% starting utilization, monitor keep-out of 20 x 20 um at 40% across and 55% up
+   * - routing
+     - signals on M1 to M7, supply on M8 and M9 as well
+   * - static IR drop
+     - 3% of the supply on each rail
+   * - SLVT share
+     - at most 32% of cells
+   * - gated flip-flops
+     - at least 92%
+   * - idle power
+     - at most 15% of stereo full load, standard cells, from testbench activity on the routed netlist
+   * - mono power
+     - at most 60% of stereo full load, mono at full primitive rate
+   * - plane read latency
+     - four cycles
+   * - lane rate
+     - one triangle-view every four cycles with at most one new vertex
+   * - scan
+     - full scan, 16 chains
+
+Formats
+-------
+
+Results match the reference model bit for bit, so every operation is fixed here.
+
+FP32 operations
+~~~~~~~~~~~~~~~
+
+Two operations, ``fmul(a, b)`` and ``fadd(a, b)``, make up all floating-point arithmetic. Both follow IEEE 754 binary32 with these rules:
+
+- An operand whose exponent field is zero is taken as a zero of its own sign.
+- The exact result is rounded to 24 significant bits, to nearest with ties to even, as if the exponent range were unbounded.
+- A rounded magnitude below 2^-126 gives a zero with the sign of the exact result. A rounded magnitude of 2^128 or more gives an infinity.
+- Any NaN operand, infinity times zero, and the sum of infinities of opposite sign give the NaN 0x7FC00000.
+- A sum that is exactly zero is +0, unless both operands are -0.
+
+A subtraction ``fsub(a, b)`` is ``fadd(a, -b)``, where ``-b`` flips the sign bit.
+
+Transform
+~~~~~~~~~
+
+Each clip coordinate is one row r of the view's matrix M applied to the position (x, y, z, w)::
+
+   c[r] = fadd(fadd(fmul(M[r][0], x), fmul(M[r][1], y)), fadd(fmul(M[r][2], z), fmul(M[r][3], w)))
+
+Rows 0 to 3 give clip x, y, z and w.
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(d)`` is a table seed followed by two Newton steps in FP32:
+
+- A NaN gives 0x7FC00000, a zero (after the flush above) gives an infinity of its sign, and an infinity gives a zero of its sign.
+- Otherwise let f be the fraction field and e the unbiased exponent of d, and let m be the FP32 value 1.f (exponent field 127, sign positive).
+- The seed is ``y0 = s[i] / 256`` with i = f[22:16] and ``s[i] = floor(65536 / (257 + 2i) + 1/2)``, an integer from 128 to 255.
+- ``y1 = fmul(y0, fsub(2.0, fmul(m, y0)))`` and ``y2 = fmul(y1, fsub(2.0, fmul(m, y1)))``.
+- The result has the sign of d, the fraction field of y2 and the exponent field of y2 minus e. An exponent field of zero or less gives a zero of that sign.
+
+Projection and snap
+~~~~~~~~~~~~~~~~~~~
+
+With ``rw = recip(c[3])`` and the view's viewport scale and offset (sx, ox, sy, oy)::
+
+   nx = fmul(c[0], rw)     ny = fmul(c[1], rw)     nz = fmul(c[2], rw)
+   px = fadd(fmul(nx, sx), ox)
+   py = fadd(fmul(ny, sy), oy)
+
+Screen x is snapped to ``X = rne(px * 256)``, the nearest integer with ties to even, and likewise Y. The vertex is out of contract when c[3] is NaN or not above zero (a zero of either sign included), when px or py is NaN or infinite, or when X or Y lies outside -2^23 to 2^23 - 1. X and Y are 24-bit two's complement 16.8 values. The vertex keeps X, Y, ``z = nz``, ``rw`` and its out-of-contract bit.
+
+Edges, area and culling
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All edge arithmetic is exact on integers::
+
+   dx1 = X1 - X0    dy1 = Y1 - Y0    dx2 = X2 - X0    dy2 = Y2 - Y0      (25 bits)
+   area2 = dx1*dy2 - dx2*dy1                                            (50-bit products, 51-bit result)
+
+area2 is twice the signed area, positive for a counter-clockwise triangle in a y-up frame. The culling rules are those of the interface document. The bounding box misses the viewport when ``max(X) < 256*vx0``, ``min(X) >= 256*vx1``, ``max(Y) < 256*vy0`` or ``min(Y) >= 256*vy1``, and an empty range (``vx1 <= vx0`` or ``vy1 <= vy0``) culls every triangle-view of the view.
+
+Tile bounds
+~~~~~~~~~~~
+
+With tile size code k, the shift is q = 11 + k::
+
+   tile_x0 = max(min(X), 256*vx0) >> q       tile_x1 = min(max(X), 256*vx1 - 1) >> q
+
+and likewise in y. Viewport ranges lie within 0 to 8191 pixels, so a tile index fits in 10 bits.
+
+Planes
+~~~~~~
+
+``float(n)`` converts an integer to FP32 by rounding to nearest even; it is exact for the 25-bit edge values::
+
+   ra  = recip(float(area2))
+   b1a = fmul(float(dy2), ra)      b1b = fmul(float(-dx2), ra)
+   b2a = fmul(float(-dy1), ra)     b2b = fmul(float(dx1), ra)
+
+For depth, with d1 = fsub(z1, z0) and d2 = fsub(z2, z0)::
+
+   za = fadd(fmul(b1a, d1), fmul(b2a, d2))
+   zb = fadd(fmul(b1b, d1), fmul(b2b, d2))
+   zc = z0
+
+The 1/w plane is formed in the same way from rw0, rw1 and rw2. The interface document gives the entry layout.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - ingress
+     - ``tsu_ingress``
+     - registered west ports, skid buffers, position write queue, packet queue, the order between them
+   * - configuration
+     - ``tsu_config``
+     - four view matrices, four viewports, tile size and cull mode, one clock gate per view
+   * - position buffer
+     - ``tsu_pos_buffer``
+     - 128 entries of x, y, z and w in two 128x64 two-port macros, written-entry bits
+   * - dispatcher
+     - ``tsu_dispatch``
+     - TVC tags, splits a primitive into triangle-views, reads each new position once for all lanes, issues to the lanes
+   * - view lane
+     - ``tsu_lane``
+     - one copy a lane: transform, reciprocal, projection and snap, TVC, assembly, setup and planes
+   * - transform
+     - ``tsu_xform``
+     - four-term FP32 dot product, one matrix row a cycle
+   * - reciprocal
+     - ``tsu_recip``
+     - table seed and two Newton steps, fully pipelined, shared by 1/w and 1/area
+   * - TVC
+     - ``tsu_tvc``
+     - two 128x64 two-port macros of snapped x and y, out-of-contract bit, z and 1/w
+   * - setup
+     - ``tsu_setup``
+     - exact edges and area, culling, tile bounds
+   * - planes
+     - ``tsu_planes``
+     - barycentric, depth and 1/w planes in FP32
+   * - plane cache
+     - ``tsu_plane_cache``
+     - 256 entries of 512 bits in four 256x128 single-port macros, free bits, write queue, read port, hold bits
+   * - descriptor output
+     - ``tsu_tri_out``
+     - per-lane descriptor queues and the binner port
+   * - library
+     - ``fp_mul``, ``fp_add``, ``recip_seed``, ``clock_gate``, ``sync_2ff``, ``sram_2p_128x64``, ``sram_1p_256x128``
+     - arithmetic, and the wrappers of every clock gate, synchronizer and SRAM
+
+Pipeline and flow control
+-------------------------
+
+A lane works in slots of four cycles. The dispatcher issues at most one beat to a lane per slot. A beat carries at most one new vertex, and the last beat of a triangle-view carries its assembly. A triangle-view with at most one new vertex takes one beat, and each further new vertex adds one. A new vertex takes the dot-product unit for four cycles, one row a cycle, and the reciprocal once. Each triangle-view takes the reciprocal once more for 1/area. The other operators are shared within the slot, so every unit sustains one triangle-view every four cycles.
+
+Inside a lane nothing waits on a ready signal. Every stage moves whenever its own registered valid bit is set and the lane's hold bit is clear, and that is also the enable of the stage's clock gate. The hold bit of a lane is computed in the plane cache from registered state only (write queue occupancy, free entries of the lane's views, descriptor queue occupancy), registered once more inside the lane and applied to all its stages and to the dispatcher's issue in the next cycle. The margins in the plane cache cover the one triangle-view that can leave a lane while its hold bit travels.
+
+``tri_ready`` is used in its own cycle only at the east edge, for the output register's enable and the queue's pop. A registered copy feeds the hold bits. Neither reaches a lane's clock gate in the same cycle.
+
+The dispatcher issues triangle-views to a lane in primitive order, and the views of one primitive in ascending view order. Descriptors of one view therefore leave in primitive order.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - entry
+     - ports used
+   * - position buffer
+     - 2 x fakeregfile_128x64
+     - x and y, z and w (FP32)
+     - write from the position queue, read by the dispatcher
+   * - TVC, each lane
+     - 2 x fakeregfile_128x64
+     - X and Y (16.8) with the out-of-contract bit, z and 1/w
+     - write after the snap, read at assembly
+   * - plane cache
+     - 4 x fakeram_256x128
+     - 512 bits of plane equations
+     - one access a cycle, reads first
+
+Order of position writes and primitives
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Position writes and packets are kept in the order of acceptance, a write ahead of a packet accepted in the same cycle. The write queue and the packet queue each record, for every entry, which entries of the other queue are older. A write is applied to the macros, sets its written-entry bit and invalidates the TVC entry of its index in every view, once no older primitive that names its index is left unissued. A primitive is dispatched once no older write to one of its three indices is left unapplied. Each primitive therefore sees exactly the positions written before it, and no view of an older primitive can validate a TVC entry over a rewritten position, while writes to indices that no waiting primitive names go ahead at once.
+
+Transformed-vertex cache
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TVC of a lane is split evenly among the views it serves: 64 entries a view with two views a lane, 128 with one and 32 with four. Each view's part is two-way set associative with least-recently-used replacement, so a view with 64 entries has 32 sets and index i maps to set i mod 32. Tags, valid bits and LRU bits are flip-flops in the dispatcher. A lookup marks every hit as most recently used before any miss of the same triangle-view is given a way, and a miss validates its way at once, so a younger triangle-view hits on a vertex that is still in flight.
+
+New vertices reach assembly straight from the snap stage and never through the TVC. A triangle-view reads its cached vertices at its first beat, ahead of every TVC write of its own or of any younger triangle-view. A new vertex may therefore take the way of a vertex that its own triangle-view still needs. Each TVC entry keeps the out-of-contract bit of its vertex, so a later triangle-view that hits on a broken vertex is culled as well.
+
+Plane cache
+~~~~~~~~~~~
+
+Each view owns 64 plane entries. When a lane's planes enter the write queue, the lowest free entry of the view is taken from the registered free bits. The rasterizer frees an entry with a release. The descriptor is sent only after its plane write has been done in the macros.
+
+A read request is registered at the east edge in the cycle after the request, wins the macro access in that cycle, is read from the macros in the next, lands in the read registers beside the macro pins, and reaches the output register at the east edge one cycle later.
+
+.. list-table:: Plane read path
+   :header-rows: 1
+
+   * - cycle
+     - what happens
+   * - 0
+     - request on the east port, 450 ps after the clock
+   * - 1
+     - request register at the east edge, read wins the access, address to the macros
+   * - 2
+     - macro read (218 ps in the typical-only model) into the read registers
+   * - 3
+     - read registers to the output register at the east edge
+   * - 4
+     - response on the east port, 495 ps before the next clock
+
+Clocks, reset and modes
+-----------------------
+
+There is one clock, ``clk``, entering at the middle of the north edge. The modes are ``func`` (901 ps) and ``shift`` (10 ns, ``scan_en`` high). ``rst_n`` is synchronized by a two-flop synchronizer and the internal reset is synchronous, because ASAP7 has no scan flip-flop with an asynchronous reset. Each unit takes its own registered copy of the internal reset.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. Each lane has a lane gate, enabled while the lane holds any triangle-view, ahead of one gate for each of its stages. Every other register with a load enable is gated by that enable. Only state that changes on most cycles (stage valid bits, hold bits, counters and state machines) is left ungated. Every enable of a group that holds a flip-flop with a reset value includes the internal reset.
+
+Scan is full scan in 16 balanced chains. SRAMs are not in the chains.

@@ -364,7 +364,7 @@ Every ready output is low in every cycle of internal reset, and ``tri_valid`` an
 Guard band
 ----------
 
-The front end clips every primitive to the intersection of the guard-band frusta of the views in its mask, so that for every such view every vertex has clip w above zero and screen x and y inside the 16.8 range, from -32768 to 32767.996 pixels. With viewport scale s and offset o on one axis, screen x is ``(cx/cw)*s + o``, so the contract holds when ``|cx| <= G*cw`` with ``G = (32767 - |o|) / |s|``. For the largest planned viewport (s = 1024 and o = 1024 for a 2048-pixel eye buffer) G is 31. The foveal insets use a larger scale for the same clip space and reach the limit sooner: with four times the scale G is 7.7.
+The front end clips every primitive to the intersection of the guard-band frusta of the views in its mask, so that for every such view every vertex has clip w above zero and screen x and y inside the 16.8 range, from -32768 to 32767.996 pixels. With viewport scale s and offset o on one axis, screen x is ``(cx/cw)*s + o``, so the contract holds when ``|cx| <= G*cw`` with ``G = (32767 - |o|) / |s|``. For the largest planned viewport (s = 1024 and o = 1024 for a 2048-pixel eye buffer) G is 31. The foveal insets use a larger scale for the same clip space and reach the limit sooner: with four times the scale (s = 4096 and o = 512) G is 7.9.
 
 A vertex that breaks the contract culls every triangle-view that uses it, including later triangle-views that find the vertex in the TVC. This is the defined result of a broken contract, not a clipping method.
 

@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it. Each finding below was shown with a failing case, and the plan was changed before the RTL was written. A second round of cases, read from the plan and the requirements, followed (S1 to S4). No target was eased. The last column names the testbench run (``+test=NAME``) or the flow step that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - R1
+     - high
+     - A new vertex that maps to the TVC set of a cached vertex of its own triangle overwrites it before assembly reads it. In mono, the fan (c, c+63, c+64) comes out as (c+64, c+63, c+64) and is culled, and so does every triangle of a grid whose rows are 64 indices apart.
+     - New vertices reach assembly straight from the snap stage. A triangle-view reads its cached vertices at its first beat, ahead of its own TVC writes and those of younger triangle-views.
+     - ``collide``
+   * - R2
+     - high
+     - With registered ready, a write to index 5 can be accepted while a primitive naming the old 5 is queued, and a younger primitive naming the new 5 follows. The write then waits for the younger primitive while the primitive waits for the write, or the younger primitive reads the old position.
+     - Writes and packets keep the order of acceptance, a write first within a cycle. A write is applied once no older primitive naming its index is left unissued, and a primitive goes once no older write to its indices is left unapplied.
+     - ``rewrite``
+   * - R3
+     - high
+     - In stereo with two lanes, the views of one primitive are issued over several slots. A rewrite of its indices applied between them invalidates the TVC, and the later views then validate entries with the old positions, which a younger primitive hits.
+     - The order of R2 applies a write only after every view of every older primitive naming the index has been issued.
+     - ``rewrite`` (stereo, two lanes, stalls)
+   * - R4
+     - high
+     - With ``tri_ready`` registered before use, the output register moves on the previous cycle's ready, so a descriptor is taken twice or never.
+     - ``tri_ready`` enables the output register and pops the queue in its own cycle at the east edge. A registered copy feeds the hold bits only.
+     - ``backpressure``
+   * - R5
+     - high
+     - Free bits, written-entry bits and TVC tags behind clock gates see no edge in reset if their gates are closed, so entries held before reset stay taken and a lane holds for good.
+     - Every enable of a group with reset values includes the internal reset, and the minimum reset length covers that latency.
+     - ``reset``, four-state simulation from a random start
+   * - R6
+     - high
+     - A ready register shows its old value in the first cycle of reset, and a transfer accepted then is lost when the logic behind it resets.
+     - Every ready output is its register ANDed with the complement of the reset copy of the logic behind it.
+     - ``reset`` (assertion on every ready in every reset cycle)
+   * - R7
+     - high
+     - A vertex clipped at the near plane with x = 2 and w = 0.05 projects to 41,984 pixels, outside 16.8, and a visible triangle is culled. The foveal insets reach the limit sooner.
+     - The front end clips to the intersection of the enabled views' guard-band frusta. The interface document states the contract and derives the bound. A breach culls, as a defined result.
+     - ``cull`` (just inside and just outside in every view)
+   * - R8
+     - high
+     - Ungated tags, valid bits, free bits, written bits and single queue entries alone make about 1,600 flip-flops, which leaves 87% to 90% gated.
+     - Two levels of gating (lane gate ahead of stage gates) and a gate on every register with a load enable. Only valid bits, hold bits, counters and state machines stay on the free clock.
+     - gated-flop count on the synthesized and routed netlists
+   * - R9
+     - medium
+     - Stereo writes take 0.5 plane accesses a cycle. With 1.5 reads an entry, writes fall to 0.4 a cycle and the lane rate to five cycles, and a rasterizer that reads every cycle stops all writes.
+     - The interface document states the read budget as a condition of the four-cycle rate. The write queue and hold margins cover the longest burst that the budget allows.
+     - ``workload`` (throughput figure), ``readstorm``
+   * - R10
+     - medium
+     - Mono power is about S/2 + I/2 + 3F/2, so idle power at its own limit of 15% already gives 57.5% before the front end, which runs at twice the stereo rate.
+     - Design budget of idle at most 8% and front end at most 3% of stereo. The lane gate stops the idle lane's branch, and the ingress, queues and tag lookups are gated by valid and view mask.
+     - power script on the stereo, mono and idle runs of the routed netlist
+   * - S1
+     - high
+     - Two views share lane 0. View 0 fills its 64 entries while view 2's triangle-views are culled, and the next primitive is visible in both. The lane holds on view 0, and a rasterizer that waits for a view 2 descriptor before releasing view 0 entries never gets it.
+     - The interface contract requires the rasterizer to release entries without waiting for any further descriptor of any view.
+     - ``fill``
+   * - S2
+     - high
+     - With a direct-mapped TVC, the two-row strip i, i+64, i+1, i+65 evicts on every triangle, so each triangle-view has two misses and takes eight cycles, although only one vertex is new to it.
+     - Each view's part of the TVC is two-way set associative with LRU replacement. The strip is part of the throughput workload.
+     - ``workload``
+   * - S3
+     - high
+     - A vertex out of the 16.8 range culls the triangle-view that misses on it, but its TVC entry keeps only x, y, z and 1/w, so a later triangle-view that hits on it is not culled.
+     - The TVC entry keeps an out-of-contract bit, and a hit on a broken vertex culls as a miss does.
+     - ``cull`` (a bad vertex shared by two triangles)
+   * - S4
+     - medium
+     - A batch of writes to indices that no queued primitive names waits until every older primitive has been issued, so the lane idles for about 60 cycles in every 256 and averages nearly five cycles a triangle-view.
+     - A write waits only for older primitives that name its index, and a primitive waits only for older writes to its own indices.
+     - ``workload`` (batched writes), ``rewrite``

@@ -1,0 +1,17 @@
+package tsu_pkg;
+
+  // operator latencies in un-held cycles from in_valid to out_valid
+  localparam int LAT_MUL    = 3;
+  localparam int LAT_ADD    = 3;
+  localparam int LAT_I2F    = 3;
+  localparam int LAT_SNAP   = 2;
+  localparam int LAT_RECIP  = 1 + 4 * LAT_MUL + 2 * LAT_ADD + 1;
+
+  // triangle setup
+  localparam int LAT_SETUP  = 5;
+
+  // planes: 1/area request, 1/area, barycentric products, plane operands, plane products and sums
+  localparam int RECIP_REQ_CYCLE = LAT_I2F;
+  localparam int LAT_PLANES      = RECIP_REQ_CYCLE + LAT_RECIP + 1 + LAT_MUL + 2 + LAT_MUL + LAT_ADD + 3;
+
+endpackage

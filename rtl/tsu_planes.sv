@@ -34,7 +34,7 @@ module tsu_planes
 
   // Values that live longer than a slot move through banks loaded every four cycles, starting with the
   // request cycle. A bank loaded in cycle t holds from t + 1 to t + 4, so the bank numbers below only
-  // fit the latencies of tsu_pkg; the unit test checks them.
+  // fit the latencies of tsu_pkg. The unit test checks them.
   localparam int BANKS       = (STEPS - 1 - RECIP_REQ_CYCLE) / 4 + 1;
   localparam int EDGE_EARLY  = (T_EDGE - 1 - RECIP_REQ_CYCLE) / 4;
   localparam int EDGE_LATE   = (T_EDGE + 2 - RECIP_REQ_CYCLE) / 4;

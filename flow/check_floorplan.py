@@ -1,0 +1,703 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import sys
+
+UTILIZATION = 62.0
+UTILIZATION_TOLERANCE = 0.5
+MIN_CORE_HEIGHT = 176.0
+KEEPOUT_SIZE = 20.0
+KEEPOUT_CENTER = (0.40, 0.55)
+KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4"]
+SCAN_CHAINS = 16
+CACHE_CHANNEL = 12.0
+CACHE_CHANNEL_TOLERANCE = 1.5
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SUPPLY_WIRE_LAYERS = {"M1", "M2", "M5", "M6", "M8", "M9"}
+SUPPLY_PIN_LAYER = "M9"
+PIN_SIDES = [
+    ("clk", "north"),
+    ("rst_n", "north"),
+    ("scan_*", "north"),
+    ("pos_*", "west"),
+    ("prim_*", "west"),
+    ("plane_*", "east"),
+    ("tri_*", "east"),
+]
+SETTINGS_WANTED = {
+    "CORE_UTILIZATION": "62",
+    "CORE_MIN_HEIGHT": "176",
+    "KEEPOUT_SIZE": "20",
+    "KEEPOUT_CENTER": "0.40 0.55",
+    "KEEPOUT_LAYERS": "M1 M2 M3 M4",
+    "SCAN_CHAINS": "16",
+}
+
+
+class CheckError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, condition, message):
+        if not condition:
+            self.failures.append(message)
+        return condition
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# settings
+
+def read_settings(path):
+    values = {}
+    pending = None
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            stripped = line.rstrip("\n")
+            if pending is not None:
+                name, value = pending
+                value += " " + stripped.rstrip("\\").strip()
+                pending = (name, value) if stripped.endswith("\\") else None
+                values[name] = value.strip()
+                continue
+            if not stripped.strip() or stripped.lstrip().startswith("#"):
+                continue
+            match = re.match(r"^(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*(\?=|:=|=)\s*(.*)$", stripped)
+            if not match:
+                raise CheckError(f"{path}:{number}: unparsed line: {stripped}")
+            name, _, value = match.groups()
+            if value.endswith("\\"):
+                pending = (name, value.rstrip("\\").strip())
+            values[name] = value.rstrip("\\").strip()
+    return values
+
+
+# LEF: sizes, pin directions, sites and vias
+
+def read_lefs(paths):
+    masters = {}
+    vias = {}
+    site_height = None
+    for path in paths:
+        with open(path) as text:
+            lines = text.read().split("\n")
+        master = None
+        via = None
+        site = False
+        pin = None
+        layer = None
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = {"size": None, "pins": {}, "block": False}
+                masters[words[1]] = master
+                pin = None
+            elif words[0] == "SITE" and len(words) == 2 and master is None:
+                site = True
+            elif words[0] == "SIZE" and len(words) >= 4:
+                if site and site_height is None:
+                    site_height = float(words[3])
+                elif master is not None and master["size"] is None:
+                    master["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS" and master is not None and pin is None:
+                master["block"] = words[1] == "BLOCK"
+            elif words[0] == "PIN" and master is not None:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                master["pins"][pin] = words[1]
+            elif words[0] == "VIA" and master is None and len(words) >= 2:
+                via = {"layers": set(), "box": None}
+                vias[words[1]] = via
+            elif words[0] == "LAYER" and via is not None:
+                layer = words[1]
+                via["layers"].add(layer)
+            elif words[0] == "RECT" and via is not None:
+                x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                via["box"] = merge(via["box"], (x0, y0, x1, y1))
+            elif words[0] == "END" and len(words) == 2:
+                if via is not None and words[1] in vias:
+                    via = None
+                elif pin is not None and words[1] == pin:
+                    pin = None
+                elif master is not None and words[1] in masters:
+                    master = None
+                elif site:
+                    site = False
+    return masters, vias, site_height
+
+
+def merge(box, other):
+    if box is None:
+        return other
+    return (min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]), max(box[3], other[3]))
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covers(outer, inner, slack=0.011):
+    return (outer[0] <= inner[0] + slack and outer[1] <= inner[1] + slack
+            and outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
+
+
+# DEF
+
+SECTIONS = {"VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS", "REGIONS", "GROUPS",
+            "PROPERTYDEFINITIONS", "NONDEFAULTRULES", "SCANCHAINS"}
+STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS", "GCELLGRID"}
+PLACEMENT = {"PLACED", "FIXED", "FIRM", "COVER"}
+
+
+def statements(path):
+    section = None
+    words = []
+    start = None
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            tokens = line.split()
+            if not tokens:
+                continue
+            if not words:
+                start = number
+                head = tokens[0]
+                if head == "END":
+                    if len(tokens) == 2 and tokens[1] == section:
+                        section = None
+                        continue
+                    if len(tokens) == 2 and tokens[1] == "DESIGN" and section is None:
+                        yield None, ["END", "DESIGN"], number
+                        continue
+                    raise CheckError(f"{path}:{number}: unparsed line: {line.strip()}")
+                if section is None:
+                    if head in SECTIONS and len(tokens) == 3 and tokens[2] == ";":
+                        section = head
+                        continue
+                    if head not in STATEMENTS:
+                        raise CheckError(f"{path}:{number}: unparsed line: {line.strip()}")
+                elif head != "-":
+                    raise CheckError(f"{path}:{number}: unparsed line in {section}: {line.strip()}")
+            words.extend(tokens)
+            if words[-1] == ";":
+                yield section, words[:-1], start
+                words = []
+    if words or section is not None:
+        raise CheckError(f"{path}: ends inside a statement or section")
+
+
+def points(words):
+    found = []
+    index = 0
+    while index < len(words):
+        if words[index] == "(":
+            found.append((words[index + 1], words[index + 2]))
+            index += 4
+        else:
+            index += 1
+    return found
+
+
+def read_def(path, lef_vias):
+    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "nets": {},
+              "special": [], "vias": dict(lef_vias), "die": None, "dbu": None, "ended": False}
+    for section, words, line in statements(path):
+        where = f"{path}:{line}"
+        if section is None:
+            head = words[0]
+            if head == "UNITS":
+                design["dbu"] = float(words[3])
+            elif head == "DIEAREA":
+                corners = [(float(x), float(y)) for x, y in points(words)]
+                design["die"] = (corners[0][0], corners[0][1], corners[1][0], corners[1][1])
+            elif head == "ROW":
+                design["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
+            elif head == "END":
+                design["ended"] = True
+        elif section == "VIAS":
+            read_via(design, words, where)
+        elif section == "COMPONENTS":
+            read_component(design, words, where)
+        elif section == "PINS":
+            read_pin(design, words, where)
+        elif section == "BLOCKAGES":
+            read_blockage(design, words, where)
+        elif section == "SPECIALNETS":
+            read_special(design, words, where)
+        elif section == "NETS":
+            read_net(design, words)
+    if not design["ended"] or design["dbu"] is None or design["die"] is None:
+        raise CheckError(f"{path}: no END DESIGN, UNITS or DIEAREA")
+    scale = design["dbu"]
+    design["die"] = tuple(value / scale for value in design["die"])
+    for via in design["vias"].values():
+        if via.get("dbu"):
+            via["box"] = tuple(value / scale for value in via["box"])
+            via["dbu"] = False
+    return design
+
+
+def read_via(design, words, where):
+    name = words[1]
+    via = {"layers": set(), "box": None, "dbu": True}
+    index = 2
+    rule = {}
+    while index < len(words):
+        key = words[index + 1] if words[index] == "+" else None
+        if key is None:
+            raise CheckError(f"{where}: unparsed via {name}")
+        if key == "RECT":
+            via["layers"].add(words[index + 2])
+            corners = points(words[index + 3:index + 11])
+            box = tuple(float(value) for corner in corners for value in corner)
+            via["box"] = merge(via["box"], box)
+            index += 11
+        elif key == "LAYERS":
+            via["layers"].update(words[index + 2:index + 5])
+            index += 5
+        elif key in ("VIARULE",):
+            index += 3
+        elif key in ("CUTSIZE", "CUTSPACING", "ROWCOL", "ORIGIN"):
+            rule[key] = (float(words[index + 2]), float(words[index + 3]))
+            index += 4
+        elif key in ("ENCLOSURE", "OFFSET"):
+            rule[key] = tuple(float(value) for value in words[index + 2:index + 6])
+            index += 6
+        else:
+            raise CheckError(f"{where}: unparsed via {name}: {key}")
+    if via["box"] is None:
+        rows, columns = rule.get("ROWCOL", (1, 1))
+        cut_x, cut_y = rule.get("CUTSIZE", (0, 0))
+        space_x, space_y = rule.get("CUTSPACING", (0, 0))
+        enclosure = rule.get("ENCLOSURE", (0, 0, 0, 0))
+        half_x = (columns * cut_x + (columns - 1) * space_x) / 2 + max(enclosure[0], enclosure[2])
+        half_y = (rows * cut_y + (rows - 1) * space_y) / 2 + max(enclosure[1], enclosure[3])
+        via["box"] = (-half_x, -half_y, half_x, half_y)
+    design["vias"][name] = via
+
+
+def read_component(design, words, where):
+    name, master = words[1], words[2]
+    component = {"master": master, "status": None, "at": None, "orient": None}
+    index = 3
+    while index < len(words):
+        if words[index] != "+":
+            raise CheckError(f"{where}: unparsed component {name}")
+        key = words[index + 1]
+        if key in PLACEMENT:
+            component["status"] = key
+            component["at"] = (float(words[index + 3]), float(words[index + 4]))
+            component["orient"] = words[index + 6]
+            index += 7
+        elif key == "UNPLACED":
+            index += 2
+        elif key in ("SOURCE", "WEIGHT", "REGION"):
+            index += 3
+        elif key == "HALO":
+            index += 6 if words[index + 2] != "SOFT" else 7
+        else:
+            raise CheckError(f"{where}: unparsed component {name}: {key}")
+    design["components"][name] = component
+
+
+def read_pin(design, words, where):
+    name = words[1]
+    pin = {"net": None, "layers": [], "at": None, "special": False, "use": None}
+    index = 2
+    while index < len(words):
+        if words[index] != "+":
+            raise CheckError(f"{where}: unparsed pin {name}")
+        key = words[index + 1]
+        if key == "NET":
+            pin["net"] = words[index + 2]
+            index += 3
+        elif key in ("DIRECTION", "USE"):
+            if key == "USE":
+                pin["use"] = words[index + 2]
+            index += 3
+        elif key == "SPECIAL":
+            pin["special"] = True
+            index += 2
+        elif key == "PORT":
+            index += 2
+        elif key == "LAYER":
+            pin["layers"].append(words[index + 2])
+            index += 11
+        elif key in PLACEMENT:
+            pin["at"] = (float(words[index + 3]), float(words[index + 4]))
+            index += 7
+        else:
+            raise CheckError(f"{where}: unparsed pin {name}: {key}")
+    design["pins"][name] = pin
+
+
+def read_blockage(design, words, where):
+    if words[1] == "LAYER":
+        kind = words[2]
+        rest = words[3:]
+    elif words[1] == "PLACEMENT":
+        kind = "PLACEMENT"
+        rest = words[2:]
+    else:
+        raise CheckError(f"{where}: unparsed blockage")
+    while rest and rest[0] == "+":
+        rest = rest[3:] if rest[1] in ("COMPONENT", "SPACING", "DESIGNRULEWIDTH", "PARTIAL") else rest[2:]
+    if not rest or rest[0] != "RECT":
+        raise CheckError(f"{where}: unparsed blockage")
+    corners = points(rest[1:])
+    box = (float(corners[0][0]), float(corners[0][1]), float(corners[1][0]), float(corners[1][1]))
+    design["blockages"].append((kind, box))
+
+
+def read_special(design, words, where):
+    net = words[1]
+    index = 2
+    while index < len(words) and words[index] == "(":
+        index += 4
+    layer = None
+    width = 0.0
+    shape = None
+    last = None
+    while index < len(words):
+        word = words[index]
+        if word == "+" and words[index + 1] == "USE":
+            index += 3
+        elif word == "+" and words[index + 1] in ("ROUTED", "FIXED", "COVER"):
+            layer, width, shape, last = words[index + 2], float(words[index + 3]), None, None
+            index += 4
+        elif word == "NEW":
+            layer, width, shape, last = words[index + 1], float(words[index + 2]), None, None
+            index += 3
+        elif word == "+" and words[index + 1] == "SHAPE":
+            shape = words[index + 2]
+            index += 3
+        elif word == "(":
+            x = last[0] if words[index + 1] == "*" else float(words[index + 1])
+            y = last[1] if words[index + 2] == "*" else float(words[index + 2])
+            if last is not None:
+                design["special"].append({"net": net, "layer": layer, "width": width, "shape": shape,
+                                          "from": last, "to": (x, y)})
+            last = (x, y)
+            index += 4
+        elif word == "+" and words[index + 1] == "RECT":
+            design["special"].append({"net": net, "layer": words[index + 2], "width": 0.0, "shape": "RECT",
+                                      "box": tuple(float(value) for corner in points(words[index + 3:index + 11]) for value in corner)})
+            index += 11
+        elif last is not None and word not in ("+", "NEW"):
+            design["special"].append({"net": net, "layer": layer, "via": word, "at": last, "shape": shape})
+            index += 1
+        else:
+            raise CheckError(f"{where}: unparsed special net {net} at '{word}'")
+
+
+def read_net(design, words):
+    name = words[1]
+    connections = []
+    index = 2
+    while index < len(words) and words[index] == "(":
+        connections.append((words[index + 1], words[index + 2]))
+        index += 4
+    design["nets"][name] = connections
+
+
+def core_of(design):
+    box = None
+    for x, y, count, step in design["rows"]:
+        box = merge(box, (x, y, x + count * step, y))
+    if box is None:
+        raise CheckError("no rows")
+    return box
+
+
+# checks
+
+def check_settings(report, settings):
+    for name, wanted in SETTINGS_WANTED.items():
+        report.check(settings.get(name, "").split() == wanted.split(),
+                     f"setting {name} is '{settings.get(name)}', the target is '{wanted}'")
+    low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    report.check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS,
+                 f"signal routing layers {low}-{high} are not within M1-M7")
+    for name in ("IO_PLACER_H", "IO_PLACER_V"):
+        report.check(settings.get(name) in SIGNAL_LAYERS, f"setting {name} is not a signal layer")
+
+
+def check_utilization(report, floorplan, masters, scale):
+    core = core_of(floorplan)
+    area = 0.0
+    for name, component in floorplan["components"].items():
+        size = masters.get(component["master"], {}).get("size")
+        if size is None:
+            raise CheckError(f"floorplan: no LEF size for {component['master']}")
+        area += size[0] * size[1]
+    core_area = (core[2] - core[0]) * (core[3] - core[1] + floorplan["row_height"] * scale) / scale / scale
+    utilization = 100.0 * area / core_area
+    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"starting utilization {utilization:.2f}%, the target is {UTILIZATION}%")
+    height = (core[3] - core[1]) / scale + floorplan["row_height"]
+    report.check(height >= MIN_CORE_HEIGHT, f"core height {height:.2f} um, at least {MIN_CORE_HEIGHT} um")
+    return utilization
+
+
+def component_box(component, masters, scale):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    x, y = component["at"][0] / scale, component["at"][1] / scale
+    return (x, y, x + width, y + height)
+
+
+def check_keepout(report, placed, core, masters, scale):
+    width, height = core[2] - core[0], core[3] - core[1]
+    center = (core[0] + KEEPOUT_CENTER[0] * width, core[1] + KEEPOUT_CENTER[1] * height)
+    half = KEEPOUT_SIZE / 2
+    keepout = (center[0] - half, center[1] - half, center[0] + half, center[1] + half)
+    placement = [box for kind, box in placed["blockages"] if kind == "PLACEMENT"]
+    report.check(any(covers(tuple(v / scale for v in box), keepout) for box in placement),
+                 "no placement blockage covers the monitor keep-out")
+    for layer in KEEPOUT_LAYERS:
+        boxes = [box for kind, box in placed["blockages"] if kind == layer]
+        report.check(any(covers(tuple(v / scale for v in box), keepout) for box in boxes),
+                     f"no routing blockage on {layer} covers the monitor keep-out")
+    inside = [name for name, component in placed["components"].items()
+              if component["at"] is not None and overlaps(component_box(component, masters, scale), keepout)]
+    report.check(not inside, f"{len(inside)} cells inside the keep-out, first {unescape(inside[0]) if inside else ''}")
+    supply = []
+    for shape in placed["special"]:
+        if "via" in shape:
+            via = placed["vias"].get(shape["via"])
+            if via is None:
+                raise CheckError(f"placed: via {shape['via']} is not defined")
+            if not via["layers"] & set(KEEPOUT_LAYERS):
+                continue
+            x, y = shape["at"][0] / scale, shape["at"][1] / scale
+            box = (x + via["box"][0], y + via["box"][1], x + via["box"][2], y + via["box"][3])
+        elif shape["layer"] in KEEPOUT_LAYERS:
+            box = wire_box(shape, scale)
+        else:
+            continue
+        if overlaps(box, keepout):
+            supply.append(shape)
+    report.check(not supply, f"{len(supply)} supply shapes on M1-M4 inside the keep-out")
+    return keepout
+
+
+def wire_box(shape, scale):
+    if "box" in shape:
+        return tuple(value / scale for value in shape["box"])
+    half = shape["width"] / 2 / scale
+    (x0, y0), (x1, y1) = shape["from"], shape["to"]
+    return (min(x0, x1) / scale - (half if y0 == y1 else 0), min(y0, y1) / scale - (half if x0 == x1 else 0),
+            max(x0, x1) / scale + (half if y0 == y1 else 0), max(y0, y1) / scale + (half if x0 == x1 else 0))
+
+
+def check_pins(report, placed, scale):
+    die = placed["die"]
+    tolerance = 0.5
+    for name, pin in placed["pins"].items():
+        if pin["special"] or pin["use"] in ("POWER", "GROUND"):
+            report.check(pin["layers"] and set(pin["layers"]) == {SUPPLY_PIN_LAYER},
+                         f"supply pin {name} is on {sorted(set(pin['layers']))}, not {SUPPLY_PIN_LAYER}")
+            continue
+        if not report.check(pin["at"] is not None, f"pin {name} is not placed"):
+            continue
+        x, y = pin["at"][0] / scale, pin["at"][1] / scale
+        side = ("west" if x <= die[0] + tolerance else "east" if x >= die[2] - tolerance
+                else "south" if y <= die[1] + tolerance else "north" if y >= die[3] - tolerance else "inside")
+        wanted = next((where for pattern, where in PIN_SIDES if fnmatch.fnmatchcase(name, pattern)), None)
+        report.check(wanted is not None, f"pin {name} has no side in the plan")
+        report.check(side == wanted, f"pin {name} is on the {side} side, the plan puts it {wanted}")
+        report.check(all(layer in SIGNAL_LAYERS for layer in pin["layers"]), f"pin {name} is on {pin['layers']}")
+    clock = placed["pins"].get("clk")
+    if report.check(clock is not None and clock["at"] is not None, "no placed clk pin"):
+        middle = (die[0] + die[2]) / 2
+        report.check(abs(clock["at"][0] / scale - middle) <= 0.02 * (die[2] - die[0]),
+                     f"clk at x {clock['at'][0] / scale:.1f} um, not at the middle ({middle:.1f} um) of the north edge")
+
+
+def check_macros(report, placed, settings, core, masters, scale):
+    macros = {name: component for name, component in placed["components"].items()
+              if component["master"] in masters and masters[component["master"]].get("block")}
+    for name, component in macros.items():
+        report.check(component["status"] in ("FIXED", "FIRM"), f"macro {unescape(name)} is not fixed")
+        box = component_box(component, masters, scale)
+        report.check(covers(core, box), f"macro {unescape(name)} is outside the core")
+
+    def group(pattern):
+        return {name: macros[name] for name in macros if fnmatch.fnmatchcase(unescape(name), pattern)}
+
+    # position buffer: west edge, pins facing east
+    position = group(settings["POSITION_MACROS"])
+    report.check(len(position) == 2, f"{len(position)} position buffer macros, 2 planned")
+    for name, component in position.items():
+        box = component_box(component, masters, scale)
+        report.check(component["orient"] == "FN", f"position buffer {unescape(name)} faces {component['orient']}, not east (FN)")
+        report.check(box[0] - core[0] <= 0.5, f"position buffer {unescape(name)} is {box[0] - core[0]:.2f} um from the west edge")
+    if len(position) == 2:
+        first, second = sorted(component_box(c, masters, scale) for c in position.values())
+        report.check(abs(first[0] - second[0]) < 0.01 and first[3] <= second[1] + 0.01,
+                     "position buffer macros are not stacked")
+
+    # plane cache: two columns back to back, the east one a channel from the die edge
+    cache = group(settings["CACHE_MACROS"])
+    report.check(len(cache) == 4, f"{len(cache)} plane cache macros, 4 planned")
+    columns = sorted({component["at"][0] for component in cache.values()})
+    if report.check(len(columns) == 2, f"plane cache macros stand in {len(columns)} columns, 2 planned"):
+        for name, component in cache.items():
+            wanted = "N" if component["at"][0] == columns[0] else "FN"
+            report.check(component["orient"] == wanted,
+                         f"plane cache macro {unescape(name)} is {component['orient']}, its column wants {wanted}")
+        east = max(component_box(c, masters, scale)[2] for c in cache.values())
+        channel = placed["die"][2] - east
+        report.check(abs(channel - CACHE_CHANNEL) <= CACHE_CHANNEL_TOLERANCE,
+                     f"channel east of the plane cache is {channel:.2f} um, about {CACHE_CHANNEL} um planned")
+
+    # transformed-vertex caches in the band of their lane, lane 0 on the north side
+    lanes = {}
+    for name, component in group(settings["TVC_MACROS"]).items():
+        match = re.match(r"g_lane\[(\d+)\]", unescape(name))
+        report.check(match is not None, f"macro {unescape(name)} names no lane")
+        if match:
+            lanes.setdefault(int(match.group(1)), []).append(component)
+    band = (core[3] - core[1]) / max(1, len(lanes))
+    for lane, components in lanes.items():
+        report.check(len(components) == 2, f"lane {lane} has {len(components)} TVC macros, 2 planned")
+        top = core[3] - lane * band
+        for component in components:
+            box = component_box(component, masters, scale)
+            report.check(box[1] >= top - band - 0.01 and box[3] <= top + 0.01, f"a TVC macro of lane {lane} is outside its band")
+
+
+def check_supply(report, placed):
+    wires = {shape["layer"] for shape in placed["special"]
+             if "via" not in shape and shape.get("shape") in ("STRIPE", "FOLLOWPIN", "RING", "COREWIRE")}
+    report.check(wires <= SUPPLY_WIRE_LAYERS, f"supply wires on {sorted(wires - SUPPLY_WIRE_LAYERS)}")
+
+
+def check_chains(report, placed, chains_path, settings, masters):
+    chains = []
+    with open(chains_path) as text:
+        for number, line in enumerate(text, 1):
+            header = re.match(r"^chain (\d+) (scan_in\[\d+\]) (scan_out\[\d+\]) length (\d+) inverting$", line.rstrip("\n"))
+            member = re.match(r"^  (\S+)$", line.rstrip("\n"))
+            if header:
+                chains.append({"index": int(header.group(1)), "in": header.group(2), "out": header.group(3),
+                               "length": int(header.group(4)), "cells": []})
+            elif member and chains:
+                chains[-1]["cells"].append(member.group(1))
+            else:
+                raise CheckError(f"{chains_path}:{number}: unparsed line: {line.rstrip()}")
+    report.check(len(chains) == SCAN_CHAINS, f"{len(chains)} scan chains, {SCAN_CHAINS} planned")
+    report.check(sorted(chain["index"] for chain in chains) == list(range(len(chains))), "chains are not numbered 0 to N-1")
+    lengths = [len(chain["cells"]) for chain in chains]
+    for chain in chains:
+        report.check(chain["length"] == len(chain["cells"]), f"chain {chain['index']} lists {len(chain['cells'])} cells, its header says {chain['length']}")
+        report.check(chain["in"] == f"scan_in[{chain['index']}]" and chain["out"] == f"scan_out[{chain['index']}]",
+                     f"chain {chain['index']} runs from {chain['in']} to {chain['out']}")
+    if lengths:
+        report.check(max(lengths) - min(lengths) <= 1, f"chains are not balanced: {min(lengths)} to {max(lengths)}")
+
+    names = {unescape(name): name for name in placed["components"]}
+    flops = {unescape(name) for name, component in placed["components"].items()
+             if "SI" in masters.get(component["master"], {}).get("pins", {})}
+    listed = [cell for chain in chains for cell in chain["cells"]]
+    report.check(len(listed) == len(set(listed)), "a flip-flop stands in two chains")
+    report.check(set(listed) == flops, f"{len(flops - set(listed))} scan flip-flops in no chain, {len(set(listed) - flops)} listed that are none")
+    for chain in chains:
+        if chain["cells"]:
+            report.check(not fnmatch.fnmatchcase(chain["cells"][-1], settings["SCAN_SYNC_FIRST"]),
+                         f"chain {chain['index']} ends on a synchronizer's first stage")
+
+    # connections, through the buffers that repair put in
+    pin_net = {}
+    driver = {}
+    for net, connections in placed["nets"].items():
+        for instance, pin in connections:
+            pin_net[(unescape(instance), pin)] = net
+            if instance == "PIN":
+                port = placed["pins"].get(pin)
+                if port is not None and port["net"] == net and pin.startswith("scan_in"):
+                    driver[net] = ("PIN", pin)
+            else:
+                master = masters.get(placed["components"][instance]["master"], {})
+                if master.get("pins", {}).get(pin) == "OUTPUT":
+                    driver[net] = (unescape(instance), pin)
+
+    # buffers and inverter pairs that repair put in are passed through
+    def source(net):
+        inverted = False
+        for _ in range(64):
+            if net not in driver:
+                return None
+            instance, pin = driver[net]
+            if instance == "PIN":
+                return None if inverted else driver[net]
+            master = placed["components"][names[instance]]["master"]
+            if master.startswith("INV"):
+                inverted = not inverted
+            elif not master.startswith(("BUF", "HB")):
+                return None if inverted else driver[net]
+            net = pin_net.get((instance, "A"))
+        return None
+
+    broken = 0
+    for chain in chains:
+        previous = ("PIN", chain["in"])
+        for cell in chain["cells"]:
+            if source(pin_net.get((cell, "SI"))) != previous:
+                broken += 1
+            previous = (cell, "QN")
+        if source(pin_net.get(("PIN", chain["out"]))) != previous:
+            broken += 1
+    report.check(broken == 0, f"{broken} scan connections do not follow the chain definitions")
+    return lengths
+
+
+def main():
+    parser = argparse.ArgumentParser(description="holds the placed design to the floorplan and scan plan")
+    parser.add_argument("--floorplan", required=True, help="DEF of the starting floorplan")
+    parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--chains", required=True, help="scan chain definitions")
+    parser.add_argument("--settings", required=True, help="flow settings (make syntax)")
+    parser.add_argument("--lef", required=True, nargs="+", help="technology, cell and macro LEF files")
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(arguments.settings)
+        masters, vias, site_height = read_lefs(arguments.lef)
+        floorplan = read_def(arguments.floorplan, {})
+        placed = read_def(arguments.placed, vias)
+        scale = placed["dbu"]
+        floorplan["row_height"] = site_height
+        check_settings(report, settings)
+        utilization = check_utilization(report, floorplan, masters, floorplan["dbu"])
+        core_rows = core_of(floorplan)
+        core = (core_rows[0] / scale, core_rows[1] / scale, core_rows[2] / scale, core_rows[3] / scale + site_height)
+        check_keepout(report, placed, core, masters, scale)
+        check_pins(report, placed, scale)
+        check_macros(report, placed, settings, core, masters, scale)
+        check_supply(report, placed)
+        lengths = check_chains(report, placed, arguments.chains, settings, masters)
+    except (OSError, CheckError, KeyError, ValueError, IndexError) as error:
+        print(f"check_floorplan: FAIL: {error}")
+        return 1
+    for failure in report.failures:
+        print(f"check_floorplan: FAIL: {failure}")
+    if report.failures:
+        return 1
+    print(f"check_floorplan: pass: utilization {utilization:.2f}%, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
+          f"{len(lengths)} chains of {min(lengths)} to {max(lengths)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

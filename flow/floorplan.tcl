@@ -1,0 +1,176 @@
+source flow/open.tcl
+
+proc microns {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# round down to a multiple of step, all in microns
+proc snap {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# outline from the synthesized area, macros included
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# macros, pins and rows share this grid: rows (0.27), sites (0.054) and M4/M5 tracks (0.048)
+set grid_y 2.16
+set grid_x 0.432
+set margin $::env(CORE_MARGIN)
+set core_height [expr {ceil($::env(CORE_MIN_HEIGHT) / $grid_y) * $grid_y}]
+set core_width [expr {ceil($cell_area / ($::env(CORE_UTILIZATION) / 100.0) / $core_height / $site_width) * $site_width}]
+set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set die [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+lassign $core core_x0 core_y0 core_x1 core_y1
+lassign $die die_x0 die_y0 die_x1 die_y1
+puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, %.2f%%" \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / $core_width / $core_height}]]
+
+initialize_floorplan -die_area $die -core_area $core -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# macros by owner
+proc macros_under {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc place {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
+}
+
+set core_middle [expr {($core_y0 + $core_y1) / 2}]
+
+# position buffer: west edge, stacked, pins facing east
+set position_macros [macros_under $::env(POSITION_MACROS)]
+lassign [macro_size [lindex $position_macros 0]] width height
+set y [snap [expr {$core_middle + [llength $position_macros] * $height / 2}] $grid_y]
+foreach inst $position_macros {
+  set y [expr {$y - $height}]
+  place $inst $core_x0 $y MY
+}
+
+# plane cache: two columns back to back at the east edge, the west one facing west
+set cache_macros [macros_under $::env(CACHE_MACROS)]
+lassign [macro_size [lindex $cache_macros 0]] width height
+set rows [expr {[llength $cache_macros] / 2}]
+set east_x [snap [expr {$die_x1 - $::env(PLANE_CACHE_CHANNEL) - $width}] $grid_x]
+set west_x [snap [expr {$east_x - $::env(PLANE_CACHE_GAP) - $width}] $grid_x]
+set top [snap [expr {$core_middle + $rows * $height / 2}] $grid_y]
+set index 0
+foreach inst $cache_macros {
+  set y [expr {$top - ($index % $rows + 1) * $height}]
+  if {$index < $rows} {
+    place $inst $west_x $y R0
+  } else {
+    place $inst $east_x $y MY
+  }
+  incr index
+}
+
+# transformed-vertex caches: one stacked pair a lane, against the outer edge of its band
+set lanes {}
+foreach inst [macros_under $::env(TVC_MACROS)] {
+  regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
+  dict lappend lanes $lane $inst
+}
+set lane_count [dict size $lanes]
+set band [expr {$core_height / $lane_count}]
+set tvc_x [snap [expr {$core_x0 + $::env(TVC_ACROSS) * $core_width}] $grid_x]
+dict for {lane pair} $lanes {
+  lassign [macro_size [lindex $pair 0]] width height
+  set stack [expr {[llength $pair] * $height}]
+  if {$lane == 0} {
+    set y [snap [expr {$core_y1 - $stack}] $grid_y]
+  } elseif {$lane == $lane_count - 1} {
+    set y [expr {ceil($core_y0 / $grid_y) * $grid_y}]
+  } else {
+    set y [snap [expr {$core_y1 - ($lane + 0.5) * $band - $stack / 2}] $grid_y]
+  }
+  foreach inst $pair {
+    place $inst $tvc_x $y MY
+    set y [expr {$y + $height}]
+  }
+}
+
+# monitor keep-out: no cells, and no wires below M5. The placement blockage is widened to whole rows and
+# sites, so the rails on its edge stay outside the routing blockage and keep the cells next to it supplied.
+lassign $::env(KEEPOUT_CENTER) across up
+set half [expr {$::env(KEEPOUT_SIZE) / 2.0}]
+set center_x [expr {$core_x0 + $across * $core_width}]
+set center_y [expr {$core_y0 + $up * $core_height}]
+set keepout [lmap value [list [expr {$center_x - $half}] [expr {$center_y - $half}] [expr {$center_x + $half}] [expr {$center_y + $half}]] {microns $value}]
+set tech [[ord::get_db] getTech]
+foreach name $::env(KEEPOUT_LAYERS) {
+  odb::dbObstruction_create $block [$tech findLayer $name] {*}$keepout
+}
+set placement_x0 [expr {$core_x0 + [snap [expr {$center_x - $half - $core_x0}] $site_width]}]
+set placement_y0 [expr {$core_y0 + [snap [expr {$center_y - $half - $core_y0}] $row_height]}]
+set placement_x1 [expr {$core_x0 + ceil(($center_x + $half - $core_x0) / $site_width - 1e-9) * $site_width}]
+set placement_y1 [expr {$core_y0 + ceil(($center_y + $half - $core_y0) / $row_height - 1e-9) * $row_height}]
+odb::dbBlockage_create $block {*}[lmap value [list $placement_x0 $placement_y0 $placement_x1 $placement_y1] {microns $value}]
+
+# north pins by hand: the clock in the middle, scan pairs spread so that each chain has its own stretch
+set north_y $die_y1
+set middle [expr {($die_x0 + $die_x1) / 2}]
+place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $middle $north_y] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $::env(IO_PLACER_V) -location [list [expr {$middle - 2}] $north_y] -force_to_die_boundary
+place_pin -pin_name $::env(SCAN_ENABLE) -layer $::env(IO_PLACER_V) -location [list [expr {$middle + 2}] $north_y] -force_to_die_boundary
+set chains $::env(SCAN_CHAINS)
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set x [expr {$core_x0 + ($chain + 0.5) * $core_width / $chains}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer $::env(IO_PLACER_V) -location [list [expr {$x - 0.5}] $north_y] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer $::env(IO_PLACER_V) -location [list [expr {$x + 0.5}] $north_y] -force_to_die_boundary
+}
+
+# west and east pins, clear of macros that sit on those edges
+set west {}
+set east {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[string match {pos_*} $name] || [string match {prim_*} $name]} {
+    lappend west $name
+  } elseif {[string match {plane_*} $name] || [string match {tri_*} $name]} {
+    lappend east $name
+  }
+}
+set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $east -region right:*
+
+set excluded [list -exclude top:* -exclude bottom:*]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set low [expr {double([$box yMin]) / $dbu - 1}]
+  set high [expr {double([$box yMax]) / $dbu + 1}]
+  if {[$box xMin] <= [microns $core_x0]} {
+    lappend excluded -exclude left:$low-$high
+  }
+  if {[$box xMax] >= [microns $core_x1]} {
+    lappend excluded -exclude right:$low-$high
+  }
+}
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$excluded
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)

@@ -1,0 +1,66 @@
+export DESIGN_NAME = tsu
+export LANES ?= 1
+export NUM_CORES ?= 4
+
+# platform
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export PLACE_SITE = asap7sc7p5t
+
+# slow corner in LVT and RVT; SLVT stays out until timing asks for it
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LIB_GROUPS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+  SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+VT_LIST = RVT LVT
+export LIB_FILES = $(foreach vt,$(VT_LIST),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS))))
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+# DFFHQx4 has no scan twin, so registers map to DFFHQN cells that the scan swap can replace
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASRHQN*
+
+# constraints
+export SDC_FILE = constraints/func.sdc
+export SHIFT_SDC_FILE = constraints/shift.sdc
+
+# synthesis
+export SYNTH_BLACKBOXES ?=
+
+# floorplan
+export CORE_UTILIZATION = 62
+export CORE_MIN_HEIGHT = 176
+export CORE_MARGIN = 2.16
+export POSITION_MACROS = u_pos_buffer.*
+export CACHE_MACROS = u_plane_cache.*
+export TVC_MACROS = g_lane*
+export PLANE_CACHE_CHANNEL = 12
+export PLANE_CACHE_GAP = 2
+export TVC_ACROSS = 0.55
+export KEEPOUT_SIZE = 20
+export KEEPOUT_CENTER = 0.40 0.55
+export KEEPOUT_LAYERS = M1 M2 M3 M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# taps
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAPCELL_DISTANCE = 25
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# scan
+export SCAN_CHAINS = 16
+export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export SCAN_ENABLE = scan_en
+export SCAN_SYNC_FIRST = *u_rst_sync.meta*
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.70
+export GPL_SEED = 1
+export WEST_UNITS = u_ingress u_pos_buffer u_dispatch u_config
+export EAST_UNITS = u_plane_cache u_tri_out

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+CHECKER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_floorplan.py")
+
+
+def run(arguments):
+    result = subprocess.run([sys.executable, CHECKER] + arguments, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def move_pin(text, name, x):
+    pattern = re.compile(r"(^    - " + re.escape(name) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \))", re.M | re.S)
+    moved, count = pattern.subn(lambda match: match.group(1) + str(x) + match.group(3), text, count=1)
+    if count != 1:
+        raise SystemExit(f"test_check_floorplan: pin {name} not found")
+    return moved
+
+
+def main():
+    parser = argparse.ArgumentParser(description="the floorplan check must fail on bad inputs")
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", required=True, nargs="+")
+    arguments = parser.parse_args()
+
+    with open(arguments.placed) as text:
+        placed = text.read()
+    with open(arguments.chains) as text:
+        chains = text.read()
+    die_x = int(re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( (\d+) ", placed).group(1))
+
+    with tempfile.TemporaryDirectory() as folder:
+        def write(name, content):
+            path = os.path.join(folder, name)
+            with open(path, "w") as out:
+                out.write(content)
+            return path
+
+        def arguments_with(placed_path=arguments.placed, chains_path=arguments.chains, settings_path=arguments.settings):
+            return ["--floorplan", arguments.floorplan, "--placed", placed_path, "--chains", chains_path,
+                    "--settings", settings_path, "--lef"] + arguments.lef
+
+        lines = chains.split("\n")
+        second = lines.index(next(line for line in lines if line.startswith("chain 1 ")))
+        unbalanced = "\n".join(lines[:1] + lines[2:second + 1] + lines[1:2] + lines[second + 1:])
+        with open(arguments.settings) as text:
+            settings = text.read()
+
+        cases = [
+            ("good inputs", arguments_with(), 0, "pass"),
+            ("west pin moved east", arguments_with(placed_path=write("moved.def", move_pin(placed, "pos_valid", die_x))), 1, "pos_valid"),
+            ("missing chain file", arguments_with(chains_path=os.path.join(folder, "none.txt")), 1, "No such file"),
+            ("unparsed DEF line", arguments_with(placed_path=write("garbage.def", placed.replace("\nPINS ", "\nGARBAGE here ;\nPINS ", 1))), 1, "unparsed"),
+            ("unbalanced chains", arguments_with(chains_path=write("chains.txt", unbalanced)), 1, "chain"),
+            ("keep-out moved", arguments_with(settings_path=write("settings.mk", settings.replace("KEEPOUT_CENTER = 0.40 0.55", "KEEPOUT_CENTER = 0.50 0.55"))), 1, "KEEPOUT_CENTER"),
+        ]
+        failed = 0
+        for title, case, wanted, text in cases:
+            code, output = run(case)
+            good = code == wanted and text in output
+            failed += not good
+            print(f"{'ok  ' if good else 'FAIL'} {title}: exit {code}; {output.strip().splitlines()[0] if output.strip() else ''}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -257,3 +257,129 @@ There is one clock, ``clk``, entering at the middle of the north edge. The modes
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. Each lane has a lane gate, enabled while the lane holds any triangle-view, ahead of one gate for each of its stages. Every other register with a load enable is gated by that enable. Only state that changes on most cycles (stage valid bits, hold bits, counters and state machines) is left ungated. Every enable of a group that holds a flip-flop with a reset value includes the internal reset.
 
 Scan is full scan in 16 balanced chains. SRAMs are not in the chains.
+
+Size and lane count
+-------------------
+
+The first synthesis, at SS with LVT and RVT cells, every register kept and the clock gates of the RTL, gives these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, LANES = 2
+     - registers, LANES = 2
+     - cells, LANES = 1
+   * - view lane (each)
+     - 58,222
+     - 13,194
+     - 58,232
+   * - plane cache
+     - 12,315
+     - 4,786
+     - 9,234
+   * - dispatcher
+     - 10,360
+     - 1,884
+     - 6,865
+   * - configuration
+     - 5,867
+     - 2,773
+     - 8,463
+   * - ingress
+     - 3,308
+     - 1,841
+     - 3,257
+   * - descriptor output
+     - 1,108
+     - 593
+     - 737
+   * - position buffer
+     - 927
+     - 129
+     - 931
+   * - top-level glue
+     - 3,979
+     - 0
+     - 1,028
+   * - total
+     - 154,311
+     - 38,396
+     - 88,750
+
+A lane holds thirteen FP32 multipliers of about 2,000 cells and eight adders of about 1,250, because every slot needs 41 multiplies and 26 additions (sixteen and twelve in the transform, eight and four in two reciprocals, five and two in the projection, twelve and eight in the planes). That is about twice the lane that the planned 82,000 cells allow. ``LANES`` is therefore 1, which comes nearest 82,000 cells (93,000 after placement) and stays within what one flat level can be signed off at on the build machine, about 110,000 synthesized cells. Two lanes would give 162,000 placed cells.
+
+With one lane the block has eight SRAM macros instead of ten, because the lane count sets the number of TVC pairs. One lane serves all four views, each with 32 TVC entries (16 sets of two ways). The lane rate of one triangle-view every four cycles is unchanged, so a stereo primitive (four triangle-views) takes 16 cycles and a mono primitive four.
+
+Floorplan
+---------
+
+The core outline follows from the synthesized area of cells and macros (20,354 um2 at one lane) at 62% utilization and the height of two stacked plane-cache macros (168 um) with their halos. The height is rounded up to 177.12 um, the first multiple of 2.16 um (a whole number of rows, sites and M4 and M5 tracks) above 176 um, and the width is 185.38 um, so the core is 32,835 um2 and the die, with a margin of 2.16 um, is 189.70 x 181.44 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - place
+   * - position buffer macros
+     - west edge, stacked and centered, pins facing east
+   * - plane cache macros
+     - two by two at the east edge, the west column facing west and the east column facing east, back to back with 2 um between them and a 12 um channel to the die edge for the read and output registers
+   * - TVC macros
+     - stacked against the north edge at 55% of the core width, beside the lane's assembly stage
+   * - west units (ingress, position buffer, dispatcher, configuration)
+     - between the position buffer and the lane
+   * - lane
+     - a band from the west units to the plane cache, transform in the west and planes in the east
+   * - monitor keep-out
+     - 20 x 20 um centered at 40% of the core width and 55% of its height, with a hard placement blockage and routing blockages on M1 to M4, supply rails included
+   * - pins
+     - position and packet ports on the west edge, plane and descriptor ports on the east edge, ``clk`` at the middle of the north edge with ``rst_n`` and the scan ports beside it
+
+The keep-out lies inside the lane, west of the plane cache, so the 512-bit read bus from the plane cache to the east edge never crosses it. Lane signals cross it on M5 to M7. The placement blockage and the cut rows are widened to whole rows and sites, because a rail that ends inside a row would leave the cells beside the keep-out without supply.
+
+The supply grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh whose M9 straps are the block's supply pins. M8 joins the M5 straps through stacked vias, with the M8 straps placed between the M6 straps so that the two horizontal layers never clash. Static IR drop is judged with feed points on the M9 straps 40 um apart, standing for the SoC's bump array.
+
+Scan
+~~~~
+
+Flip-flops are swapped for scan flip-flops (SDFH cells) after the floorplan and stitched into 16 chains by location after the first global placement. Each chain takes one column of the core and runs down and back up, so both of its ends lie near its north pins. The chains differ in length by at most one flip-flop, and none ends on the first stage of the reset synchronizer. The SRAM macros are not in the chains. ASAP7's SDFH cell has only an inverted output, so every stage of a chain inverts.
+
+Timing budgets
+--------------
+
+Every register at a port sits beside its pin, and each budget counts from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - what must fit
+   * - west input to register
+     - 901 - 405 - 27 = 469 ps
+     - input buffer, wire and setup
+   * - register to west output
+     - 901 - 405 - 27 = 469 ps
+     - clock to output, wire and output buffer
+   * - east input to register
+     - 901 - 450 - 27 = 424 ps
+     - input buffer, wire and setup, including ``tri_ready`` into the descriptor output register's enable and the queue pop
+   * - register to east output
+     - 901 - 495 - 27 = 379 ps
+     - clock to output and the wire across the 12 um channel
+   * - plane read, cycle 2
+     - 901 - 27 = 874 ps
+     - macro clock to output (218 ps typical, 240 ps with the 10% derate of a typical-only view) and the wire to the read registers beside the macro pins
+   * - plane read, cycle 3
+     - 874 ps
+     - the read registers to the output register at the east edge, across at most the width of the plane-cache block
+
+The enable of every clock gate comes from registers of its own group (the stage valid bit and the lane's registered hold bit), so it has the whole cycle less the gate's earlier clock, which is the insertion delay from the gate to its flip-flops (about 30 ps). No port signal reaches a clock gate in the cycle in which it arrives.
+
+Power
+-----
+
+The stereo workload is the activity for sign-off power. The project's own scripts run the stereo, mono (view mask 0001 at full primitive rate) and idle runs on the routed netlist and compare standard-cell power.
+
+With one lane, mono at full primitive rate keeps the lane exactly as busy as stereo does, one triangle-view every four cycles, while the front end runs at four times the stereo primitive rate. With F the front end's dynamic power at the stereo rate and S the stereo power, mono is about S + 3F, which is above the 60% target whatever the gating. Meeting it needs two lanes, so that mono leaves one lane idle, and two lanes do not fit the size above. This target is listed as open. Idle power is held to the plan's budget of 8% of stereo: every lane stage, queue entry and port register is gated, and only valid bits, hold bits, counters and state machines stay on the free clock.

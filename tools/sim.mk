@@ -3,7 +3,7 @@ SIM_MK = 1
 
 SIM_THREADS ?= 1
 
-# kit cell models, the other threshold flavours as renamed copies; timing checks off
+# kit cell models with renamed copies for the other thresholds, timing checks off
 SIM_CELLS = $(foreach file,$(CELL_MODELS),-v $(file)) -nospecify
 
 SIM_BASE = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)

@@ -1,0 +1,169 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build/tsu
+
+CHECKS ?= build/checks
+CHECK_NETLIST ?= $(BUILD)/synth/tsu.v
+CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/tsu.def $(BUILD)/route.def $(BUILD)/cts.def) $(BUILD)/detail_place.def)
+CHECK_SPEF ?=
+CHECK_SCAN_LAYOUT ?= $(CHECK_LAYOUT)
+CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
+CHECK_CHAIN_COUNT ?= 16
+CHECK_SDC ?= constraints/func.sdc
+CHECK_PERIOD_NS ?= 0.901
+CHECK_POWER_SKIP ?= 500
+CHECK_POWER_CYCLES ?= 2000
+
+CHECK_RTL = rtl/tsu_pkg.sv $(filter-out rtl/tsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_FLAVOURS = $(CHECKS)/cells/flavours.v
+CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODEL_DIR)/empty.v $(CELL_FLAVOURS)
+
+include tools/sim.mk
+
+.PHONY: checks check-gated check-slvt check-fourstate check-power check-scan check-selftest check-force
+
+checks: check-gated check-slvt check-fourstate check-power check-scan
+
+# Inputs from the flow are stamped by content and never remade here, so a check cannot start
+# a synthesis or layout run. A missing input fails the check.
+# $(1) name, $(2) file
+define check_input
+$(CHECKS)/inputs/$(1).sha: check-force
+	@mkdir -p $$(@D)
+	@test -s $(2) || { echo "checks: missing input $(2)" >&2; exit 1; }
+	@sha256sum $(2) | cut -c1-64 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call check_input,netlist,$(CHECK_NETLIST)))
+$(eval $(call check_input,layout,$(CHECK_LAYOUT)))
+$(eval $(call check_input,scan_layout,$(CHECK_SCAN_LAYOUT)))
+$(eval $(call check_input,chains,$(CHECK_CHAINS)))
+$(eval $(call check_input,sdc,$(CHECK_SDC)))
+
+# netlists of the layouts, and cell models of every threshold flavour
+$(CHECKS)/layout/tsu.v: $(CHECKS)/inputs/layout.sha checks/layout_netlist.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DEF=$(CHECK_LAYOUT) LAYOUT_NETLIST=$@ openroad -no_init -exit checks/layout_netlist.tcl > $(@D)/tsu.log 2>&1 \
+	  || { tail -20 $(@D)/tsu.log; exit 1; }
+
+$(CHECKS)/scan/tsu.v: $(CHECKS)/inputs/scan_layout.sha checks/layout_netlist.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DEF=$(CHECK_SCAN_LAYOUT) LAYOUT_NETLIST=$@ openroad -no_init -exit checks/layout_netlist.tcl > $(@D)/tsu.log 2>&1 \
+	  || { tail -20 $(@D)/tsu.log; exit 1; }
+
+$(CELL_FLAVOURS): checks/cell_models.py
+	@mkdir -p $(@D)
+	python3 checks/cell_models.py --physical $(CELL_MODEL_DIR) $@
+
+# gated flip-flops, on the synthesized and the layout netlist
+check-gated: $(CHECKS)/inputs/netlist.sha $(CHECKS)/layout/tsu.v
+	python3 checks/gated_flops.py $(CHECK_NETLIST)
+	python3 checks/gated_flops.py $(CHECKS)/layout/tsu.v
+
+check-slvt: $(CHECKS)/inputs/layout.sha
+	@echo "layout $(CHECK_LAYOUT)"
+	python3 checks/slvt_share.py $(CHECK_LAYOUT)
+
+# outputs known from the internal reset on, with no initial state, with data inputs at zero and at X
+# $(1) run, $(2) design sources, $(3) plusargs
+define fourstate_run
+	$(call sim_fourstate,$(2) $(MACRO_MODELS) tests/fourstate/tsu_fourstate_tb.sv $(3),tsu_fourstate_tb,$(CHECKS)/fourstate/$(1).log) \
+	  || { grep -v warning $(CHECKS)/fourstate/$(1).log | tail -25; exit 1; }
+	@echo "$(1): $$(grep -h 'cycles checked' $(CHECKS)/fourstate/$(1).log)"
+endef
+
+check-fourstate: $(CELL_FLAVOURS) $(CHECKS)/inputs/netlist.sha $(CHECKS)/layout/tsu.v
+	@mkdir -p $(CHECKS)/fourstate
+	$(call fourstate_run,rtl,$(CHECK_RTL))
+	$(call fourstate_run,rtl_x_data,$(CHECK_RTL),+x_data)
+	$(call fourstate_run,netlist,$(CHECK_NETLIST))
+	$(call fourstate_run,netlist_x_data,$(CHECK_NETLIST),+x_data)
+	$(call fourstate_run,layout,$(CHECKS)/layout/tsu.v)
+	$(call fourstate_run,layout_x_data,$(CHECKS)/layout/tsu.v,+x_data)
+
+# power of the idle and mono runs against stereo full load, standard cells only
+CHECKS_POWER = $(CHECKS)/power
+CHECKS_POWER_RUNS = workload mono idle
+CHECKS_POWER_SOURCES = $(CHECKS)/layout/tsu.v $(MACRO_MODELS) tb/tsu_tb.sv
+
+$(CHECKS_POWER)/%.log: $(CHECKS)/layout/tsu.v $(CELL_FLAVOURS) tb/tsu_tb.sv
+	@mkdir -p $(@D)
+	$(call sim_bench,$(CHECKS_POWER_SOURCES),tsu_tb,+test=$* +period_ns=$(CHECK_PERIOD_NS),$@.new) \
+	  || { grep -v warning $@.new | tail -20; exit 1; }
+	mv $@.new $@
+
+$(CHECKS_POWER)/%.window: $(CHECKS_POWER)/%.log checks/power.py
+	python3 checks/power.py window $< $* --period-ns $(CHECK_PERIOD_NS) --skip $(CHECK_POWER_SKIP) --cycles $(CHECK_POWER_CYCLES) > $@.new
+	mv $@.new $@
+
+$(CHECKS_POWER)/%.saif: $(CHECKS_POWER)/%.window
+	$(call sim_activity,$(CHECKS_POWER_SOURCES),tsu_tb,+test=$* +period_ns=$(CHECK_PERIOD_NS),$(CHECKS_POWER)/$*.activity.log,$@.new,tsu_tb.dut,$<) \
+	  || { grep -v warning $(CHECKS_POWER)/$*.activity.log | tail -20; exit 1; }
+	mv $@.new $@
+
+$(CHECKS_POWER)/%.pins.saif: $(CHECKS_POWER)/%.saif checks/saif_pins.py
+	python3 checks/saif_pins.py $(CHECKS)/layout/tsu.v $< $@.new
+	mv $@.new $@
+
+$(CHECKS_POWER)/%.power: $(CHECKS_POWER)/%.pins.saif checks/power.tcl $(CHECKS)/inputs/sdc.sha
+	POWER_PLATFORM=$(PLATFORM_DIR) POWER_DESIGN=$(CHECK_LAYOUT) POWER_SPEF=$(CHECK_SPEF) POWER_SDC=$(CHECK_SDC) \
+	  POWER_SAIF=$< POWER_REPORT=$@.new openroad -no_init -exit checks/power.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	mv $@.new $@
+
+.SECONDARY: $(foreach run,$(CHECKS_POWER_RUNS),$(addprefix $(CHECKS_POWER)/$(run),.log .window .saif .pins.saif))
+
+check-power: $(foreach run,$(CHECKS_POWER_RUNS),$(CHECKS_POWER)/$(run).power)
+	@echo "layout $(CHECK_LAYOUT)"
+	python3 checks/power.py judge $(CHECKS_POWER)
+
+# scan shift through every chain
+check-scan: $(CHECKS)/scan/tsu.v $(CHECKS)/inputs/chains.sha $(CELL_FLAVOURS)
+	python3 checks/scan_shift.py --count $(CHECK_CHAIN_COUNT) $(CHECKS)/scan/tsu.v $(CHECK_CHAINS) $(CHECKS)/scan/chains.table
+	$(call sim_bench,$(CHECKS)/scan/tsu.v $(MACRO_MODELS) checks/scan_shift_tb.sv,scan_shift_tb,+chains=$(CHECKS)/scan/chains.table,$(CHECKS)/scan/shift.log) \
+	  || { grep -v warning $(CHECKS)/scan/shift.log | tail -25; exit 1; }
+	@grep -q "SCAN PASS" $(CHECKS)/scan/shift.log
+	@grep "bits right" $(CHECKS)/scan/shift.log | head -4
+	@grep -h "SCAN PASS" $(CHECKS)/scan/shift.log
+
+# every check seen to fail on a bad input
+CHECKS_SELFTEST = $(CHECKS)/selftest
+
+# $(1) what, $(2) command that must fail, $(3) text that its output must hold
+define expect_failure
+	@if ( $(2) ) > $(CHECKS_SELFTEST)/last.log 2>&1; then \
+	  echo "selftest: $(1) passed but must fail"; cat $(CHECKS_SELFTEST)/last.log; exit 1; \
+	elif ! grep -q -e '$(3)' $(CHECKS_SELFTEST)/last.log $(4); then \
+	  echo "selftest: $(1) failed for another reason than '$(3)'"; grep -v warning $(CHECKS_SELFTEST)/last.log $(4) | tail -5; exit 1; \
+	else \
+	  echo "selftest: $(1) fails as it must: $$(grep -h -m1 -e '$(3)' $(CHECKS_SELFTEST)/last.log $(4))"; \
+	fi
+endef
+
+check-selftest: $(CELL_FLAVOURS)
+	@mkdir -p $(CHECKS_SELFTEST)/noreset
+	python3 checks/gated_flops.py tests/checks/gated.v
+	$(call expect_failure,gated flops below the limit,python3 checks/gated_flops.py tests/checks/ungated.v,is below)
+	$(call expect_failure,gated flops without flip-flops,python3 checks/gated_flops.py tests/checks/no_flops.v,no flip-flops)
+	$(call expect_failure,gated flops on an unreadable netlist,python3 checks/gated_flops.py tests/checks/broken.v,bad connection list)
+	$(call expect_failure,gated flops on a missing netlist,python3 checks/gated_flops.py $(CHECKS_SELFTEST)/none.v,no such file)
+	python3 checks/slvt_share.py tests/checks/gated.v
+	$(call expect_failure,SLVT share above the limit,python3 checks/slvt_share.py tests/checks/slvt_heavy.def,is above)
+	$(call expect_failure,SLVT share on an unreadable DEF,python3 checks/slvt_share.py tests/checks/broken.def,COMPONENTS gives)
+	$(call expect_failure,SLVT share on a missing layout,python3 checks/slvt_share.py $(CHECKS_SELFTEST)/none.def,no such file)
+	$(call expect_failure,power above the limits,python3 checks/power.py judge tests/checks/power_high,power: FAIL)
+	$(call expect_failure,power with a run missing,python3 checks/power.py judge $(CHECKS_SELFTEST)/none,missing input)
+	$(call expect_failure,power window of a failed bench run,python3 checks/power.py window tests/checks/bench_failed.log workload,did not pass)
+	sed 's/\.d *( *rst_n *)/.d (1'"'"'b1)/' rtl/tsu.sv > $(CHECKS_SELFTEST)/noreset/tsu.sv
+	@! cmp -s rtl/tsu.sv $(CHECKS_SELFTEST)/noreset/tsu.sv || { echo "selftest: no reset input found to remove in rtl/tsu.sv"; exit 1; }
+	$(call expect_failure,four-state with the reset input removed,$(call sim_fourstate,$(SIM_NO_ASSERT) $(filter-out rtl/tsu.sv,$(CHECK_RTL)) $(CHECKS_SELFTEST)/noreset/tsu.sv $(MACRO_MODELS) tests/fourstate/tsu_fourstate_tb.sv,tsu_fourstate_tb,$(CHECKS_SELFTEST)/noreset/run.log),FOURSTATE FAIL,$(CHECKS_SELFTEST)/noreset/run.log)
+	python3 checks/scan_shift.py --count 2 tests/checks/scan_pair.v tests/checks/scan_pair_chains.txt $(CHECKS_SELFTEST)/scan_good.table
+	@$(call sim_bench,tests/checks/scan_pair.v checks/scan_shift_tb.sv,scan_shift_tb,+chains=$(CHECKS_SELFTEST)/scan_good.table,$(CHECKS_SELFTEST)/scan_good.log)
+	@grep "SCAN PASS" $(CHECKS_SELFTEST)/scan_good.log
+	$(call expect_failure,scan chain definitions that miss a flip-flop,python3 checks/scan_shift.py --count 2 tests/checks/scan_pair.v tests/checks/scan_pair_short.txt $(CHECKS_SELFTEST)/scan_short.table,in no chain)
+	$(call expect_failure,scan shift through a chain of the wrong length,$(call sim_bench,tests/checks/scan_pair.v checks/scan_shift_tb.sv,scan_shift_tb,+chains=tests/checks/scan_pair_long.table,$(CHECKS_SELFTEST)/scan_long.log),SCAN FAIL,$(CHECKS_SELFTEST)/scan_long.log)
+	$(call expect_failure,scan shift without chain definitions,python3 checks/scan_shift.py tests/checks/scan_pair.v $(CHECKS_SELFTEST)/none.txt $(CHECKS_SELFTEST)/none.table,missing chain definitions)
+	@echo "selftest: every check fails on its bad input"

@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist
+
+FLOP = re.compile(r"(DFF|SDF|ASYNC_DFF)\w*_ASAP7_75t_\w+$")
+GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+$")
+BUFFER = re.compile(r"(BUF|INV|HB\d|CKINV|CKBUF)\w*_ASAP7_75t_\w+$")
+MACRO = [r"fakeram", r"fakeregfile", r"sram_"]
+OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
+
+
+def is_output(cell, pin):
+    return pin in OUTPUTS or pin.endswith("_out") or pin.startswith("rdata")
+
+
+def trace(design, drivers, net):
+    """first cell behind a clock pin that is neither a buffer nor an inverter"""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        driver = drivers.get(net)
+        if driver is None:
+            port = design.port_nets.get(net)
+            return ("port " + port) if port else "no driver"
+        cell, pins = driver
+        if GATE.match(cell):
+            return "gate"
+        if BUFFER.match(cell) and pins.get("A"):
+            net = design.find(pins["A"][0])
+            continue
+        return "cell " + cell
+    return "loop"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="share of flip-flops clocked from a clock gate")
+    parser.add_argument("netlist")
+    parser.add_argument("--top")
+    parser.add_argument("--min-pct", type=float, default=92.0)
+    parser.add_argument("--list", type=int, default=20)
+    args = parser.parse_args()
+
+    try:
+        design = netlist.load(args.netlist, args.top, leaf_patterns=MACRO)
+    except netlist.NetlistError as error:
+        print(f"gated_flops: {error}")
+        return 1
+
+    design.port_nets = {}
+    for name, (direction, number) in design.ports.items():
+        if direction != "output":
+            design.port_nets[design.find(number)] = name
+
+    drivers = {}
+    for cell, path, pins, _ in design.leaves:
+        for pin, nets in pins.items():
+            if is_output(cell, pin):
+                for number in nets:
+                    drivers[design.find(number)] = (cell, pins)
+
+    # macros are leaves here, so flip-flops inside them never count
+    flops = 0
+    gated = 0
+    groups = collections.Counter()
+    sources = collections.Counter()
+    for cell, path, pins, _ in design.leaves:
+        if not FLOP.match(cell):
+            continue
+        flops += 1
+        clock = pins.get("CLK")
+        source = trace(design, drivers, design.find(clock[0])) if clock else "no clock pin"
+        if source == "gate":
+            gated += 1
+            continue
+        levels = netlist.split_path(path)
+        groups[".".join(levels[:-1]) or "(top)"] += 1
+        sources[source] += 1
+
+    if flops == 0:
+        print(f"gated_flops: {args.netlist}: no flip-flops found")
+        return 1
+
+    percent = 100.0 * gated / flops
+    print(f"flops {flops} gated {gated} ungated {flops - gated}")
+    print(f"gated_flops_pct {percent:.2f}")
+    if groups:
+        print(f"ungated flops by instance (top {args.list})")
+        for group, count in groups.most_common(args.list):
+            print(f"  {count:7d}  {group}")
+        print("clocks of ungated flops")
+        for source, count in sources.most_common(10):
+            print(f"  {count:7d}  {source}")
+    if percent < args.min_pct:
+        print(f"gated_flops: FAIL, {percent:.2f}% is below {args.min_pct}%")
+        return 1
+    print("gated_flops: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

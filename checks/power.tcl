@@ -1,0 +1,101 @@
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    puts "power: $name is not set"
+    exit 1
+  }
+  return $default
+}
+
+proc need {path} {
+  if {![file readable $path]} {
+    puts "power: missing input $path"
+    exit 1
+  }
+  return $path
+}
+
+set platform [setting POWER_PLATFORM $::env(FLOW_HOME)/platforms/asap7]
+set design [need [setting POWER_DESIGN]]
+set sdc [need [setting POWER_SDC]]
+set saif [need [setting POWER_SAIF]]
+set report [setting POWER_REPORT]
+
+# technology and cells
+read_lef [need $platform/lef/asap7_tech_1x_201209.lef]
+foreach flavour {R L SL} {
+  read_lef [need $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef]
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64} {
+  read_lef [need $platform/lef/$macro.lef]
+}
+
+# typical corner
+foreach flavour {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib*]
+    if {[llength $found] == 0} {
+      puts "power: no typical Liberty for $group $flavour"
+      exit 1
+    }
+    read_liberty [lindex [lsort $found] end]
+  }
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64} {
+  read_liberty [need $platform/lib/NLDM/$macro.lib]
+}
+
+# layout or netlist
+if {[string match *.def* $design]} {
+  read_def $design
+} else {
+  read_verilog $design
+  link_design [setting POWER_TOP tsu]
+}
+read_sdc $sdc
+
+# wires
+set spef [setting POWER_SPEF none]
+if {$spef ne "none"} {
+  read_spef [need $spef]
+  set wires "extracted"
+} elseif {[string match *.def* $design]} {
+  source [need $platform/setRC.tcl]
+  estimate_parasitics -placement
+  set wires "estimated from placement"
+} else {
+  set wires "none, pin loads only"
+}
+
+# activity of the window
+read_saif -scope [setting POWER_SCOPE tsu_tb/dut] $saif
+
+set pins 0
+foreach instance [get_cells *] {
+  if {![string match *_ASAP7_75t_* [get_property $instance ref_name]]} {
+    continue
+  }
+  incr pins [llength [get_pins -of_objects $instance]]
+}
+
+# standard cells alone, macros and pads taken off the total
+set power [sta::design_power [sta::cmd_scene]]
+set total [lindex $power 3]
+set macro [lindex $power 19]
+set pad [lindex $power 23]
+set cells [expr {$total - $macro - $pad}]
+
+set out [open $report w]
+puts $out "design $design"
+puts $out "activity $saif"
+puts $out "wires $wires"
+puts $out "cell_pins $pins"
+puts $out "total_w $total"
+puts $out "macro_w $macro"
+puts $out "pad_w $pad"
+puts $out "cells_w $cells"
+close $out
+report_power
+puts "standard cells [format %.4e $cells] W"

@@ -44,15 +44,13 @@
   "bench": {
     "top": "tsu_tb",
     "files": [
-      "tb/models/fakeregfile_128x64.sv",
-      "tb/models/fakeram_256x128.sv",
       "tb/tsu_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=mono",

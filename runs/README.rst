@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it. Overflow is the global router's, DRC the detailed router's violation count, and area the standard-cell area without taps. A record of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - lanes
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - record
+   * - r01
+     - faf6a8d
+     - 2
+     - detailed placement
+     - +31.8
+     - 0
+     - not timed
+     - 8% of the die over capacity in a look-ahead
+     - not routed
+     - 162,469
+     - :doc:`r01_lane_count`
+   * - r02
+     - 054b7b2
+     - 1
+     - detailed placement
+     - +9.2
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 93,093
+     - :doc:`r01_lane_count`
+   * - r03
+     - 7884044
+     - 1
+     - ECO on the routed database, GDS
+     - +23.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 105,376
+     - :doc:`r03_first_route`

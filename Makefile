@@ -7,15 +7,25 @@ include flow/settings.mk
 RTL = $(sort $(wildcard rtl/*.sv))
 NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
 LAYOUT_COMMON = flow/open.tcl $(SDC_FILE)
+FINAL = $(BUILD)/final
+VIEWS = $(BUILD)/views
+
+CHECK_LAYOUT = $(FINAL)/$(DESIGN_NAME).def
+CHECK_SPEF = $(FINAL)/$(DESIGN_NAME).spef
+CHECK_SCAN_LAYOUT = $(FINAL)/$(DESIGN_NAME).def
 
 include tools/flow.mk
+include tools/equiv.mk
+include checks/checks.mk
+
+.DEFAULT_GOAL := all
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-.PHONY: all synth floorplan place cts route signoff check ci clean FORCE
+.PHONY: all synth floorplan place cts global_route route eco final gds views route-check signoff check ci clean FORCE
 
 all: place
 
@@ -31,12 +41,19 @@ endef
 
 SYNTH_SETTINGS = DESIGN_NAME LANES SYNTH_BLACKBOXES LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS SYNTH_EFFORT
 LAYOUT_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS SET_RC_TCL SCAN_ENABLE
-FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) CORE_UTILIZATION CORE_MIN_HEIGHT CORE_MARGIN PLANE_CACHE_CHANNEL PLANE_CACHE_GAP \
-  TVC_ACROSS POSITION_MACROS CACHE_MACROS TVC_MACROS KEEPOUT_SIZE KEEPOUT_CENTER KEEPOUT_LAYERS IO_PLACER_H IO_PLACER_V SCAN_CHAINS SCAN_ENABLE MAKE_TRACKS PLACE_SITE
+FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) CORE_UTILIZATION CORE_MIN_HEIGHT CORE_MARGIN PLANE_CACHE_CHANNEL PLANE_CACHE_GAP PLANE_CACHE_STACK_GAP \
+  TVC_ACROSS POSITION_MACROS CACHE_MACROS TVC_MACROS KEEPOUT_SIZE KEEPOUT_CENTER KEEPOUT_LAYERS KEEPOUT_CLEARANCE IO_PLACER_H IO_PLACER_V SCAN_CHAINS SCAN_ENABLE MAKE_TRACKS PLACE_SITE
 TAP_SETTINGS = $(LAYOUT_SETTINGS) TAP_CELL_NAME TAPCELL_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 PDN_SETTINGS = $(LAYOUT_SETTINGS)
 SCAN_SETTINGS = $(LAYOUT_SETTINGS) SCAN_FLOP_MAP SCAN_ENABLE SCAN_CHAINS SCAN_SYNC_FIRST
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_DENSITY GPL_SEED WEST_UNITS EAST_UNITS POSITION_MACROS CACHE_MACROS PLANE_CACHE_CHANNEL MACRO_ROWS_HALO_X MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_CORES
+TIMING_SETTINGS = $(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN NUM_CORES
+CTS_SETTINGS = $(TIMING_SETTINGS) CLOCK_BUFFERS CLOCK_MAX_SKEW SCAN_ENABLE
+ROUTE_SETTINGS = $(TIMING_SETTINGS) SCAN_ENABLE
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+FINAL_SETTINGS = $(ROUTE_SETTINGS) FILL_CELLS TAP_CELL_NAME
+GDS_SETTINGS = KLAYOUT_TECH TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_ALLOW_EMPTY DESIGN_NAME
 
 $(eval $(call stamp,synth,$(RTL) $(SDC_FILE) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS)))
 $(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON),$(FLOORPLAN_SETTINGS)))
@@ -46,6 +63,16 @@ $(eval $(call stamp,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl $(LAYOUT_COMMO
 $(eval $(call stamp,global_place,$(BUILD)/scan_swap.odb flow/global_place.tcl $(LAYOUT_COMMON),$(PLACE_SETTINGS)))
 $(eval $(call stamp,scan_stitch,$(BUILD)/global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON),$(SCAN_SETTINGS)))
 $(eval $(call stamp,detail_place,$(BUILD)/scan_stitch.odb flow/detail_place.tcl flow/report_timing.tcl $(LAYOUT_COMMON),$(PLACE_SETTINGS)))
+$(eval $(call stamp,cts,$(BUILD)/detail_place.odb flow/cts.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(CTS_SETTINGS)))
+$(eval $(call stamp,global_route,$(BUILD)/cts.odb flow/global_route.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(ROUTE_SETTINGS)))
+$(eval $(call stamp,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(ROUTE_SETTINGS)))
+$(eval $(call stamp,eco,$(BUILD)/detail_route.odb flow/eco.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(ECO_SETTINGS)))
+$(eval $(call stamp,final,$(BUILD)/eco.odb flow/final.tcl $(LAYOUT_COMMON),$(FINAL_SETTINGS)))
+$(eval $(call stamp,final_func,$(BUILD)/final.odb flow/final_timing.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(TIMING_SETTINGS)))
+$(eval $(call stamp,final_shift,$(BUILD)/final.odb flow/final_timing.tcl flow/report_timing.tcl flow/open.tcl $(SHIFT_SDC_FILE),$(TIMING_SETTINGS)))
+$(eval $(call stamp,gds,$(FINAL)/$(DESIGN_NAME).def flow/def_to_gds.py,$(GDS_SETTINGS)))
+$(eval $(call stamp,views_slow,$(BUILD)/final.odb $(VIEWS)/$(DESIGN_NAME).sdc flow/views.tcl flow/open.tcl,$(TIMING_SETTINGS)))
+$(eval $(call stamp,views_fast,$(BUILD)/final.odb $(VIEWS)/$(DESIGN_NAME).sdc flow/views.tcl flow/open.tcl,$(TIMING_SETTINGS)))
 
 synth: $(NETLIST) $(BUILD)/synth/units.txt
 floorplan: $(BUILD)/scan_swap.def
@@ -55,9 +82,50 @@ place: $(BUILD)/detail_place.def
 $(BUILD)/synth/units.txt: $(NETLIST) flow/unit_cells.py
 	python3 flow/unit_cells.py $(NETLIST) > $@
 
-cts route signoff:
-	@echo "make $@: this stage has no script yet" >&2
-	@exit 1
+cts: $(BUILD)/cts.def
+	@head -3 $(BUILD)/reports/cts_timing.txt
+
+global_route: $(BUILD)/global_route.def
+	@head -3 $(BUILD)/reports/global_route_timing.txt
+
+route: $(BUILD)/detail_route.def
+	@head -3 $(BUILD)/reports/detail_route_timing.txt
+
+eco: $(BUILD)/eco.def
+	@head -3 $(BUILD)/reports/eco_timing.txt
+
+final: $(BUILD)/reports/final_func_checks.txt $(BUILD)/reports/final_shift_checks.txt $(FINAL)/$(DESIGN_NAME).gds \
+  $(FINAL)/layout.png $(FINAL)/feed_points.toml
+	@head -3 $(BUILD)/reports/final_func_timing.txt
+
+gds: $(FINAL)/$(DESIGN_NAME).gds
+
+$(FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).spef: $(BUILD)/final.odb ;
+
+$(FINAL)/feed_points.toml: $(FINAL)/$(DESIGN_NAME).def flow/feed_points.py flow/settings.mk
+	python3 flow/feed_points.py $< --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --step $(BUMP_POINT_STEP) > $@
+
+# timing views and abstract of the block; its constraints without the input drivers, which the models
+# would otherwise count into every arc
+views: $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib
+	cp $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).spef $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEWS)/
+	@ls $(VIEWS)
+
+$(VIEWS)/$(DESIGN_NAME).sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# the routed layout against its reports and the pending list
+route-check: $(BUILD)/reports/final_func_checks.txt $(BUILD)/reports/final_shift_checks.txt
+	python3 flow/route_check.py --reports $(BUILD)/reports --pending signoff/pending --design $(DESIGN_NAME)
+	python3 flow/test_route_check.py
+
+# the whole sign-off of the final layout, then the project's own checks against signoff/pending
+OWN_CHECKS = check-gated check-slvt check-fourstate check-power check-scan route-check
+
+signoff: final views
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out build/signoff/$(DESIGN_NAME)
+	python3 checks/own_checks.py --pending signoff/pending $(OWN_CHECKS)
 
 CHECK_INPUTS = --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place.def --chains $(BUILD)/scan_chains.txt \
   --settings flow/settings.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
@@ -69,9 +137,13 @@ check: $(BUILD)/detail_place.def $(BUILD)/scan_chains.txt
 # continuous integration: sources, bench and mutants, the flow as far as it goes, the floorplan and scan
 # check, and the early sign-off of the placed design
 ci:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci
+	$(MAKE) check-selftest
 	$(MAKE) place check
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/detail_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/detail_place.def --out build/signoff/early
+	$(MAKE) final route-check
+	$(MAKE) equiv NETLIST_TO_CHECK=$(FINAL)/$(DESIGN_NAME).v
+	python3 checks/gated_flops.py $(NETLIST)
 
 clean:
 	rm -rf $(BUILD)

@@ -70,16 +70,19 @@ foreach inst $position_macros {
   place $inst $core_x0 $y MY
 }
 
-# plane cache: two columns back to back at the east edge, the west one facing west
+# plane cache: two columns back to back at the east edge, the west one facing west.
+# Stacked macros stand apart, because the lowest pin of the upper one sits 48 nm above its edge and
+# the router can't reach it beside the obstruction of the lower one.
 set cache_macros [macros_under $::env(CACHE_MACROS)]
 lassign [macro_size [lindex $cache_macros 0]] width height
 set rows [expr {[llength $cache_macros] / 2}]
+set stack_gap $::env(PLANE_CACHE_STACK_GAP)
 set east_x [snap [expr {$die_x1 - $::env(PLANE_CACHE_CHANNEL) - $width}] $grid_x]
 set west_x [snap [expr {$east_x - $::env(PLANE_CACHE_GAP) - $width}] $grid_x]
-set top [snap [expr {$core_middle + $rows * $height / 2}] $grid_y]
+set top [snap [expr {$core_middle + ($rows * $height + ($rows - 1) * $stack_gap) / 2}] $grid_y]
 set index 0
 foreach inst $cache_macros {
-  set y [expr {$top - ($index % $rows + 1) * $height}]
+  set y [expr {$top - ($index % $rows + 1) * $height - ($index % $rows) * $stack_gap}]
   if {$index < $rows} {
     place $inst $west_x $y R0
   } else {
@@ -113,8 +116,9 @@ dict for {lane pair} $lanes {
   }
 }
 
-# monitor keep-out: no cells, and no wires below M5. The placement blockage is widened to whole rows and
-# sites, so the rails on its edge stay outside the routing blockage and keep the cells next to it supplied.
+# monitor keep-out: no cells, and no wires below M5. The placement blockage is widened by a clearance and
+# then to whole rows and sites, so the rails on its edge and the supply vias on them stay clear of the
+# routing blockage and keep the cells next to it supplied.
 lassign $::env(KEEPOUT_CENTER) across up
 set half [expr {$::env(KEEPOUT_SIZE) / 2.0}]
 set center_x [expr {$core_x0 + $across * $core_width}]
@@ -124,10 +128,11 @@ set tech [[ord::get_db] getTech]
 foreach name $::env(KEEPOUT_LAYERS) {
   odb::dbObstruction_create $block [$tech findLayer $name] {*}$keepout
 }
-set placement_x0 [expr {$core_x0 + [snap [expr {$center_x - $half - $core_x0}] $site_width]}]
-set placement_y0 [expr {$core_y0 + [snap [expr {$center_y - $half - $core_y0}] $row_height]}]
-set placement_x1 [expr {$core_x0 + ceil(($center_x + $half - $core_x0) / $site_width - 1e-9) * $site_width}]
-set placement_y1 [expr {$core_y0 + ceil(($center_y + $half - $core_y0) / $row_height - 1e-9) * $row_height}]
+set reach [expr {$half + $::env(KEEPOUT_CLEARANCE)}]
+set placement_x0 [expr {$core_x0 + [snap [expr {$center_x - $reach - $core_x0}] $site_width]}]
+set placement_y0 [expr {$core_y0 + [snap [expr {$center_y - $reach - $core_y0}] $row_height]}]
+set placement_x1 [expr {$core_x0 + ceil(($center_x + $reach - $core_x0) / $site_width - 1e-9) * $site_width}]
+set placement_y1 [expr {$core_y0 + ceil(($center_y + $reach - $core_y0) / $row_height - 1e-9) * $row_height}]
 odb::dbBlockage_create $block {*}[lmap value [list $placement_x0 $placement_y0 $placement_x1 $placement_y1] {microns $value}]
 
 # north pins by hand: the clock in the middle, scan pairs spread so that each chain has its own stretch

@@ -1,4 +1,5 @@
-set report [open $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUTPUT_DB)]]_timing.txt w]
+set report_stem [expr {[info exists ::env(REPORT_STEM)] ? $::env(REPORT_STEM) : [file rootname [file tail $::env(OUTPUT_DB)]]}]
+set report [open $::env(REPORTS_DIR)/${report_stem}_timing.txt w]
 
 proc tell {text} {
   puts $text
@@ -26,8 +27,17 @@ tell [format "cells %d, taps and end caps %d, macros %d, utilization %.1f%%" $ce
   [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
 
 # summary
-tell [format "setup wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
-tell [format "hold at this corner wns %.1f ps" [sta::worst_slack -min]]
+set corners [lmap scene [sta::scenes] {$scene name}]
+if {[llength $corners] > 1} {
+  foreach corner $corners {
+    tell [format "%s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+} else {
+  tell [format "setup wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+  tell [format "hold at this corner wns %.1f ps" [sta::worst_slack -min]]
+}
 
 # worst endpoint of each unit: top-level instances, and the stages inside a lane
 proc unit_of {name} {
@@ -62,4 +72,4 @@ foreach {unit entry} [lsort -stride 2 -real -index {1 0} $worst] {
 }
 close $report
 
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUTPUT_DB)]]_timing.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/${report_stem}_timing.txt

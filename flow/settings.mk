@@ -22,6 +22,12 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_1
 # DFFHQx4 has no scan twin, so registers map to DFFHQN cells that the scan swap can replace
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASRHQN*
 
+# timing corners: slow for setup and hold, fast for hold; the SRAM views are typical and serve both
+export SLOW_LIB_FILES = $(LIB_FILES)
+FAST_LIB_GROUPS = $(subst _SS_,_FF_,$(LIB_GROUPS))
+export FAST_LIB_FILES = $(foreach vt,$(VT_LIST),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(FAST_LIB_GROUPS))))
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
 # constraints
 export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
@@ -38,10 +44,12 @@ export CACHE_MACROS = u_plane_cache.*
 export TVC_MACROS = g_lane*
 export PLANE_CACHE_CHANNEL = 12
 export PLANE_CACHE_GAP = 2
+export PLANE_CACHE_STACK_GAP = 2.16
 export TVC_ACROSS = 0.55
 export KEEPOUT_SIZE = 20
 export KEEPOUT_CENTER = 0.40 0.55
 export KEEPOUT_LAYERS = M1 M2 M3 M4
+export KEEPOUT_CLEARANCE = 0.1
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -64,3 +72,29 @@ export PLACE_DENSITY = 0.70
 export GPL_SEED = 1
 export WEST_UNITS = u_ingress u_pos_buffer u_dispatch u_config
 export EAST_UNITS = u_plane_cache u_tri_out
+
+# clock tree
+export CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_MAX_SKEW = 30
+export CLOCK_WIRE_LAYER = M5
+export MIN_CLOCK_ROUTING_LAYER = M5
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 5
+
+# ECO on extracted wires. Hold inside a block reads 4 to 6 ps worse in flat timing at the top, so the
+# ECO pads hold further than the earlier stages.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 8
+
+# final layout, its GDS and picture
+FILL_KINDS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach kind,$(FILL_KINDS),$(kind)_ASAP7_75t_R $(kind)_ASAP7_75t_L)
+export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export IMAGE_WIDTH = 600
+
+# static IR: feed points on the M9 straps under the bump array, along each pad
+export BUMP_PITCH = 40
+export BUMP_PAD = 16
+export BUMP_POINT_STEP = 4

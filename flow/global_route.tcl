@@ -1,0 +1,42 @@
+source flow/open.tcl
+set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_extraction_rules_file $::env(RCX_RULES)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# overflow stops the stage here, ahead of detailed routing
+set congestion $::env(REPORTS_DIR)/global_route_congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -verbose
+if {[file exists $congestion] && [file size $congestion]} {
+  error "global route: edges over capacity, listed in $congestion"
+}
+
+# port budgets follow the tree
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on the routes, the scan enable free for hold as in the tree stage
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set scan_enable [get_ports $::env(SCAN_ENABLE)]
+unset_case_analysis $scan_enable
+set_false_path -from $scan_enable
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_path_exceptions -from $scan_enable
+set_case_analysis 0 $scan_enable
+detailed_placement
+check_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+source flow/report_timing.tcl
+source flow/report_clock.tcl
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)

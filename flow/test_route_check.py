@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+import pathlib
+import subprocess
+import sys
+import tempfile
+
+CHECK = pathlib.Path(__file__).with_name("route_check.py")
+
+LAYOUT = """placement_faults 0
+macros 8
+illegal_macros 0
+unconnected_supply_pins 0
+supply_grid VDD connected
+supply_grid VSS connected
+unrouted_nets 0
+wiring_faults 0
+router_violations 0
+"""
+
+TIMING = """mode {mode}
+unmatched_constraints 0
+unread_inputs 19
+unconstrained_endpoints 0
+slack setup slow 12.0
+slack hold slow 20.0
+slack setup fast 200.0
+slack hold fast 6.0
+"""
+
+# name, file to change, old text, new text, pending rows, exit code wanted
+CASES = [
+    ("good reports", None, "", "", "", 0),
+    ("layout report missing", "final_layout_checks.txt", None, None, "", 1),
+    ("unparsed line", "final_func_checks.txt", "unread_inputs 19\n", "unread_inputs 19\nslack everywhere fine\n", "", 1),
+    ("setup slack below zero", "final_func_checks.txt", "slack setup slow 12.0", "slack setup slow -3.5\nviolation setup slow -3.5 u_a.q/D", "", 1),
+    ("setup miss on the pending list", "final_func_checks.txt", "slack setup slow 12.0", "slack setup slow -3.5",
+     "tsu:slack:setup/func/SS  closing in the next ECO\n", 0),
+    ("hold miss in shift mode", "final_shift_checks.txt", "slack hold fast 6.0", "slack hold fast -0.4", "", 1),
+    ("router violation", "final_layout_checks.txt", "router_violations 0", "router_violations 2\nrouter_violation Short/M4 2", "", 1),
+    ("counts disagree", "final_layout_checks.txt", "router_violations 0", "router_violations 3\nrouter_violation Short/M4 2", "", 1),
+    ("unconstrained endpoint", "final_func_checks.txt", "unconstrained_endpoints 0", "unconstrained_endpoints 1\nunconstrained u_a.q/D", "", 1),
+    ("constraint that matches nothing", "final_shift_checks.txt", "unmatched_constraints 0",
+     "unmatched_constraints 1\nunmatched get_ports nosuch", "", 1),
+    ("illegal macro", "final_layout_checks.txt", "illegal_macros 0", "illegal_macros 1\nillegal_macro u_ram off the manufacturing grid", "", 1),
+    ("supply grid apart", "final_layout_checks.txt", "supply_grid VSS connected", "supply_grid VSS disconnected", "", 1),
+    ("unrouted net", "final_layout_checks.txt", "unrouted_nets 0", "unrouted_nets 1\nunrouted_net n_1", "", 1),
+    ("corner missing", "final_func_checks.txt", "slack hold fast 6.0\n", "", "", 1),
+]
+
+
+def run(case, folder):
+    name, target, old, new, pending, wanted = case
+    reports = folder / "reports"
+    reports.mkdir()
+    files = {"final_layout_checks.txt": LAYOUT}
+    for mode in ("func", "shift"):
+        files[f"final_{mode}_checks.txt"] = TIMING.format(mode=mode)
+    if target and old is None:
+        del files[target]
+    elif target:
+        if old not in files[target]:
+            raise SystemExit(f"test_route_check: case '{name}' finds no '{old}'")
+        files[target] = files[target].replace(old, new)
+    for file_name, text in files.items():
+        (reports / file_name).write_text(text)
+    (folder / "pending").write_text(pending)
+    result = subprocess.run([sys.executable, str(CHECK), "--reports", str(reports), "--pending", str(folder / "pending"),
+                             "--design", "tsu"], capture_output=True, text=True)
+    last = (result.stdout.strip().splitlines() or [""])[-1]
+    good = result.returncode == wanted
+    print(f"{'ok  ' if good else 'BAD '} {name}: exit {result.returncode}; {last}")
+    return good
+
+
+def main():
+    results = []
+    for case in CASES:
+        with tempfile.TemporaryDirectory() as folder:
+            results.append(run(case, pathlib.Path(folder)))
+    if not all(results):
+        print("test_route_check: FAIL")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

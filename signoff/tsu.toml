@@ -1,11 +1,15 @@
-include = "signoff/tsu.limits.toml"
+include = ["signoff/tsu.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 3
 
-[files]
+[vars]
 synth = "build/tsu/synth/tsu.v"
-def = "build/tsu/final/tsu.def"
-gds = "build/tsu/final/tsu.gds"
+final = "build/tsu/final"
+
+[files]
+synth = "$synth"
+def = "$final/tsu.def"
+gds = "$final/tsu.gds"
 
 [[mode]]
 name = "func"
@@ -30,14 +34,19 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by two flip-flops before any other use"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flip-flops take the chain through their scan muxes"
+# reserved packet bits
+[[allow]]
+what = "unread_input"
+names = ["prim_data[36]", "prim_data[37]", "prim_data[38]", "prim_data[39]", "prim_data[40]", "prim_data[41]", "prim_data[42]", "prim_data[43]", "prim_data[44]", "prim_data[45]", "prim_data[46]", "prim_data[47]", "prim_data[56]", "prim_data[57]", "prim_data[58]", "prim_data[59]", "prim_data[60]", "prim_data[61]", "prim_data[62]"]
+reason = "bits 47:36 and 62:56 are reserved in both packet types, and the interface ignores them"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched by location after global placement"
+
+# the committed feed points follow the final layout's M9 straps
+[[rebuilt]]
+committed = "signoff/feed_points.toml"
+built = "$final/feed_points.toml"

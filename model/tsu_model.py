@@ -5,6 +5,7 @@ from model.fp32 import fadd, fmul, fsub, int_to_fp, is_nan, is_zero, recip, sign
 
 VIEWS = 4
 POSITIONS = 128
+LANES = 1
 
 POSITION = "position"
 PACKET = "packet"
@@ -309,7 +310,7 @@ def sets_per_view(view, lanes):
 
 
 class TvcTags:
-    def __init__(self, lanes=2):
+    def __init__(self, lanes):
         self.lanes = lanes
         self.sets = [sets_per_view(v, lanes) for v in range(VIEWS)]
         self.tags = [[[None, None] for _ in range(self.sets[v])] for v in range(VIEWS)]
@@ -339,11 +340,8 @@ class TvcTags:
         for index in misses:
             number = index % self.sets[view]
             ways = self.tags[view][number]
-            # an invalid way is taken before the least recent one
-            if None in ways:
-                way = ways.index(None)
-            else:
-                way = self.lru[view][number]
+            # the least recent way is taken even when the other way is invalid
+            way = self.lru[view][number]
             ways[way] = index
             self.lru[view][number] = 1 - way
         return len(misses)
@@ -356,7 +354,7 @@ class TvcResult:
     histogram: list = field(default_factory=list)
 
 
-def tvc_misses(transactions, lanes=2):
+def tvc_misses(transactions, lanes):
     # one (primitive, view, misses) record for every triangle-view issued to a lane
     tags = TvcTags(lanes)
     written = [False] * POSITIONS
@@ -414,7 +412,7 @@ def read_stim(path):
 def main(argv):
     transactions = read_stim(argv[1])
     result = run(transactions)
-    tvc = {(number, view): misses for number, view, misses in tvc_misses(transactions).misses}
+    tvc = {(number, view): misses for number, view, misses in tvc_misses(transactions, LANES).misses}
     visible = {(t.primitive, t.view): t for t in result.visible}
     for number, view, reason in result.trace:
         line = f"{number:5d} view {view} {reason:12s} misses {tvc.get((number, view), '-')}"

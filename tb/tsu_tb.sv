@@ -2,7 +2,8 @@
 
 module tsu_tb;
 
-  localparam int LANES = 2;
+  // must equal the design's default lane count, and the count that the case generator used
+  localparam int LANES = 1;
   localparam int STIM_DEPTH = 1 << 16;
   localparam int EXPECT_DEPTH = 1 << 16;
   localparam int RESET_EDGES = 16;
@@ -11,6 +12,11 @@ module tsu_tb;
   localparam int RUN_LIMIT_CYCLES = 400000;
   localparam int MAX_ERRORS = 12;
   localparam int SKIP_PER_LANE = 8;
+  localparam int SLOT_CYCLES = 4;
+  localparam int SWEEP_WAIT_CYCLES = 400;
+  localparam int FILL_CYCLES = 108;
+  localparam int FILL_SLACK_CYCLES = 8;
+  localparam int RATE_MARGIN_PERMILLE = 2;
 
   localparam int STEP_RESET = 0;
   localparam int STEP_CASE = 1;
@@ -104,7 +110,10 @@ module tsu_tb;
     int    hold_from;
     int    hold_to;
     bit    hold_sparse;
+    bit    sweep;
+    bit    paired;
     bit    measure;
+    bit    paced;
   } step_t;
 
   step_t steps[$];
@@ -153,7 +162,10 @@ module tsu_tb;
     s.hold_from = 0;
     s.hold_to = 0;
     s.hold_sparse = 1'b0;
+    s.sweep = 1'b0;
+    s.paired = 1'b0;
     s.measure = 1'b0;
+    s.paced = 1'b0;
     return s;
   endfunction
 
@@ -194,10 +206,13 @@ module tsu_tb;
       "workload": begin
         s = case_step("workload");
         s.measure = 1'b1;
+        s.paced = 1'b1;
         steps.push_back(s);
       end
       "mono": begin
-        steps.push_back(case_step("mono"));
+        s = case_step("mono");
+        s.paced = 1'b1;
+        steps.push_back(s);
       end
       "idle": begin
         steps.push_back(case_step("idle"));
@@ -213,6 +228,10 @@ module tsu_tb;
         s.hold_from = 4000;
         s.hold_to = 6500;
         steps.push_back(s);
+        steps.push_back(reset_step(RESET_EDGES));
+        s = case_step("tags");
+        s.paced = 1'b1;
+        steps.push_back(s);
       end
       "rewrite": begin
         s = case_step("rewrite");
@@ -224,6 +243,10 @@ module tsu_tb;
         s.hold_view = 2;
         s.hold_from = 500;
         s.hold_to = 3000;
+        steps.push_back(s);
+        steps.push_back(reset_step(RESET_EDGES));
+        s = case_step("wrap");
+        s.paired = 1'b1;
         steps.push_back(s);
       end
       "backpressure": begin
@@ -244,7 +267,35 @@ module tsu_tb;
         s.stop_after = between(100, 400);
         steps.push_back(s);
         steps.push_back(reset_step(RESET_EDGES));
-        steps.push_back(case_step("collide"));
+        s = case_step("collide");
+        s.paced = 1'b1;
+        steps.push_back(s);
+
+        // a reset while the lane holds with a beat waiting, then a case whose rate needs every queue
+        // and beat register clean
+        s = case_step("workload");
+        s.stop_after = between(1200, 1400);
+        s.hold_view = 2;
+        s.hold_from = 0;
+        s.hold_to = 100000;
+        steps.push_back(s);
+        steps.push_back(reset_step(RESET_EDGES));
+        s = case_step("mono");
+        s.paced = 1'b1;
+        steps.push_back(s);
+
+        // resets in full flow at every phase of the slot, each followed by the start of a case
+        for (int k = 0; k < 4; k++) begin
+          steps.push_back(reset_step(RESET_EDGES));
+          s = case_step("mono");
+          s.stop_after = 400 + k;
+          steps.push_back(s);
+          steps.push_back(reset_step(RESET_EDGES));
+          s = case_step("mono");
+          s.stop_after = 600;
+          s.paced = 1'b1;
+          steps.push_back(s);
+        end
       end
       "readstorm": begin
         s = case_step("workload");
@@ -280,6 +331,10 @@ module tsu_tb;
         s.hold_from = 50;
         s.hold_to = 1500;
         steps.push_back(s);
+        steps.push_back(reset_step(RESET_EDGES));
+        s = case_step("workload");
+        s.sweep = 1'b1;
+        steps.push_back(s);
       end
       "random": begin
         for (int k = 0; k < 3; k++) begin
@@ -310,6 +365,7 @@ module tsu_tb;
   logic [577:0] expect_mem [EXPECT_DEPTH];
   logic [31:0] counts_mem [16];
   int stim_count;
+  int stim_lead;
   int expect_count;
   int view_queue [4][$];
   int view_taken [4];
@@ -358,7 +414,14 @@ module tsu_tb;
   int release_due [$];
   int release_entry [$];
   logic [15:0] read_history = '0;
-  int lane_times [LANES][$];
+  bit kept [256];
+  int sweep_next [4];
+  int sweep_hole [4];
+  int sweep_since [4];
+  // descriptors per lane, with the cycles of the first one measured and of the last
+  int lane_count [LANES];
+  int lane_from [LANES];
+  int lane_last [LANES];
 
   // drives for the next edge
   logic next_rst_n;
@@ -430,7 +493,9 @@ module tsu_tb;
     $readmemh({base, "expect.hex"}, expect_mem);
 
     stim_count = -1;
+    stim_lead = -1;
     for (int k = 0; k < STIM_DEPTH; k++) begin
+      if (stim_lead < 0 && stim_mem[k][199:196] == 4'h2 && !stim_mem[k][63]) stim_lead = k;
       if (stim_mem[k][199:196] == 4'hf) begin
         stim_count = k;
         break;
@@ -470,6 +535,9 @@ module tsu_tb;
                      name, counts_mem[0], counts_mem[1], counts_mem[2], counts_mem[3], counts_mem[4], counts_mem[5],
                      stim_count, expect_count, per_view[0], per_view[1], per_view[2], per_view[3]));
     end
+    if (counts_mem[6 + LANES - 1] == '1 || counts_mem[6 + LANES] != '1) begin
+      fail($sformatf("case %s: counts.hex does not hold slot counts for exactly %0d lanes", name, LANES));
+    end
   endtask
 
   // east side state
@@ -488,7 +556,16 @@ module tsu_tb;
     release_due.delete();
     release_entry.delete();
     read_history = '0;
-    foreach (lane_times[l]) lane_times[l].delete();
+    foreach (kept[k]) kept[k] = 1'b0;
+    foreach (sweep_next[v]) begin
+      sweep_next[v] = 0;
+      sweep_hole[v] = -1;
+    end
+    foreach (lane_count[l]) begin
+      lane_count[l] = 0;
+      lane_from[l] = 0;
+      lane_last[l] = 0;
+    end
   endtask
 
   function automatic int held_count();
@@ -554,34 +631,38 @@ module tsu_tb;
     endcase
   endtask
 
-  // a culled triangle-view takes its lane slot but sends no descriptor, so the interval is taken per
-  // slot. words 8 to 11 of counts.hex, where present, give the slot at which each lane's descriptor
-  // SKIP_PER_LANE and its last descriptor complete. without them the descriptor interval is scaled by
-  // the lane's descriptors per slot, which assumes the culls are spread evenly.
-  task automatic report_throughput();
+  // lane rate
+  // the figure is the busiest lane's mean interval between descriptors once the pipeline has filled.
+  // the expected time counts from the start of the case, with one cycle for each stim record ahead of
+  // the first primitive, four for each slot of the model and the pipeline fill. a lane that is
+  // faster than that by more than the margin hits in the TVC where the model misses.
+  task automatic report_rate();
     int busiest = -1;
     real figure = 0.0;
     for (int l = 0; l < LANES; l++) begin
-      int n = lane_times[l].size();
+      int n = lane_count[l];
       int slots = int'(counts_mem[6 + l]);
-      bit marked = l < 2 && counts_mem[8 + 2 * l] != '1 && counts_mem[9 + 2 * l] > counts_mem[8 + 2 * l];
-      real interval;
-      real per_slot;
-      if (n <= SKIP_PER_LANE + 1 || slots == 0) continue;
-      interval = real'(lane_times[l][n - 1] - lane_times[l][SKIP_PER_LANE]) / (n - 1 - SKIP_PER_LANE);
-      if (marked) begin
-        per_slot = real'(lane_times[l][n - 1] - lane_times[l][SKIP_PER_LANE]) / (counts_mem[9 + 2 * l] - counts_mem[8 + 2 * l]);
+      int ideal = SLOT_CYCLES * slots;
+      int expected = stim_lead + ideal + FILL_CYCLES;
+      int margin = FILL_SLACK_CYCLES + ideal * RATE_MARGIN_PERMILLE / 1000;
+      int used = lane_last[l] - step_start;
+      real interval = 0.0;
+      if (n == 0 || slots == 0) continue;
+      if (n > SKIP_PER_LANE + 1) begin
+        interval = real'(lane_last[l] - lane_from[l]) / (n - 1 - SKIP_PER_LANE);
       end
-      else begin
-        per_slot = interval * n / slots;
+      $display("lane %0d: %0d descriptors in %0d slots, the last at cycle %0d of the case (expected %0d, margin %0d), %0.3f cycles apart after the first %0d",
+               l, n, slots, used, expected, margin, interval, SKIP_PER_LANE);
+      if (step.paced && (used > expected + margin || used < expected - margin)) begin
+        fail($sformatf("%s lane %0d: last descriptor at cycle %0d, expected %0d within %0d for %0d slots after %0d lead records",
+                       case_label(), l, used, expected, margin, slots, stim_lead));
       end
-      $display("lane %0d: %0d descriptors in %0d slots, %0.3f cycles apart after the first %0d, %0.3f cycles per slot (%0s)",
-               l, n, slots, interval, SKIP_PER_LANE, per_slot, marked ? "slot marks" : "scaled");
-      if (busiest < 0 || slots > int'(counts_mem[6 + busiest]) || (slots == int'(counts_mem[6 + busiest]) && per_slot > figure)) begin
+      if (n > SKIP_PER_LANE + 1 && (busiest < 0 || n > lane_count[busiest])) begin
         busiest = l;
-        figure = per_slot;
+        figure = interval;
       end
     end
+    if (!step.measure) return;
     if (busiest < 0) begin
       fail($sformatf("%s: too few descriptors to measure the lane rate", case_label()));
       return;
@@ -627,7 +708,7 @@ module tsu_tb;
           else begin
             $display("%s completed with %0d errors in %0d cycles", case_label(), error_count - step_errors, cycle - step_start);
           end
-          if (step.measure) report_throughput();
+          if (step.measure || step.paced) report_rate();
           start_step();
         end
         else if (stim_head == stim_count && expected_left() == 0 && read_queue.size() == 0 && pending_due.size() == 0 &&
@@ -730,11 +811,13 @@ module tsu_tb;
     end
 
     if (pos_slot < 0 && prim_slot < 0 && stim_head < stim_count) begin
+      bit packet_next = stim_head + 1 < stim_count && stim_mem[stim_head + 1][199:196] == 4'h2;
       if (stim_mem[stim_head][199:196] == 4'h1) begin
         if (pos_wait > 0) begin
           pos_wait--;
         end
-        else begin
+        // a paired step offers a write and the packet behind it only when both will be taken
+        else if (!(step.paired && packet_next && !(pos_ready && prim_ready))) begin
           pos_slot = stim_head;
         end
       end
@@ -749,7 +832,7 @@ module tsu_tb;
     // the younger packet joins the write only while pos_ready is already high in this cycle, so
     // the two are taken in stream order. a hardware sender would not look at ready here.
     if (pos_slot == stim_head && prim_slot < 0 && stim_head + 1 < stim_count && stim_mem[stim_head + 1][199:196] == 4'h2 &&
-        pos_ready && prim_wait == 0 && chance(step.together)) begin
+        pos_ready && prim_wait == 0 && (step.paired || chance(step.together))) begin
       prim_slot = stim_head + 1;
     end
 
@@ -799,8 +882,13 @@ module tsu_tb;
       end
       next_req_valid = 1'b1;
       next_req_index = 8'(entry);
-      release_due.push_back(cycle + delay);
-      release_entry.push_back(entry);
+      if (step.sweep && sweep_next[entry / 64] < 63) begin
+        kept[entry] = 1'b1;
+      end
+      else begin
+        release_due.push_back(cycle + delay);
+        release_entry.push_back(entry);
+      end
     end
     else if (storm && held_count() > 0) begin
       int entry = between(0, 255);
@@ -809,8 +897,46 @@ module tsu_tb;
       next_req_index = 8'(entry);
     end
 
+    // a sweep keeps every entry of a view until the lane holds on it with 63 taken, then frees
+    // entries 0 to 62 one at a time, each once the lane has taken the one before. the free entries
+    // are then the swept one and entry 63, which tries the lowest-free search and the two-free rule
+    // at every position. the rest is freed once the last one has been taken.
+    if (step.sweep) begin
+      for (int v = 0; v < 4; v++) begin
+        int taken = 0;
+        for (int f = 64 * v; f < 64 * v + 64; f++) taken += int'(held[f]);
+        if (sweep_hole[v] >= 0 && cycle - sweep_since[v] == SWEEP_WAIT_CYCLES) begin
+          fail($sformatf("%s: no descriptor of view %0d for %0d cycles after entry %0d was freed, with two entries of the view free",
+                         case_label(), v, SWEEP_WAIT_CYCLES, sweep_hole[v]));
+        end
+        if (sweep_next[v] < 63 && view_queue[v].size() == 0) begin
+          fail($sformatf("%s: view %0d ran out of descriptors at entry %0d of the sweep", case_label(), v, sweep_next[v]));
+          sweep_next[v] = 63;
+          sweep_hole[v] = -1;
+        end
+        if (sweep_next[v] < 63 && taken == 63 && kept[64 * v + sweep_next[v]] && !next_free_valid) begin
+          next_free_valid = 1'b1;
+          next_free_index = 8'(64 * v + sweep_next[v]);
+          kept[64 * v + sweep_next[v]] = 1'b0;
+          sweep_hole[v] = 64 * v + sweep_next[v];
+          sweep_since[v] = cycle;
+          sweep_next[v]++;
+          if (sweep_next[v] == 63) $display("%s: sweep of view %0d done at cycle %0d", case_label(), v, cycle - step_start);
+        end
+        if (sweep_next[v] == 63 && sweep_hole[v] < 0) begin
+          for (int f = 64 * v; f < 64 * v + 64; f++) begin
+            if (kept[f]) begin
+              kept[f] = 1'b0;
+              release_due.push_back(cycle + between(0, 40));
+              release_entry.push_back(f);
+            end
+          end
+        end
+      end
+    end
+
     // plane release
-    begin
+    if (!next_free_valid) begin
       int chosen = -1;
       bit holding = in_window(step.hold_from, step.hold_to);
       foreach (release_due[k]) begin
@@ -862,6 +988,12 @@ module tsu_tb;
     if (entry / 64 != v) begin
       fail($sformatf("%s view %0d record %0d: plane entry %0d lies outside the view's entries", case_label(), v, view_taken[v] - 1, entry));
     end
+    // with 63 entries of the view taken, the one just freed is the only choice
+    if (sweep_hole[v] >= 0 && entry != sweep_hole[v]) begin
+      fail($sformatf("%s view %0d record %0d: plane entry %0d taken in the sweep, where entry %0d was the only free one below 63",
+                     case_label(), v, view_taken[v] - 1, entry, sweep_hole[v]));
+    end
+    sweep_hole[v] = -1;
     if (held[entry]) begin
       fail($sformatf("%s view %0d record %0d: plane entry %0d given out again while held since expect record %0d",
                      case_label(), v, view_taken[v] - 1, entry, held_record[entry]));
@@ -888,7 +1020,17 @@ module tsu_tb;
     held_record[entry] = record;
     read_queue.push_back(entry);
     read_time.push_back(cycle + between(0, step.read_delay));
-    lane_times[v % LANES].push_back(cycle);
+    begin
+      int lane = v % LANES;
+      // the first triangle-view of a case has at most three beats
+      if (step.paced && lane_count[lane] == 0 && cycle - step_start > stim_lead + FILL_CYCLES + FILL_SLACK_CYCLES + 3 * SLOT_CYCLES) begin
+        fail($sformatf("%s lane %0d: first descriptor at cycle %0d of the case, above the bound of %0d after %0d lead records",
+                       case_label(), lane, cycle - step_start, stim_lead + FILL_CYCLES + FILL_SLACK_CYCLES + 3 * SLOT_CYCLES, stim_lead));
+      end
+      if (lane_count[lane] == SKIP_PER_LANE) lane_from[lane] = cycle;
+      lane_last[lane] = cycle;
+      lane_count[lane]++;
+    end
   endtask
 
   // transfers at the coming edge
@@ -903,6 +1045,7 @@ module tsu_tb;
       low_edges++;
       high_edges = 0;
       reset_seen = 1'b1;
+      if (low_edges == RESET_EDGES / 2) $asserton;
       foreach (ready_seen[k]) ready_seen[k] = 1'b0;
       settled = 1'b0;
       read_history = '0;
@@ -972,6 +1115,10 @@ module tsu_tb;
 
   // one pass per cycle, at the falling edge where every output has settled
   initial begin : main
+    // every register may start at any value, reset copies included, so no assertion inside the
+    // design can tell a random start from a running state. assertions stay off until the internal
+    // reset has acted.
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("cases=%s", cases_dir));
     seed = 0;

@@ -14,7 +14,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # M6 and M8 both run horizontally, so M8 joins the vertical M5 straps through stacked vias. A pair of
 # M8 straps must lie whole in the 4.7 um gap between M6 straps, or the grid builder drops the stacks
-# as obstructed. M8 at half the M9 pitch keeps the M5 span between feeds short.
+# as obstructed. M8 runs at half the M9 pitch, because the M5 and M6 spans between M8 straps carried
+# most of the static drop.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 21.6 -offset 2.4
 

@@ -5,6 +5,8 @@ Mayville-TSU is the multi-view tile setup unit of a headset GPU. It transforms e
 
 The block is one flat level, ``tsu``, on ASAP7, with one clock ``clk`` at 901 ps (1.11 GHz). Its ports, packets, entry formats and ordering rules are given in the interface document. This document gives the arithmetic, the units, the pipeline, the memories and the physical plan.
 
+The RTL is frozen at commit f35a19f, with ``LANES = 1``. Later changes to the design are made as ECOs on the routed database, with any RTL change as a patch applied to a copy, so that the frozen RTL and scripts still rebuild the frozen database.
+
 Targets
 -------
 

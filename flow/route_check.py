@@ -130,9 +130,11 @@ def read_pending(path):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         words = line.split(None, 1)
-        if len(words) < 2 or words[0].count(":") not in (1, 2):
+        if len(words) < 2 or words[0].count(":") > 2:
             raise CheckError(f"{path}:{count}: unparsed pending row: {line}")
-        rows.append(words[0])
+        # a key without a colon belongs to one of the project's own checks
+        if ":" in words[0]:
+            rows.append(words[0])
     return rows
 
 

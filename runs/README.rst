@@ -15,7 +15,7 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - hold (ps)
      - overflow
      - DRC
-     - cells
+     - placed cells
      - record
    * - r01
      - faf6a8d
@@ -50,3 +50,25 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 0
      - 105,376
      - :doc:`r03_first_route`
+   * - r04
+     - ac64b5d
+     - 1
+     - ECO, GDS, sign-off of ir, drc and grid
+     - +20.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 104,874
+     - :doc:`r04_power_grid`
+   * - r05
+     - 63d12cb
+     - 1
+     - whole sign-off of r03
+     - +28.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 105,376
+     - :doc:`r05_first_signoff`

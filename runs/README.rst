@@ -72,3 +72,14 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 0
      - 105,376
      - :doc:`r05_first_signoff`
+   * - r06
+     - 13e1963
+     - 1
+     - whole sign-off, SIGNOFF PASS
+     - +27.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 104,874
+     - :doc:`r06_signoff_pass`

@@ -10,27 +10,27 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and orderi
 
 ## Status
 
-The RTL is frozen at commit f35a19f. The design is **not signed off**. The whole sign-off of run r06 (commit RUN_COMMIT) leaves the items of `signoff/pending` open: the mono power target, which one lane cannot meet, and the two notes that follow from the lane count. Every other check of the sign-off command and every own check passes there, as the table says. The block is flat, so its timing is the flat timing.
+The RTL is frozen at commit f35a19f. The design is **not signed off**. The whole sign-off of run r06 (layout of commit 13e1963) ended in SIGNOFF PASS, with 29 checks passed in both modes at SS, TT and FF, but the project's own power check fails: mono power is 106.1% of stereo against 60%, which one lane cannot meet. `signoff/pending` lists it with the two notes that follow from the lane count (eight macros, and a locked planned size that is twice the specification's). Every other own check passes. The block is flat, so its timing is the flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 901 ps, 5% OCV, 27 ps uncertainty | slack at least 0 | SETUP_SS ps (func), SETUP_SHIFT ns (shift) | r06, sign-off |
-| hold at FF, 8 ps uncertainty | slack at least 0 | HOLD_FF ps | r06, sign-off |
-| placed cells | about 82,000 | PLACED_CELLS (88,742 synthesized) | r06, sign-off |
+| setup at SS, 901 ps, 5% OCV, 27 ps uncertainty | slack at least 0 | +27.8 ps (func), +5.13 ns (shift) | r06, sign-off |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +9.0 ps | r06, sign-off |
+| placed cells | about 82,000 | 104,874 placed (88,742 synthesized) | r06, sign-off |
 | SRAM macros | ten | eight (one lane), **open** | r01 |
 | starting utilization | 62% | 61.99% of 185.38 x 177.12 um | r06, floorplan |
 | monitor keep-out | no cells, no routing below M5 | met | r06, floorplan check |
 | routing layers | signals M1 to M7, supply M8 and M9 | met | r06, sign-off routing |
-| static IR drop per rail | at most 3% | IR_VDD% VDD, IR_VSS% VSS | r06, sign-off |
-| SLVT cells | at most 32% | SLVT% | r06, own check |
-| gated flip-flops | at least 92% | GATED% | r06, own check |
-| idle standard-cell power | at most 15% of stereo | IDLE% | r06, own check |
-| mono standard-cell power | at most 60% of stereo | MONO%, **open** | r06, own check |
+| static IR drop per rail | at most 3% | 1.18% VDD, 1.01% VSS | r06, sign-off |
+| SLVT cells | at most 32% | 0.0% | r06, own check |
+| gated flip-flops | at least 92% | 99.62% | r06, own check |
+| idle standard-cell power | at most 15% of stereo | 5.4% | r06, own check |
+| mono standard-cell power | at most 60% of stereo | 106.1%, **open** | r06, own check |
 | plane read latency | four cycles | four cycles in every bench run | bench |
 | lane rate | four cycles a triangle-view | 4.000 | bench, workload |
 | scan | 16 chains | 16 chains of 1,527 to 1,528 flip-flops, shifted through | r06, own check |
 
-Closed: function (all twelve bench runs, gate-level runs from random starts, 99.7% of lines and 97.4% of branches, mutants above both bars), equivalence of the final netlist with the synthesized one and with the RTL, timing in both modes at SS, TT and FF, electrical limits, clocks, placement, routing, the grid and IR drop, DRC and LVS as far as ASAP7's decks go. Open: mono power, and the macro count and planned size that the lane count decides (see the specification's sections on size and power). The sign-off command's checks are never wrapped or repeated here; only its SIGNOFF PASS would sign the block off.
+Closed: function (all twelve bench runs, gate-level runs from random starts, 99.7% of lines and 99.1% of branches, 28 of 30 and 16 of 20 mutants), equivalence of the final netlist with the synthesized one and with the RTL, timing in both modes at SS, TT and FF, electrical limits, clocks, placement, routing, the grid and IR drop, DRC and LVS as far as ASAP7's decks go. Open: mono power, and the macro count and planned size that the lane count decides (see the specification's sections on size and power). The sign-off command's checks are never wrapped or repeated here. The block is signed off only when a run gives SIGNOFF PASS and the own checks pass too.
 
 ## Building and testing
 

@@ -1,5 +1,5 @@
 export DESIGN_NAME = tsu
-export LANES ?= 1
+export LANES ?= 2
 export NUM_CORES ?= 4
 
 # platform

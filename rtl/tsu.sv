@@ -1,5 +1,7 @@
-module tsu #(
-  parameter int LANES = 1
+module tsu
+  import tsu_pkg::*;
+#(
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -185,7 +187,46 @@ module tsu #(
   logic [511:0] out_entry  [LANES];
   logic [63:0]  out_desc   [LANES];
 
+  localparam int VIEW_SLOTS = views_per_lane(LANES);
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // settings of the views that this lane serves
+    logic [31:0] lane_matrix      [VIEW_SLOTS][16];
+    logic [31:0] lane_vp_scale_x  [VIEW_SLOTS];
+    logic [31:0] lane_vp_offset_x [VIEW_SLOTS];
+    logic [31:0] lane_vp_scale_y  [VIEW_SLOTS];
+    logic [31:0] lane_vp_offset_y [VIEW_SLOTS];
+    logic [12:0] lane_vp_x0       [VIEW_SLOTS];
+    logic [12:0] lane_vp_x1       [VIEW_SLOTS];
+    logic [12:0] lane_vp_y0       [VIEW_SLOTS];
+    logic [12:0] lane_vp_y1       [VIEW_SLOTS];
+
+    for (genvar slot = 0; slot < VIEW_SLOTS; slot++) begin : g_view
+      localparam int VIEW = lane + slot * LANES;
+
+      if (VIEW < 4) begin : g_served
+        assign lane_matrix[slot] = matrix[VIEW];
+        assign lane_vp_scale_x[slot] = vp_scale_x[VIEW];
+        assign lane_vp_offset_x[slot] = vp_offset_x[VIEW];
+        assign lane_vp_scale_y[slot] = vp_scale_y[VIEW];
+        assign lane_vp_offset_y[slot] = vp_offset_y[VIEW];
+        assign lane_vp_x0[slot] = vp_x0[VIEW];
+        assign lane_vp_x1[slot] = vp_x1[VIEW];
+        assign lane_vp_y0[slot] = vp_y0[VIEW];
+        assign lane_vp_y1[slot] = vp_y1[VIEW];
+      end else begin : g_unused
+        assign lane_matrix[slot] = '{default: '0};
+        assign lane_vp_scale_x[slot] = '0;
+        assign lane_vp_offset_x[slot] = '0;
+        assign lane_vp_scale_y[slot] = '0;
+        assign lane_vp_offset_y[slot] = '0;
+        assign lane_vp_x0[slot] = '0;
+        assign lane_vp_x1[slot] = '0;
+        assign lane_vp_y0[slot] = '0;
+        assign lane_vp_y1[slot] = '0;
+      end
+    end
+
     tsu_lane #(
       .LANES (LANES),
       .LANE  (lane)
@@ -207,15 +248,15 @@ module tsu #(
       .hold_q        (lane_hold[lane]),
       .busy          (lane_busy[lane]),
       .hold_in       (cache_hold[lane]),
-      .matrix        (matrix),
-      .vp_scale_x    (vp_scale_x),
-      .vp_offset_x   (vp_offset_x),
-      .vp_scale_y    (vp_scale_y),
-      .vp_offset_y   (vp_offset_y),
-      .vp_x0         (vp_x0),
-      .vp_x1         (vp_x1),
-      .vp_y0         (vp_y0),
-      .vp_y1         (vp_y1),
+      .matrix        (lane_matrix),
+      .vp_scale_x    (lane_vp_scale_x),
+      .vp_offset_x   (lane_vp_offset_x),
+      .vp_scale_y    (lane_vp_scale_y),
+      .vp_offset_y   (lane_vp_offset_y),
+      .vp_x0         (lane_vp_x0),
+      .vp_x1         (lane_vp_x1),
+      .vp_y0         (lane_vp_y0),
+      .vp_y1         (lane_vp_y1),
       .tile_code     (tile_code),
       .cull_mode     (cull_mode),
       .out_valid     (out_valid[lane]),

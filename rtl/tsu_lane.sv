@@ -1,6 +1,10 @@
-module tsu_lane #(
+module tsu_lane
+  import tsu_pkg::*;
+#(
   parameter int LANES = 2,
-  parameter int LANE  = 0
+  parameter int LANE  = 0,
+  localparam int VIEW_SLOTS = views_per_lane(LANES),
+  localparam int SLOT_BITS = $clog2(VIEW_SLOTS)
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -19,15 +23,15 @@ module tsu_lane #(
   output logic         hold_q,
   output logic         busy,
   input  logic         hold_in,
-  input  logic [31:0]  matrix      [4][16],
-  input  logic [31:0]  vp_scale_x  [4],
-  input  logic [31:0]  vp_offset_x [4],
-  input  logic [31:0]  vp_scale_y  [4],
-  input  logic [31:0]  vp_offset_y [4],
-  input  logic [12:0]  vp_x0       [4],
-  input  logic [12:0]  vp_x1       [4],
-  input  logic [12:0]  vp_y0       [4],
-  input  logic [12:0]  vp_y1       [4],
+  input  logic [31:0]  matrix      [VIEW_SLOTS][16],
+  input  logic [31:0]  vp_scale_x  [VIEW_SLOTS],
+  input  logic [31:0]  vp_offset_x [VIEW_SLOTS],
+  input  logic [31:0]  vp_scale_y  [VIEW_SLOTS],
+  input  logic [31:0]  vp_offset_y [VIEW_SLOTS],
+  input  logic [12:0]  vp_x0       [VIEW_SLOTS],
+  input  logic [12:0]  vp_x1       [VIEW_SLOTS],
+  input  logic [12:0]  vp_y0       [VIEW_SLOTS],
+  input  logic [12:0]  vp_y1       [VIEW_SLOTS],
   input  logic [1:0]   tile_code,
   input  logic [1:0]   cull_mode,
   output logic         out_valid,
@@ -35,8 +39,6 @@ module tsu_lane #(
   output logic [511:0] out_entry,
   output logic [63:0]  out_desc
 );
-
-  import tsu_pkg::*;
 
   // Slot schedule in cycles after the slot start. The planes launch moves by
   // one cycle when its 1/area request would meet the 1/w request at the
@@ -217,7 +219,7 @@ module tsu_lane #(
 
   always_ff @(posedge row_clk) begin
     for (int c = 0; c < 4; c++) begin
-      row_q[c] <= matrix[row_view][{row_index, 2'(c)}];
+      row_q[c] <= matrix[SLOT_BITS'(view_slot(row_view, LANES))][{row_index, 2'(c)}];
     end
   end
 
@@ -342,7 +344,9 @@ module tsu_lane #(
   logic [31:0] snapped_rw;
   logic        snapped_bad;
 
-  tsu_project u_project (
+  tsu_project #(
+    .LANES (LANES)
+  ) u_project (
     .clk       (lane_clk),
     .rst       (rst),
     .test_en   (test_en),
@@ -531,10 +535,10 @@ module tsu_lane #(
     .x         (corner_x),
     .y         (corner_y),
     .bad       (corner_bad[0] | corner_bad[1] | corner_bad[2]),
-    .vp_x0     (vp_x0[setup_view]),
-    .vp_x1     (vp_x1[setup_view]),
-    .vp_y0     (vp_y0[setup_view]),
-    .vp_y1     (vp_y1[setup_view]),
+    .vp_x0     (vp_x0[SLOT_BITS'(view_slot(setup_view, LANES))]),
+    .vp_x1     (vp_x1[SLOT_BITS'(view_slot(setup_view, LANES))]),
+    .vp_y0     (vp_y0[SLOT_BITS'(view_slot(setup_view, LANES))]),
+    .vp_y1     (vp_y1[SLOT_BITS'(view_slot(setup_view, LANES))]),
     .tile_code (tile_code),
     .cull_mode (cull_mode),
     .out_valid (setup_valid),

@@ -14,4 +14,13 @@ package tsu_pkg;
   localparam int RECIP_REQ_CYCLE = LAT_I2F;
   localparam int LAT_PLANES      = RECIP_REQ_CYCLE + LAT_RECIP + 1 + LAT_MUL + 2 + LAT_MUL + LAT_ADD + 3;
 
+  // lane L serves views L, L + LANES and so on, and keeps their settings in that order
+  function automatic int views_per_lane(input int lanes);
+    return (4 + lanes - 1) / lanes;
+  endfunction
+
+  function automatic int view_slot(input logic [1:0] view, input int lanes);
+    return int'(view) / lanes;
+  endfunction
+
 endpackage

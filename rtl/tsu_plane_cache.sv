@@ -141,10 +141,34 @@ module tsu_plane_cache #(
   logic [7:0]   macro_addr;
   logic [511:0] macro_rdata;
 
-  assign write_go = wq_valid_q[wq_head_q] & ~req_valid_q;
-  assign macro_ce = req_valid_q | wq_valid_q[wq_head_q];
+  // head entry; pointer values past the last entry select nothing and read zero
+  logic         head_valid;
+  logic [511:0] head_entry;
+  logic [7:0]   head_index;
+  logic [55:0]  head_desc;
+  logic [1:0]   head_lane;
+
+  always_comb begin
+    head_valid = 1'b0;
+    head_entry = '0;
+    head_index = '0;
+    head_desc = '0;
+    head_lane = '0;
+    for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
+      if (wq_head_q == POINTER'(slot)) begin
+        head_valid = wq_valid_q[slot];
+        head_entry = wq_entry_q[slot];
+        head_index = wq_index_q[slot];
+        head_desc = wq_desc_q[slot];
+        head_lane = wq_lane_q[slot];
+      end
+    end
+  end
+
+  assign write_go = head_valid & ~req_valid_q;
+  assign macro_ce = req_valid_q | head_valid;
   assign macro_we = ~req_valid_q;
-  assign macro_addr = req_valid_q ? req_index_q : wq_index_q[wq_head_q];
+  assign macro_addr = req_valid_q ? req_index_q : head_index;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_1p_256x128 u_sram (
@@ -153,7 +177,7 @@ module tsu_plane_cache #(
       .ce      (macro_ce),
       .we      (macro_we),
       .addr    (macro_addr),
-      .wdata   (wq_entry_q[wq_head_q][128*bank +: 128]),
+      .wdata   (head_entry[128*bank +: 128]),
       .rdata   (macro_rdata[128*bank +: 128])
     );
   end
@@ -339,8 +363,8 @@ module tsu_plane_cache #(
   // descriptor after the macro write
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      desc_push[lane] = write_go && wq_lane_q[wq_head_q] == 2'(lane);
-      desc_data[lane] = {wq_desc_q[wq_head_q], wq_index_q[wq_head_q]};
+      desc_push[lane] = write_go && head_lane == 2'(lane);
+      desc_data[lane] = {head_desc, head_index};
     end
   end
 

@@ -1,4 +1,10 @@
-module tsu_project (
+module tsu_project
+  import tsu_pkg::*;
+#(
+  parameter int LANES = 1,
+  localparam int VIEW_SLOTS = views_per_lane(LANES),
+  localparam int SLOT_BITS = $clog2(VIEW_SLOTS)
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_en,
@@ -10,10 +16,10 @@ module tsu_project (
   input  logic [31:0] clip_z,
   input  logic [31:0] rw,
   input  logic        w_bad,
-  input  logic [31:0] scale_x  [4],
-  input  logic [31:0] offset_x [4],
-  input  logic [31:0] scale_y  [4],
-  input  logic [31:0] offset_y [4],
+  input  logic [31:0] scale_x  [VIEW_SLOTS],
+  input  logic [31:0] offset_x [VIEW_SLOTS],
+  input  logic [31:0] scale_y  [VIEW_SLOTS],
+  input  logic [31:0] offset_y [VIEW_SLOTS],
   output logic        out_valid,
   output logic [23:0] x,
   output logic [23:0] y,
@@ -21,8 +27,6 @@ module tsu_project (
   output logic [31:0] rw_out,
   output logic        bad
 );
-
-  import tsu_pkg::*;
 
   // schedule, in cycles after in_valid
   localparam int NX = 1 + LAT_MUL;
@@ -160,10 +164,10 @@ module tsu_project (
   always_ff @(posedge b_clk) begin
     b_ndc_q <= a_product;
     if (stage[NX]) begin
-      b_scale_q <= scale_x[view_scale_x];
+      b_scale_q <= scale_x[SLOT_BITS'(view_slot(view_scale_x, LANES))];
     end
     else begin
-      b_scale_q <= scale_y[view_scale_y];
+      b_scale_q <= scale_y[SLOT_BITS'(view_slot(view_scale_y, LANES))];
     end
   end
 
@@ -196,10 +200,10 @@ module tsu_project (
   always_ff @(posedge c_clk) begin
     c_scaled_q <= b_product;
     if (stage[KX]) begin
-      c_offset_q <= offset_x[view_offset_x];
+      c_offset_q <= offset_x[SLOT_BITS'(view_slot(view_offset_x, LANES))];
     end
     else begin
-      c_offset_q <= offset_y[view_offset_y];
+      c_offset_q <= offset_y[SLOT_BITS'(view_slot(view_offset_y, LANES))];
     end
   end
 

@@ -47,7 +47,9 @@ module tsu_tb;
   logic tri_ready = 1'b0;
   logic [63:0] tri_data;
 
-  tsu dut (
+  tsu #(
+    .LANES (LANES)
+  ) dut (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),

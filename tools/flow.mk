@@ -107,3 +107,8 @@ $(FINAL)/layout.png: $(FINAL)/$(DESIGN_NAME).def flow/layout_image.tcl
 
 $(BUILD)/%.def: $(BUILD)/%.odb ;
 $(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb ;
+
+# look-ahead global route of the placed design, for its congestion map
+$(BUILD)/reports/congestion.rpt: $(BUILD)/detail_place.odb flow/congestion.tcl
+	$(call session_step,congestion,flow/congestion.tcl,INPUT_DB=$(BUILD)/detail_place.odb CONGESTION_REPORT=$@.new)
+	@touch $@.new && mv $@.new $@

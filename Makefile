@@ -25,7 +25,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-.PHONY: all synth floorplan place cts global_route route eco final gds views route-check signoff check ci clean FORCE
+.PHONY: congestion all synth floorplan place cts global_route route eco final gds views route-check signoff check ci clean FORCE
 
 all: place
 
@@ -99,6 +99,9 @@ final: $(BUILD)/reports/final_func_checks.txt $(BUILD)/reports/final_shift_check
 	@head -3 $(BUILD)/reports/final_func_timing.txt
 
 gds: $(FINAL)/$(DESIGN_NAME).gds
+
+congestion: $(BUILD)/reports/congestion.rpt $(BUILD)/detail_place.def flow/congestion_map.py
+	python3 flow/congestion_map.py $(BUILD)/detail_place.def $< $(BUILD)/reports/congestion.png --log $(BUILD)/logs/congestion.log
 
 $(FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).spef: $(BUILD)/final.odb ;
 

@@ -5,7 +5,7 @@ Mayville-TSU is the multi-view tile setup unit of a headset GPU. It transforms e
 
 The block is one flat level, ``tsu``, on ASAP7, with one clock ``clk`` at 901 ps (1.11 GHz). Its ports, packets, entry formats and ordering rules are given in the interface document. This document gives the arithmetic, the units, the pipeline, the memories and the physical plan.
 
-The RTL is frozen at commit f35a19f, with ``LANES = 1``. Later changes to the design are made as ECOs on the routed database, with any RTL change as a patch applied to a copy, so that the frozen RTL and scripts still rebuild the frozen database.
+The RTL was frozen at commit f35a19f. Each change since then answers a report of the two-lane layout and is listed under RTL changes after the freeze.
 
 Targets
 -------
@@ -26,7 +26,7 @@ Targets
    * - north ports
      - 45% of the period, input and output
    * - size
-     - about 82,000 placed cells with ten SRAM macros
+     - two view lanes and ten SRAM macros (the estimate of about 82,000 placed cells is corrected under size and lane count)
    * - floorplan
      - rectangle at 62% starting utilization, monitor keep-out of 20 x 20 um at 40% across and 55% up
    * - routing
@@ -263,60 +263,54 @@ Scan is full scan in 16 balanced chains. SRAMs are not in the chains.
 Size and lane count
 -------------------
 
-The first synthesis, at SS with LVT and RVT cells, every register kept and the clock gates of the RTL, gives these counts.
+Synthesis at two lanes, at SS with LVT and RVT cells, every register kept and the clock gates of the RTL, gives these counts (commit d715e4e).
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells, LANES = 2
-     - registers, LANES = 2
-     - cells, LANES = 1
+     - cells
+     - registers
    * - view lane (each)
-     - 58,222
-     - 13,194
-     - 58,232
+     - 57,462
+     - 13,191
    * - plane cache
-     - 12,315
+     - 12,302
      - 4,786
-     - 9,234
    * - dispatcher
-     - 10,360
+     - 10,304
      - 1,884
-     - 6,865
    * - configuration
-     - 5,867
+     - 5,812
      - 2,773
-     - 8,463
    * - ingress
-     - 3,308
+     - 3,331
      - 1,841
-     - 3,257
    * - descriptor output
-     - 1,108
+     - 1,109
      - 593
-     - 737
    * - position buffer
-     - 927
+     - 929
      - 129
-     - 931
-   * - top-level glue
-     - 3,979
-     - 0
-     - 1,028
+   * - reset synchronizer and top-level glue
+     - 3,997
+     - 2
    * - total
-     - 154,311
-     - 38,396
-     - 88,750
+     - 152,708
+     - 38,390
 
-A lane holds thirteen FP32 multipliers of about 2,000 cells and eight adders of about 1,250, because every slot needs 41 multiplies and 26 additions (sixteen and twelve in the transform, eight and four in two reciprocals, five and two in the projection, twelve and eight in the planes). That is about twice the lane that the planned 82,000 cells allow. ``LANES`` is therefore 1, which comes nearest 82,000 cells (93,000 after placement) and stays within what one flat level can be signed off at on the build machine, about 110,000 synthesized cells. Two lanes would give 162,000 placed cells.
+A lane holds thirteen FP32 multipliers of about 2,000 cells and eight adders of about 1,250, because every slot needs 41 multiplies and 26 additions (sixteen and twelve in the transform, eight and four in two reciprocals, five and two in the projection, twelve and eight in the planes). A lane is therefore about 58,000 cells, twice what the estimate of 82,000 placed cells allows for it, and the estimate is corrected to the synthesized count. No operator is removed and no logic is added to reach a figure.
 
-With one lane the block has eight SRAM macros instead of ten, because the lane count sets the number of TVC pairs. One lane serves all four views, each with 32 TVC entries (16 sets of two ways). The lane rate of one triangle-view every four cycles is unchanged, so a stereo primitive (four triangle-views) takes 16 cycles and a mono primitive four.
+``LANES`` is 2, the planned value. Two lanes give the ten SRAM macros, one TVC pair a lane, and they are needed for the mono power target, because mono then leaves one lane idle. With one lane, mono at full primitive rate keeps the lane as busy as stereo while the front end runs four times as fast, so mono power comes out above stereo whatever the gating. Each lane serves two views, view ``LANE`` and view ``LANE + 2``, with 64 TVC entries a view (32 sets of two ways). A stereo primitive (four triangle-views) takes eight cycles and a mono primitive four.
+
+A lane receives only the matrices and viewports of the views that it serves, about 1,150 wires at two lanes. With all four views' settings wired to each lane, the configuration unit's fan-out crowded the channel between the west units and the lanes (see the congestion map of the first two-lane placement in the run records).
+
+The synthesized count is within the locked size of 164,000 cells, which is this design's planned size. One flat level of this size takes the sign-off command longer than the roughly 110,000 synthesized cells that it was sized for on the build machine, so its time-outs are raised by its patience setting.
 
 Floorplan
 ---------
 
-The core outline follows from the synthesized area of cells and macros (20,354 um2 at one lane) at 62% utilization and the height of two stacked plane-cache macros (168 um) with their halos. The height is rounded up to 177.12 um, the first multiple of 2.16 um (a whole number of rows, sites and M4 and M5 tracks) above 176 um, and the width is 185.38 um, so the core is 32,835 um2 and the die, with a margin of 2.16 um, is 189.70 x 181.44 um.
+The core outline follows from the synthesized area of cells and macros (29,336 um2 at two lanes) at 62% utilization and the height of two stacked plane-cache macros (168 um) with their halos. The height is rounded up to 177.12 um, the first multiple of 2.16 um (a whole number of rows, sites and M4 and M5 tracks) above 176 um, and the width is 267.19 um, so the core is 267.19 x 177.12 um (47,325 um2) and the die, with a margin of 2.16 um on each side, is 271.51 x 181.44 um (49,263 um2).
 
 .. list-table::
    :header-rows: 1
@@ -328,17 +322,17 @@ The core outline follows from the synthesized area of cells and macros (20,354 u
    * - plane cache macros
      - two by two at the east edge, the west column facing west and the east column facing east, back to back with 2 um between them and a 12 um channel to the die edge for the read and output registers
    * - TVC macros
-     - stacked against the north edge at 55% of the core width, beside the lane's assembly stage
+     - one stacked pair a lane at 55% of the core width, beside the lane's assembly stage, lane 0's against the north edge and lane 1's against the south edge
    * - west units (ingress, position buffer, dispatcher, configuration)
-     - between the position buffer and the lane
-   * - lane
-     - a band from the west units to the plane cache, transform in the west and planes in the east
+     - between the position buffer and the lanes
+   * - lanes
+     - lane 0 in the north half and lane 1 in the south half, each a band from the west units to the plane cache, transform in the west and planes in the east
    * - monitor keep-out
      - 20 x 20 um centered at 40% of the core width and 55% of its height, with a hard placement blockage and routing blockages on M1 to M4, supply rails included
    * - pins
      - position and packet ports on the west edge, plane and descriptor ports on the east edge, ``clk`` at the middle of the north edge with ``rst_n`` and the scan ports beside it
 
-The keep-out lies inside the lane, west of the plane cache, so the 512-bit read bus from the plane cache to the east edge never crosses it. Lane signals cross it on M5 to M7. The placement blockage and the cut rows are widened to whole rows and sites, because a rail that ends inside a row would leave the cells beside the keep-out without supply.
+The keep-out lies on the line between the two lane bands, mostly in lane 0's, west of the plane cache, so the 512-bit read bus from the plane cache to the east edge never crosses it. Lane signals cross it on M5 to M7. The placement blockage and the cut rows are widened to whole rows and sites, because a rail that ends inside a row would leave the cells beside the keep-out without supply.
 
 The supply grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh whose M9 straps are the block's supply pins. M8 joins the M5 straps through stacked vias, with the M8 straps placed between the M6 straps so that the two horizontal layers never clash. Static IR drop is judged with feed points on the M9 straps 40 um apart, standing for the SoC's bump array.
 

@@ -11,20 +11,23 @@ set cells 0
 set physical 0
 set macros 0
 set area 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set size [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     incr macros
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
     incr physical
   } else {
     incr cells
+    set cell_area [expr {$cell_area + $size}]
   }
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {$area + $size}]
 }
 set core [$block getCoreArea]
-tell [format "cells %d, taps and end caps %d, macros %d, utilization %.1f%%" $cells $physical $macros \
-  [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
+tell [format "cells %d, taps and end caps %d, macros %d, utilization %.1f%%, cell area %.0f um2" $cells $physical $macros \
+  [expr {100.0 * $area / ([$core dx] * double([$core dy]))}] [expr {$cell_area / $dbu / $dbu}]]
 
 # summary
 set corners [lmap scene [sta::scenes] {$scene name}]

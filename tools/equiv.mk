@@ -50,8 +50,8 @@ $(EQUIV_DIR)/%.v: $(BUILD)/%.odb flow/write_netlist.tcl
 
 # Inputs are linked into a folder below the one the checker runs in, which it requires. The scan
 # outputs come off the netlist as off the reference, and scan_en is held low.
-# An x of the reference may take any value where its findings name x, undriven or a case pragma,
-# such as the reads past the end of the plane cache's write queue.
+# The proof takes no assumption on x: a reference whose findings name x, undriven or a case pragma
+# stops here, and the RTL is mended at the cause.
 equiv: $(NETLIST_TO_CHECK) $(EQUIV_DIR)/reference/ref.v $(EQUIV_DIR)/synth/stages/ladder.txt
 	@rm -rf $(EQUIV_RUN)
 	@mkdir -p $(EQUIV_RUN)/in
@@ -61,9 +61,9 @@ equiv: $(NETLIST_TO_CHECK) $(EQUIV_DIR)/reference/ref.v $(EQUIV_DIR)/synth/stage
 	  $(NETLIST_TO_CHECK) > $(EQUIV_RUN)/in/net.v
 	@if grep -qE '^[[:space:]]*output .*\b$(SCAN_OUTPUT);' $(EQUIV_RUN)/in/net.v; then \
 	  echo "equiv: $(SCAN_OUTPUT) is still an output of $(NETLIST_TO_CHECK)"; exit 1; fi
-	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/reference/findings.txt; then \
-	  golden_x=dont_care; else golden_x=free; fi; \
-	{ echo "input_paths:"; \
+	@if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/reference/findings.txt; then \
+	  echo "equiv: the reference holds the findings above"; exit 1; fi
+	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
@@ -71,7 +71,7 @@ equiv: $(NETLIST_TO_CHECK) $(EQUIV_DIR)/reference/ref.v $(EQUIV_DIR)/synth/stage
 	  echo "liberty_files:"; \
 	  printf "  - '%s'\n" $(EQUIV_LIBS); \
 	  echo "mode: replace"; \
-	  echo "golden_x: $$golden_x"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(EQUIV_CLOCKS)]"; \
 	  echo "constants: {$(SCAN_ENABLE): 0}"; \

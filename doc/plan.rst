@@ -303,14 +303,14 @@ A lane holds thirteen FP32 multipliers of about 2,000 cells and eight adders of 
 
 ``LANES`` is 2, the planned value. Two lanes give the ten SRAM macros, one TVC pair a lane, and they are needed for the mono power target, because mono then leaves one lane idle. With one lane, mono at full primitive rate keeps the lane as busy as stereo while the front end runs four times as fast, so mono power comes out above stereo whatever the gating. Each lane serves two views, view ``LANE`` and view ``LANE + 2``, with 64 TVC entries a view (32 sets of two ways). A stereo primitive (four triangle-views) takes eight cycles and a mono primitive four.
 
-A lane receives only the matrices and viewports of the views that it serves, about 1,150 wires at two lanes. With all four views' settings wired to each lane, the configuration unit's fan-out crowded the channel between the west units and the lanes (see the congestion map of the first two-lane placement in the run records).
+A lane receives only the matrices and viewports of the views that it serves, 692 bits a view, so 1,388 wires a lane with the tile size and cull mode (2,776 in all, against 5,544 with every view's settings wired to each lane). With all four views' settings wired to each lane, the configuration unit's fan-out crowded the channel between the west units and the lanes (see the congestion map of the first two-lane placement in the run records).
 
 The synthesized count is within the locked size of 164,000 cells, which is this design's planned size. One flat level of this size takes the sign-off command longer than the roughly 110,000 synthesized cells that it was sized for on the build machine, so its time-outs are raised by its patience setting.
 
 Floorplan
 ---------
 
-The core outline follows from the synthesized area of cells and macros (29,336 um2 at two lanes) at 62% utilization and the height of two stacked plane-cache macros (168 um) with their halos. The height is rounded up to 177.12 um, the first multiple of 2.16 um (a whole number of rows, sites and M4 and M5 tracks) above 176 um, and the width is 267.19 um, so the core is 267.19 x 177.12 um (47,325 um2) and the die, with a margin of 2.16 um on each side, is 271.51 x 181.44 um (49,263 um2).
+The core outline follows from the synthesized area of cells and macros (29,336 um2 at two lanes, before the scan flip-flops replace the plain ones) at 62% utilization and the height of two stacked plane-cache macros (168 um) with their halos. The height is rounded up to 177.12 um, the first multiple of 2.16 um (a whole number of rows, sites and M4 and M5 tracks) above 176 um, and the width is 267.19 um, so the core is 267.19 x 177.12 um (47,325 um2) and the die, with a margin of 2.16 um on each side, is 271.51 x 181.44 um (49,263 um2). The scan flip-flops add 0.073 um2 each, and with buffering the placed design stands at about 69.5% (run r07). The floorplan covers one and two lanes, because a third lane's TVC pair does not fit one column at this height.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,7 @@ The core outline follows from the synthesized area of cells and macros (29,336 u
    * - position buffer macros
      - west edge, stacked and centered, pins facing east
    * - plane cache macros
-     - two by two at the east edge, the west column facing west and the east column facing east, back to back with 2 um between them and a 12 um channel to the die edge for the read and output registers
+     - two by two at the east edge, the west column facing west and the east column facing east, back to back about 2.3 um apart, with a 12 um channel to the die edge for the output registers
    * - TVC macros
      - one stacked pair a lane at 55% of the core width, beside the lane's assembly stage, lane 0's against the north edge and lane 1's against the south edge
    * - west units (ingress, position buffer, dispatcher, configuration)
@@ -330,7 +330,7 @@ The core outline follows from the synthesized area of cells and macros (29,336 u
    * - monitor keep-out
      - 20 x 20 um centered at 40% of the core width and 55% of its height, with a hard placement blockage and routing blockages on M1 to M4, supply rails included
    * - pins
-     - position and packet ports on the west edge, plane and descriptor ports on the east edge, ``clk`` at the middle of the north edge with ``rst_n`` and the scan ports beside it
+     - position and packet ports on the west edge, plane and descriptor ports on the east edge, ``clk`` at the middle of the north edge with ``rst_n`` and ``scan_en`` beside it, and each chain's ``scan_in`` and ``scan_out`` pair above its sixteenth of the core width
 
 The keep-out lies on the line between the two lane bands, mostly in lane 0's, west of the plane cache, so the 512-bit read bus from the plane cache to the east edge never crosses it. Lane signals cross it on M5 to M7. The placement blockage and the cut rows are widened to whole rows and sites, because a rail that ends inside a row would leave the cells beside the keep-out without supply.
 
@@ -397,7 +397,7 @@ Every register at a port sits beside its pin, and each budget counts from the me
      - 874 ps
      - the read registers to the output register at the east edge, across at most the width of the plane-cache block
 
-The enable of every clock gate comes from registers of its own group (the stage valid bit and the lane's registered hold bit), so it has the whole cycle less the gate's earlier clock, which is the insertion delay from the gate to its flip-flops (about 30 ps). No port signal reaches a clock gate in the cycle in which it arrives.
+A stage gate's enable comes from registers of its own group (the stage valid bit and the lane's registered hold bit), so it has the whole cycle less the gate's earlier clock, which is the insertion delay from the gate to its flip-flops (about 30 ps). The lane gate and the beat gate are the exception. Their enables take ``beat_valid`` from the dispatcher, which sits in the west strip up to about 100 um from lane 1's gate, and the lane gate drives its whole band, so its clock is about 200 ps earlier than its flip-flops'. That leaves about 901 - 27 - 200 = 674 ps less the gate's setup, and on the first two-lane layout (run r07) the two lane gates' enables kept 140 and 146 ps of slack at SS, their worst paths starting at the lane's registered hold bit. No port signal reaches a clock gate in the cycle in which it arrives.
 
 Power
 -----

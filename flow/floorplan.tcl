@@ -99,6 +99,13 @@ foreach inst [macros_under $::env(TVC_MACROS)] {
 }
 set lane_count [dict size $lanes]
 set band [expr {$core_height / $lane_count}]
+
+# one column of TVC pairs holds two lanes at this height; the pairs of a third lane would overlap
+lassign [macro_size [lindex [dict get $lanes 0] 0]] width height
+set stacks [expr {$lane_count * [llength [dict get $lanes 0]] * $height}]
+if {$lane_count > 2 || $stacks > $core_height} {
+  error "floorplan: $lane_count lanes of TVC pairs need $stacks um of one column, the plan covers one and two lanes"
+}
 set tvc_x [snap [expr {$core_x0 + $::env(TVC_ACROSS) * $core_width}] $grid_x]
 dict for {lane pair} $lanes {
   lassign [macro_size [lindex $pair 0]] width height

@@ -18,12 +18,13 @@ foreach inst [$block getInsts] {
     dict set area lanes [expr {[dict get $area lanes] + [cell_area $inst]}]
     continue
   }
+  # cells of no unit (top-level glue and the reset synchronizer) count to the west strip
   set unit [lindex [split $name .] 0]
-  foreach zone {west east} {
-    if {$unit in $::env([string toupper $zone]_UNITS)} {
-      dict set area $zone [expr {[dict get $area $zone] + [cell_area $inst]}]
-    }
+  set zone west
+  if {$unit in $::env(EAST_UNITS)} {
+    set zone east
   }
+  dict set area $zone [expr {[dict get $area $zone] + [cell_area $inst]}]
 }
 
 # lane bands run from the west units to the plane cache. The west units and what the plane cache's

@@ -39,7 +39,7 @@ The look-ahead route is ``make congestion`` (global routing of the detailed plac
 .. image:: r07_congestion_after.png
    :width: 45%
 
-Before the change, the edges over capacity gather in the channel between the configuration unit and the two transform units, where 2 x 2,300 setting wires leave the configuration registers. After it, the few edges left are scattered at macro corners and at the plane cache, and the full global route ends with no overflow. The placed WNS is lower after the change, and the cause was not traced; the routed layout below closes setup.
+Before the change, the edges over capacity gather in the channel between the configuration unit and the two transform units, where 2 x 2,772 setting wires leave the configuration registers (2 x 1,388 after the change). After it, the few edges left are scattered at macro corners and at the plane cache, and the full global route ends with no overflow. The placed WNS is lower after the change, and the cause was not traced; the routed layout below closes setup.
 
 First two-lane route
 --------------------

@@ -19,8 +19,9 @@ package tsu_pkg;
     return (4 + lanes - 1) / lanes;
   endfunction
 
-  function automatic int view_slot(input logic [1:0] view, input int lanes);
-    return int'(view) / lanes;
+  // The view enters as an int: Verilator sign-extends int'() of a two-bit argument inside the division.
+  function automatic int view_slot(input int view, input int lanes);
+    return view / lanes;
   endfunction
 
 endpackage

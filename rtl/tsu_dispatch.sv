@@ -477,8 +477,10 @@ module tsu_dispatch #(
       view_todo_q <= view_todo_q & ~view_done;
       view_first_q <= view_first_q & ~view_started;
       for (int l = 0; l < LANES; l++) begin
-        if (load[l] & load_new[l]) begin
-          new_left_q[load_view[l]][load_corner[l]] <= 1'b0;
+        for (int c = 0; c < 3; c++) begin
+          if (load[l] & load_new[l] & (load_corner[l] == 2'(c))) begin
+            new_left_q[load_view[l]][c] <= 1'b0;
+          end
         end
       end
     end
@@ -498,7 +500,16 @@ module tsu_dispatch #(
   assign read_pick_mask = cur_load ? read_mask : reads_left_q;
   assign read_issue = |read_pick_mask;
   assign read_corner = read_pick_mask[0] ? 2'd0 : (read_pick_mask[1] ? 2'd1 : 2'd2);
-  assign read_index = cur_load ? fetch_index_q[read_corner] : cur_index_q[read_corner];
+
+  // corner reads go through a loop, so that the unused corner code 3 reads zero
+  always_comb begin
+    read_index = '0;
+    for (int c = 0; c < 3; c++) begin
+      if (read_corner == 2'(c)) begin
+        read_index = cur_load ? fetch_index_q[c] : cur_index_q[c];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -587,6 +598,7 @@ module tsu_dispatch #(
     for (int l = 0; l < LANES; l++) begin
       logic found;
       logic [2:0] left;
+      logic corner_ready;
       found = 1'b0;
       load_view[l] = 2'd0;
       for (int v = 3; v >= 0; v--) begin
@@ -599,7 +611,13 @@ module tsu_dispatch #(
       load_new[l] = |left;
       load_corner[l] = left[0] ? 2'd0 : (left[1] ? 2'd1 : 2'd2);
       load_last[l] = (left & (left - 3'd1)) == 3'b000;
-      load[l] = found & ~pending_q[l] & (~load_new[l] | pos_ready_q[load_corner[l]]);
+      corner_ready = 1'b0;
+      for (int c = 0; c < 3; c++) begin
+        if (load_corner[l] == 2'(c)) begin
+          corner_ready = pos_ready_q[c];
+        end
+      end
+      load[l] = found & ~pending_q[l] & (~load_new[l] | corner_ready);
       if (load[l]) begin
         view_started[load_view[l]] = 1'b1;
         if (load_last[l]) begin
@@ -622,6 +640,19 @@ module tsu_dispatch #(
     logic [20:0] hit_addr_q;
     logic [10:0] layer_q;
     logic issue;
+    logic [127:0] corner_pos;
+    logic [6:0] corner_addr;
+
+    always_comb begin
+      corner_pos = '0;
+      corner_addr = '0;
+      for (int c = 0; c < 3; c++) begin
+        if (load_corner[l] == 2'(c)) begin
+          corner_pos = pos_q[c];
+          corner_addr = cur_addr_q[load_view[l]][c];
+        end
+      end
+    end
 
     clock_gate u_beat_gate (
       .clk     (clk),
@@ -636,8 +667,8 @@ module tsu_dispatch #(
       last_q <= load_last[l];
       new_q <= load_new[l];
       corner_q <= load_corner[l];
-      pos_beat_q <= pos_q[load_corner[l]];
-      new_addr_q <= cur_addr_q[load_view[l]][load_corner[l]];
+      pos_beat_q <= corner_pos;
+      new_addr_q <= corner_addr;
       hit_q <= view_first_q[load_view[l]] ? cur_hit_q[load_view[l]] : 3'b000;
       hit_addr_q <= {cur_addr_q[load_view[l]][2], cur_addr_q[load_view[l]][1], cur_addr_q[load_view[l]][0]};
       layer_q <= cur_layer_q;

@@ -20,8 +20,8 @@ package tsu_pkg;
   endfunction
 
   // The view enters as an int: Verilator sign-extends int'() of a two-bit argument inside the division.
-  function automatic int view_slot(input int view, input int lanes);
-    return view / lanes;
+  function automatic logic [1:0] view_slot(input int view, input int lanes);
+    return 2'(view / lanes);
   endfunction
 
 endpackage

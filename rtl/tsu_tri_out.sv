@@ -75,9 +75,11 @@ module tsu_tri_out #(
     any_ready = 1'b0;
     grant = '0;
     for (int step = LANES - 1; step >= 0; step--) begin
-      if (count_q[(int'(first_q) + step) % LANES] != 3'd0) begin
-        any_ready = 1'b1;
-        grant = 2'((int'(first_q) + step) % LANES);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == (int'(first_q) + step) % LANES && count_q[lane] != 3'd0) begin
+          any_ready = 1'b1;
+          grant = 2'(lane);
+        end
       end
     end
     grant_next = grant == 2'(LANES - 1) ? 2'd0 : grant + 2'd1;

@@ -1,4 +1,8 @@
 SYNTH_SCRIPT = tools/synth.tcl
+
+# Hold repair on routed wires pads only the ends that miss the margin. By default the router's repair
+# also keeps slack in hand at ends that already meet it, which added about 2,600 buffers a stage.
+export HOLD_REPAIR_FLAGS = -hold_missed_only
 SYNTH_EFFORT ?= medium
 
 # $(1) stage, $(2) further environment
@@ -40,13 +44,13 @@ $(BUILD)/global_place.odb: $(BUILD)/stamps/global_place.sha
 	$(call layout_step,global_place,INPUT_DB=$(BUILD)/scan_swap.odb)
 
 $(BUILD)/scan_stitch.odb: $(BUILD)/stamps/scan_stitch.sha
-	$(call layout_step,scan_stitch,INPUT_DB=$(BUILD)/global_place.odb CHAINS_FILE=$(BUILD)/scan_chains.txt)
+	$(call layout_step,scan_stitch,INPUT_DB=$(BUILD)/global_place.odb)
 
 $(BUILD)/detail_place.odb: $(BUILD)/stamps/detail_place.sha
 	$(call layout_step,detail_place,INPUT_DB=$(BUILD)/scan_stitch.odb)
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts.sha
-	$(call layout_step,cts,INPUT_DB=$(BUILD)/detail_place.odb CORNERS="slow fast")
+	$(call layout_step,cts,INPUT_DB=$(BUILD)/detail_place.odb CORNERS="slow fast" CHAINS_FILE=$(BUILD)/scan_chains.txt)
 
 $(BUILD)/global_route.odb: $(BUILD)/stamps/global_route.sha
 	$(call layout_step,global_route,INPUT_DB=$(BUILD)/cts.odb CORNERS="slow fast" CLOCK_TREE_BUILT=1)
@@ -79,15 +83,56 @@ $(BUILD)/reports/final_func_checks.txt: $(BUILD)/stamps/final_func.sha
 $(BUILD)/reports/final_shift_checks.txt: $(BUILD)/stamps/final_shift.sha
 	$(call session_step,final_shift,flow/final_timing.tcl,$(FINAL_TIMING) MODE=shift SDC_FILE=$(SHIFT_SDC_FILE))
 
-# one corner a session
-VIEW_SESSION = INPUT_DB=$(BUILD)/final.odb SPEF_FILE=$(FINAL)/$(DESIGN_NAME).spef CLOCK_TREE_BUILT=1 \
-  SDC_FILE=$(VIEWS)/$(DESIGN_NAME).sdc VIEWS_DIR=$(VIEWS)
+# views of the final layout: a timing model a corner, each in a session of its own
+VIEW_SESSION = INPUT_DB=$(BUILD)/final.odb SPEF_FILE=$(FINAL)/$(DESIGN_NAME).spef CLOCK_TREE_BUILT=1
 
-$(VIEWS)/$(DESIGN_NAME)_slow.lib: $(BUILD)/stamps/views_slow.sha
-	$(call session_step,views_slow,flow/views.tcl,$(VIEW_SESSION) CORNERS=slow ABSTRACT_LEF=1)
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/stamps/views_%.sha
+	@mkdir -p $(@D)
+	$(call session_step,views_$*,flow/views.tcl,$(VIEW_SESSION) SDC_FILE=$(MODEL_SDC) CORNERS=$* \
+	  VIEW_LIBERTY=$@ PORT_TIMING=$(BUILD)/reports/views_$*_ports.txt)
 
-$(VIEWS)/$(DESIGN_NAME)_fast.lib: $(BUILD)/stamps/views_fast.sha
-	$(call session_step,views_fast,flow/views.tcl,$(VIEW_SESSION) CORNERS=fast)
+$(VIEWS)/$(DESIGN_NAME).lef: $(BUILD)/stamps/views_abstract.sha
+	@mkdir -p $(@D)
+	$(call session_step,views_abstract,flow/view_abstract.tcl,INPUT_DB=$(BUILD)/final.odb VIEW_LEF=$@ ABSTRACT_SYMMETRY="$(ABSTRACT_SYMMETRY)")
+
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(BUILD)/stamps/views_%_sdc.sha
+	@mkdir -p $(@D)
+	$(call session_step,views_$*_sdc,flow/view_sdc.tcl,$(VIEW_SESSION) CORNERS="slow fast" SDC_FILE=$(MODE_SDC_$*) VIEW_SDC=$@)
+
+# read-back of the views: the abstract in the router, timing views in OpenSTA, layout in KLayout
+# $(1) name, $(2) script, $(3) environment
+define sta_step
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "$(1): sta $(2)"
+	@env $(3) sta -no_init -no_splash -exit $(2) > $(BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(BUILD)/reports/views_lef.txt: $(VIEWS)/$(DESIGN_NAME).lef flow/view_check_lef.tcl
+	$(call session_step,views_lef,flow/view_check_lef.tcl,VIEW_LEF=$< REPORT_FILE=$@)
+
+$(BUILD)/reports/views_%_liberty.txt: $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME)_func.sdc \
+  $(FINAL)/$(DESIGN_NAME).def flow/view_check_liberty.tcl
+	$(call sta_step,views_$*_liberty,flow/view_check_liberty.tcl,VIEW_LIBERTY=$< PORT_TIMING=$(BUILD)/reports/views_$*_ports.txt \
+	  VIEW_NETLIST=$(VIEWS)/$(DESIGN_NAME).v VIEW_SDC=$(VIEWS)/$(DESIGN_NAME)_func.sdc LAYOUT_DEF=$(FINAL)/$(DESIGN_NAME).def \
+	  PORT_GROUPS="$(VIEW_PORT_GROUPS)" ARC_TOLERANCE=$(VIEW_ARC_TOLERANCE) REPORT_FILE=$@)
+
+$(BUILD)/reports/views_netlist.txt: $(VIEWS)/$(DESIGN_NAME).v $(VIEW_SPEFS) $(VIEW_SDCS) flow/view_check_netlist.tcl
+	$(call sta_step,views_netlist,flow/view_check_netlist.tcl,LIBERTY_FILES="$(SLOW_LIB_FILES) $(ADDITIONAL_LIBS)" \
+	  VIEW_NETLIST=$< VIEW_SPEFS="$(VIEW_SPEFS)" VIEW_SDCS="$(VIEW_SDCS)" REPORT_FILE=$@)
+
+$(BUILD)/reports/views_layout.txt: $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef $(FINAL)/$(DESIGN_NAME).def flow/view_check_layout.py
+	@echo "views_layout: KLayout flow/view_check_layout.py"
+	@cmp $(VIEWS)/$(DESIGN_NAME).gds $(FINAL)/$(DESIGN_NAME).gds
+	@$(PYTHON_EXE) flow/view_check_layout.py --gds $< --lef $(VIEWS)/$(DESIGN_NAME).lef --def $(FINAL)/$(DESIGN_NAME).def \
+	  --tech-lef $(TECH_LEF) --tech $(KLAYOUT_TECH) --top $(DESIGN_NAME) --top-signal-layer $(MAX_ROUTING_LAYER) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' > $(BUILD)/logs/views_layout.log 2>&1 || { tail -30 $(BUILD)/logs/views_layout.log; exit 1; }
+	@cp $(BUILD)/logs/views_layout.log $@
+
+# scan chain definitions traced in the final database
+$(VIEWS)/$(DESIGN_NAME)_chains.txt: $(BUILD)/stamps/chains.sha
+	@mkdir -p $(@D)
+	$(call session_step,chains,flow/write_chains.tcl,INPUT_DB=$(BUILD)/final.odb CHAINS_FILE=$@)
 
 # GDS merged by KLayout, picture by OpenROAD
 PYTHON_EXE ?= python3
@@ -106,7 +151,7 @@ $(FINAL)/layout.png: $(FINAL)/$(DESIGN_NAME).def flow/layout_image.tcl
 	  > $(BUILD)/logs/layout_image.log 2>&1 || { tail -30 $(BUILD)/logs/layout_image.log; exit 1; }
 
 $(BUILD)/%.def: $(BUILD)/%.odb ;
-$(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb ;
+$(BUILD)/scan_chains.txt: $(BUILD)/cts.odb ;
 
 # look-ahead global route of the placed design, for its congestion map
 $(BUILD)/reports/congestion.rpt: $(BUILD)/detail_place.odb flow/congestion.tcl

@@ -9,10 +9,16 @@ NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
 LAYOUT_COMMON = flow/open.tcl $(SDC_FILE)
 FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
+MODEL_SDC = $(BUILD)/model_func.sdc
+
+# the abstract may be flipped about the x axis (MX) but never about the y axis, which would turn the
+# west ports east
+ABSTRACT_SYMMETRY = X
 
 CHECK_LAYOUT = $(FINAL)/$(DESIGN_NAME).def
 CHECK_SPEF = $(FINAL)/$(DESIGN_NAME).spef
 CHECK_SCAN_LAYOUT = $(FINAL)/$(DESIGN_NAME).def
+CHECK_CHAINS = $(VIEWS)/$(DESIGN_NAME)_chains.txt
 
 include tools/flow.mk
 include tools/equiv.mk
@@ -49,8 +55,8 @@ SCAN_SETTINGS = $(LAYOUT_SETTINGS) SCAN_FLOP_MAP SCAN_ENABLE SCAN_CHAINS SCAN_SY
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_DENSITY GPL_SEED WEST_UNITS EAST_UNITS POSITION_MACROS CACHE_MACROS PLANE_CACHE_CHANNEL MACRO_ROWS_HALO_X MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_CORES
 TIMING_SETTINGS = $(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN NUM_CORES
-CTS_SETTINGS = $(TIMING_SETTINGS) CLOCK_BUFFERS CLOCK_MAX_SKEW SCAN_ENABLE
-ROUTE_SETTINGS = $(TIMING_SETTINGS) SCAN_ENABLE
+CTS_SETTINGS = $(TIMING_SETTINGS) CLOCK_BUFFERS CLOCK_MAX_SKEW SCAN_ENABLE SCAN_CHAINS SCAN_SYNC_FIRST
+ROUTE_SETTINGS = $(TIMING_SETTINGS) SCAN_ENABLE HOLD_REPAIR_FLAGS
 ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 FINAL_SETTINGS = $(ROUTE_SETTINGS) FILL_CELLS TAP_CELL_NAME
 GDS_SETTINGS = KLAYOUT_TECH TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_ALLOW_EMPTY DESIGN_NAME
@@ -63,7 +69,7 @@ $(eval $(call stamp,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl $(LAYOUT_COMMO
 $(eval $(call stamp,global_place,$(BUILD)/scan_swap.odb flow/global_place.tcl $(LAYOUT_COMMON),$(PLACE_SETTINGS)))
 $(eval $(call stamp,scan_stitch,$(BUILD)/global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON),$(SCAN_SETTINGS)))
 $(eval $(call stamp,detail_place,$(BUILD)/scan_stitch.odb flow/detail_place.tcl flow/report_timing.tcl $(LAYOUT_COMMON),$(PLACE_SETTINGS)))
-$(eval $(call stamp,cts,$(BUILD)/detail_place.odb flow/cts.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(CTS_SETTINGS)))
+$(eval $(call stamp,cts,$(BUILD)/detail_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_chains.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(CTS_SETTINGS)))
 $(eval $(call stamp,global_route,$(BUILD)/cts.odb flow/global_route.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,eco,$(BUILD)/detail_route.odb flow/eco.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(ECO_SETTINGS)))
@@ -71,8 +77,12 @@ $(eval $(call stamp,final,$(BUILD)/eco.odb flow/final.tcl $(LAYOUT_COMMON),$(FIN
 $(eval $(call stamp,final_func,$(BUILD)/final.odb flow/final_timing.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(TIMING_SETTINGS)))
 $(eval $(call stamp,final_shift,$(BUILD)/final.odb flow/final_timing.tcl flow/report_timing.tcl flow/open.tcl $(SHIFT_SDC_FILE),$(TIMING_SETTINGS)))
 $(eval $(call stamp,gds,$(FINAL)/$(DESIGN_NAME).def flow/def_to_gds.py,$(GDS_SETTINGS)))
-$(eval $(call stamp,views_slow,$(BUILD)/final.odb $(VIEWS)/$(DESIGN_NAME).sdc flow/views.tcl flow/open.tcl,$(TIMING_SETTINGS)))
-$(eval $(call stamp,views_fast,$(BUILD)/final.odb $(VIEWS)/$(DESIGN_NAME).sdc flow/views.tcl flow/open.tcl,$(TIMING_SETTINGS)))
+$(eval $(call stamp,views_slow,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef $(MODEL_SDC) flow/views.tcl flow/open.tcl,$(TIMING_SETTINGS)))
+$(eval $(call stamp,views_fast,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef $(MODEL_SDC) flow/views.tcl flow/open.tcl,$(TIMING_SETTINGS)))
+$(eval $(call stamp,views_abstract,$(BUILD)/final.odb flow/view_abstract.tcl flow/open.tcl,$(LAYOUT_SETTINGS) MAX_ROUTING_LAYER DESIGN_NAME ABSTRACT_SYMMETRY))
+$(eval $(call stamp,views_func_sdc,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef $(SDC_FILE) flow/view_sdc.tcl flow/open.tcl,$(TIMING_SETTINGS)))
+$(eval $(call stamp,views_shift_sdc,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef $(SHIFT_SDC_FILE) flow/view_sdc.tcl flow/open.tcl,$(TIMING_SETTINGS)))
+$(eval $(call stamp,chains,$(BUILD)/final.odb flow/write_chains.tcl flow/scan_chains.tcl,SCAN_CHAINS))
 
 synth: $(NETLIST) $(BUILD)/synth/units.txt
 floorplan: $(BUILD)/scan_swap.def
@@ -108,13 +118,38 @@ $(FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).sp
 $(FINAL)/feed_points.toml: $(FINAL)/$(DESIGN_NAME).def flow/feed_points.py flow/settings.mk
 	python3 flow/feed_points.py $< --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --step $(BUMP_POINT_STEP) > $@
 
-# timing views and abstract of the block; its constraints without the input drivers, which the models
-# would otherwise count into every arc
-views: $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib
-	cp $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).spef $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEWS)/
-	@ls $(VIEWS)
+# Hand-off views of the final layout, each read back once by the tool that takes it. ASAP7's
+# extraction rules hold one RC corner, so every sign-off corner gets the same parasitics.
+VIEW_SPEF_CORNERS = SS TT FF
+VIEW_MODES = func shift
+VIEW_SPEFS = $(foreach corner,$(VIEW_SPEF_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v) $(VIEW_SPEFS) $(VIEW_SDCS)
+VIEW_CHECKS = $(addprefix $(BUILD)/reports/views_,layout.txt lef.txt slow_liberty.txt fast_liberty.txt netlist.txt)
+MODE_SDC_func = $(SDC_FILE)
+MODE_SDC_shift = $(SHIFT_SDC_FILE)
 
-$(VIEWS)/$(DESIGN_NAME).sdc: $(SDC_FILE)
+# scan chain definitions traced in the final database
+SCAN_VIEWS = $(VIEWS)/$(DESIGN_NAME)_chains.txt
+
+# models against the block's own timing: the port groups shown, and the largest gap allowed in ps
+VIEW_PORT_GROUPS = pos_ prim_ plane_ tri_
+VIEW_ARC_TOLERANCE = 2
+
+views: $(VIEW_FILES) $(SCAN_VIEWS) $(VIEW_CHECKS)
+	@ls -l $(VIEW_FILES) $(SCAN_VIEWS)
+
+$(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).v: $(VIEWS)/%: $(FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME)_%.spef: $(FINAL)/$(DESIGN_NAME).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The models' constraints leave out the input drivers, which the models would otherwise count into
+# every arc.
+$(MODEL_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -131,9 +166,10 @@ signoff: final views
 	python3 checks/own_checks.py --pending signoff/pending $(OWN_CHECKS)
 
 CHECK_INPUTS = --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place.def --chains $(BUILD)/scan_chains.txt \
+  --scan-layout $(BUILD)/cts.def \
   --settings flow/settings.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-check: $(BUILD)/detail_place.def $(BUILD)/scan_chains.txt
+check: $(BUILD)/detail_place.def $(BUILD)/cts.def $(BUILD)/scan_chains.txt
 	python3 flow/check_floorplan.py $(CHECK_INPUTS)
 	python3 flow/test_check_floorplan.py $(CHECK_INPUTS)
 

@@ -164,6 +164,9 @@ check-selftest: $(CELL_FLAVOURS)
 	@$(call sim_bench,tests/checks/scan_pair.v checks/scan_shift_tb.sv,scan_shift_tb,+chains=$(CHECKS_SELFTEST)/scan_good.table,$(CHECKS_SELFTEST)/scan_good.log)
 	@grep "SCAN PASS" $(CHECKS_SELFTEST)/scan_good.log
 	$(call expect_failure,scan chain definitions that miss a flip-flop,python3 checks/scan_shift.py --count 2 tests/checks/scan_pair.v tests/checks/scan_pair_short.txt $(CHECKS_SELFTEST)/scan_short.table,in no chain)
+	$(call expect_failure,scan chain definitions out of order,python3 checks/scan_shift.py --count 2 tests/checks/scan_pair.v tests/checks/scan_pair_swapped.txt $(CHECKS_SELFTEST)/scan_swapped.table,stage 0 is first.a in the netlist)
+	$(call expect_failure,scan chain definitions with a stage of the wrong polarity,python3 checks/scan_shift.py --count 2 tests/checks/scan_pair.v tests/checks/scan_pair_flipped.txt $(CHECKS_SELFTEST)/scan_flipped.table,takes the true value)
 	$(call expect_failure,scan shift through a chain of the wrong length,$(call sim_bench,tests/checks/scan_pair.v checks/scan_shift_tb.sv,scan_shift_tb,+chains=tests/checks/scan_pair_long.table,$(CHECKS_SELFTEST)/scan_long.log),SCAN FAIL,$(CHECKS_SELFTEST)/scan_long.log)
+	$(call expect_failure,scan shift with the wrong polarity at scan_out,$(call sim_bench,tests/checks/scan_pair.v checks/scan_shift_tb.sv,scan_shift_tb,+chains=tests/checks/scan_pair_polarity.table,$(CHECKS_SELFTEST)/scan_polarity.log),SCAN FAIL,$(CHECKS_SELFTEST)/scan_polarity.log)
 	$(call expect_failure,scan shift without chain definitions,python3 checks/scan_shift.py tests/checks/scan_pair.v $(CHECKS_SELFTEST)/none.txt $(CHECKS_SELFTEST)/none.table,missing chain definitions)
 	@echo "selftest: every check fails on its bad input"

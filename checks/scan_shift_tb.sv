@@ -49,9 +49,9 @@ module scan_shift_tb;
 
   always #(HALF_PERIOD) clk = ~clk;
 
-  // chain table by port
+  // chain table by port: length and the polarity at scan_out against the data at scan_in
   int  length [PORTS];
-  bit  inverting [PORTS];
+  bit  inverted [PORTS];
   bit  used [PORTS];
   int  longest = 0;
   int  chains = 0;
@@ -76,7 +76,7 @@ module scan_shift_tb;
       end
       used[index] = 1'b1;
       length[index] = stages;
-      inverting[index] = flag != 0;
+      inverted[index] = flag != 0;
       chains++;
       if (stages > longest) longest = stages;
     end
@@ -113,7 +113,7 @@ module scan_shift_tb;
     for (int c = 0; c < PORTS; c++) begin
       if (used[c] && edges >= length[c]) begin
         logic expected;
-        expected = sent[c][edges - length[c]] ^ (inverting[c] & length[c][0]);
+        expected = sent[c][edges - length[c]] ^ inverted[c];
         compared[c]++;
         if (scan_out[c] !== expected) begin
           wrong[c]++;

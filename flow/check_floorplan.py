@@ -582,19 +582,26 @@ def check_supply(report, placed):
     report.check(wires <= SUPPLY_WIRE_LAYERS, f"supply wires on {sorted(wires - SUPPLY_WIRE_LAYERS)}")
 
 
-def check_chains(report, placed, chains_path, settings, masters):
+def read_chains(path):
     chains = []
-    with open(chains_path) as text:
+    with open(path) as text:
         for number, line in enumerate(text, 1):
-            header = re.match(r"^chain (\d+) (scan_in\[\d+\]) (scan_out\[\d+\]) length (\d+) inverting$", line.rstrip("\n"))
-            member = re.match(r"^  (\S+)$", line.rstrip("\n"))
+            header = re.match(r"^chain (\d+) (scan_in\[\d+\]) (scan_out\[\d+\]) length (\d+) out (true|inverted)$", line.rstrip("\n"))
+            member = re.match(r"^  (true|inverted) (\S+)$", line.rstrip("\n"))
             if header:
                 chains.append({"index": int(header.group(1)), "in": header.group(2), "out": header.group(3),
-                               "length": int(header.group(4)), "cells": []})
+                               "length": int(header.group(4)), "out_inverted": header.group(5) == "inverted",
+                               "cells": [], "inverted": []})
             elif member and chains:
-                chains[-1]["cells"].append(member.group(1))
+                chains[-1]["inverted"].append(member.group(1) == "inverted")
+                chains[-1]["cells"].append(member.group(2))
             else:
-                raise CheckError(f"{chains_path}:{number}: unparsed line: {line.rstrip()}")
+                raise CheckError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+    return chains
+
+
+def check_chains(report, placed, chains_path, settings, masters):
+    chains = read_chains(chains_path)
     report.check(len(chains) == SCAN_CHAINS, f"{len(chains)} scan chains, {SCAN_CHAINS} planned")
     report.check(sorted(chain["index"] for chain in chains) == list(range(len(chains))), "chains are not numbered 0 to N-1")
     lengths = [len(chain["cells"]) for chain in chains]
@@ -631,33 +638,37 @@ def check_chains(report, placed, chains_path, settings, masters):
                 if master.get("pins", {}).get(pin) == "OUTPUT":
                     driver[net] = (unescape(instance), pin)
 
-    # buffers and inverter pairs that repair put in are passed through
+    # the driver of a net through buffers and inverters, and whether they invert
     def source(net):
         inverted = False
         for _ in range(64):
             if net not in driver:
-                return None
+                return None, inverted
             instance, pin = driver[net]
             if instance == "PIN":
-                return None if inverted else driver[net]
+                return driver[net], inverted
             master = placed["components"][names[instance]]["master"]
             if master.startswith("INV"):
                 inverted = not inverted
             elif not master.startswith(("BUF", "HB")):
-                return None if inverted else driver[net]
+                return driver[net], inverted
             net = pin_net.get((instance, "A"))
-        return None
+        return None, inverted
 
+    # each stage inverts, so the polarity at a scan input is the one before it, flipped by the
+    # stage and by every inverter on the way
     broken = 0
     for chain in chains:
-        previous = ("PIN", chain["in"])
-        for cell in chain["cells"]:
-            if source(pin_net.get((cell, "SI"))) != previous:
+        previous, polarity = ("PIN", chain["in"]), False
+        for cell, inverted in zip(chain["cells"], chain["inverted"]):
+            found, flipped = source(pin_net.get((cell, "SI")))
+            if found != previous or polarity != (inverted ^ flipped):
                 broken += 1
-            previous = (cell, "QN")
-        if source(pin_net.get(("PIN", chain["out"]))) != previous:
+            previous, polarity = (cell, "QN"), not inverted
+        found, flipped = source(pin_net.get(("PIN", chain["out"])))
+        if found != previous or polarity != (chain["out_inverted"] ^ flipped):
             broken += 1
-    report.check(broken == 0, f"{broken} scan connections do not follow the chain definitions")
+    report.check(broken == 0, f"{broken} scan connections or polarities do not follow the chain definitions")
     return lengths
 
 
@@ -666,6 +677,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the starting floorplan")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--chains", required=True, help="scan chain definitions")
+    parser.add_argument("--scan-layout", help="DEF whose scan chains the definitions describe (the placed design unless given)")
     parser.add_argument("--settings", required=True, help="flow settings (make syntax)")
     parser.add_argument("--lef", required=True, nargs="+", help="technology, cell and macro LEF files")
     arguments = parser.parse_args()
@@ -686,7 +698,8 @@ def main():
         check_pins(report, placed, scale)
         check_macros(report, placed, settings, core, masters, scale)
         check_supply(report, placed)
-        lengths = check_chains(report, placed, arguments.chains, settings, masters)
+        scan_layout = read_def(arguments.scan_layout, vias) if arguments.scan_layout else placed
+        lengths = check_chains(report, scan_layout, arguments.chains, settings, masters)
     except (OSError, CheckError, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1

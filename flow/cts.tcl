@@ -17,6 +17,10 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# scan chains by clock leaf, ahead of any repair
+source flow/scan_order.tcl
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 

@@ -30,7 +30,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 set scan_enable [get_ports $::env(SCAN_ENABLE)]
 unset_case_analysis $scan_enable
 set_false_path -from $scan_enable
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}$::env(HOLD_REPAIR_FLAGS)
 unset_path_exceptions -from $scan_enable
 set_case_analysis 0 $scan_enable
 

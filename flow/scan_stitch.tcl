@@ -67,10 +67,11 @@ proc free_port {name} {
   }
 }
 
-# Each chain takes a column of equal count. It runs down the west half of its column and back up
-# the east half, in strips of alternating direction, so that both ends lie at its pins on the north edge.
+# Chains by place alone, until the tree stage orders them again by clock leaf. Each chain takes a
+# column of equal count. It runs down the west half of its column and back up the east half, in
+# strips of alternating direction, so that both ends lie at its pins on the north edge.
 set flops [lsort -integer -index 0 $flops]
-set definitions {}
+set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
@@ -109,22 +110,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   free_port $out
   [$block findBTerm $out] connect $previous
 
-  lappend definitions [list $chain [llength $order] [lmap inst $order {$inst getName}]]
+  lappend lengths [llength $order]
 }
 
-# chain definitions: one header line a chain, then its flip-flops from scan_in to scan_out.
-# Every stage drives SI of the next from QN, so the chain inverts at each stage.
-set file [open $::env(CHAINS_FILE) w]
-foreach definition $definitions {
-  lassign $definition chain length names
-  puts $file "chain $chain scan_in\[$chain\] scan_out\[$chain\] length $length inverting"
-  foreach name $names {
-    puts $file "  [string map {\\ {}} $name]"
-  }
-}
-close $file
-
-set lengths [lmap definition $definitions {lindex $definition 1}]
 puts "scan stitch: $count flip-flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 
 write_db $::env(OUTPUT_DB)

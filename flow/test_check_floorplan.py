@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--scan-layout")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", required=True, nargs="+")
     arguments = parser.parse_args()
@@ -45,12 +46,16 @@ def main():
             return path
 
         def arguments_with(placed_path=arguments.placed, chains_path=arguments.chains, settings_path=arguments.settings):
-            return ["--floorplan", arguments.floorplan, "--placed", placed_path, "--chains", chains_path,
-                    "--settings", settings_path, "--lef"] + arguments.lef
+            scan = ["--scan-layout", arguments.scan_layout] if arguments.scan_layout else []
+            return ["--floorplan", arguments.floorplan, "--placed", placed_path, "--chains", chains_path] + scan + [
+                "--settings", settings_path, "--lef"] + arguments.lef
 
         lines = chains.split("\n")
         second = lines.index(next(line for line in lines if line.startswith("chain 1 ")))
         unbalanced = "\n".join(lines[:1] + lines[2:second + 1] + lines[1:2] + lines[second + 1:])
+        polarity, first = lines[1].split()
+        other = "true" if polarity == "inverted" else "inverted"
+        flipped = "\n".join(lines[:1] + [f"  {other} {first}"] + lines[2:])
         with open(arguments.settings) as text:
             settings = text.read()
 
@@ -60,6 +65,7 @@ def main():
             ("missing chain file", arguments_with(chains_path=os.path.join(folder, "none.txt")), 1, "No such file"),
             ("unparsed DEF line", arguments_with(placed_path=write("garbage.def", placed.replace("\nPINS ", "\nGARBAGE here ;\nPINS ", 1))), 1, "unparsed"),
             ("unbalanced chains", arguments_with(chains_path=write("chains.txt", unbalanced)), 1, "chain"),
+            ("stage polarity flipped", arguments_with(chains_path=write("flipped.txt", flipped)), 1, "polarities"),
             ("keep-out moved", arguments_with(settings_path=write("settings.mk", settings.replace("KEEPOUT_CENTER = 0.40 0.55", "KEEPOUT_CENTER = 0.50 0.55"))), 1, "KEEPOUT_CENTER"),
         ]
         failed = 0

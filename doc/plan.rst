@@ -339,32 +339,32 @@ The supply grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh whos
 Scan
 ~~~~
 
-Flip-flops are swapped for scan flip-flops (SDFH cells) after the floorplan and stitched into 16 chains by location after the first global placement. Each chain takes one column of the core and runs down and back up, so both of its ends lie near its north pins. The chains differ in length by at most one flip-flop, and none ends on the first stage of the reset synchronizer. The SRAM macros are not in the chains. ASAP7's SDFH cell has only an inverted output, so every stage of a chain inverts.
+Flip-flops are swapped for scan flip-flops (SDFH cells) after the floorplan and stitched into 16 chains by location after the first global placement, so that placement sees their wires. Once the clock tree is built, the chains are ordered again by clock leaf: each chain takes one column of the core and runs down its west half and back up its east half, taking the flip-flops of one leaf buffer or gate together, so that a hop between two flip-flops rarely crosses between leaves whose clocks differ. Both ends of a chain lie near its north pins. The chains differ in length by at most one flip-flop, and none ends on the first stage of the reset synchronizer. The SRAM macros are not in the chains. ASAP7's SDFH cell has only an inverted output, so every stage inverts. The chain definitions are traced from the final database and give each stage's polarity against the data at ``scan_in``.
 
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the middle of the north edge, and the farthest registers lie about 275 um away (95 um across and 180 um down). The longest branch passes both levels of gating. At SS the root and two trunk levels reach the lane gate in about 97 ps, the lane gate's output covers the lane (about 150 x 175 um) in five levels of 30 to 37 ps, about 160 ps, and the stage gate with its leaf buffers adds about 40 ps. The tree therefore aims at about 300 ps of insertion delay at SS, a third of the period, and pads the free branches to match. LVT clock buffers bring it to about 260 ps.
+The clock enters at the middle of the north edge, and the farthest registers, the port registers at the south-west and south-east corners, lie about 305 um away (130 um across and 178 um down). The longest branch passes both levels of gating. The root and trunk reach the two lane gates, one near the middle of each lane's band, and each lane gate covers its band of about 165 x 89 um ahead of the stage gates and their leaf buffers. The plan aimed at about 300 ps of insertion delay at SS, a third of the period, with the free branches padded to match. The two-lane layout comes out near 340 ps, with a trunk that also runs half the core's height down to lane 1's gate.
 
-The skew bound of 30 ps follows from the port registers, which must lie within 5% of the period (45 ps) of the mean arrival. It leaves 15 ps for routing and the ECO, and keeps the hold repair on scan paths small against the 8 ps hold uncertainty. The macro clock pins stay on the register tree, behind their own clock gates, and arrive about 13 ps after the mean of the registers.
+The skew bound of 30 ps follows from the port registers, which must lie within 5% of the period (45 ps) of the mean arrival. It leaves 15 ps for routing and the ECO, and keeps the hold repair on scan paths small against the 8 ps hold uncertainty. The macro clock pins stay on the register tree, behind their own clock gates.
 
-.. list-table:: Clock tree of the first routed layout
+.. list-table:: Clock tree of the two-lane layout (run r08)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - mean insertion delay
-     - 259 ps
-     - 154 ps
+     - 338 ps
+     - 203 ps
    * - spread over all registers
-     - 35 ps
-     - 27 ps
+     - 28.7 ps
+     - 23.7 ps
    * - largest clock-pin slew
-     - 46 ps
+     - 46.8 ps
      -
-   * - buffers, levels
-     - 1,115, 8 to 11
+   * - clock buffers
+     - 2,036, of which 1,662 drive leaves
      -
 
 Timing budgets

@@ -1,6 +1,6 @@
+import argparse
 import os
 import random
-import sys
 
 from model import tsu_model as tm
 from model.fp32 import NAN, NEG_INF, POS_INF, SIGN, f2b, snap
@@ -16,6 +16,7 @@ KIND_END = 0xF
 MONO = 0b0001
 STEREO = 0b1111
 POSITION_HALF = 32
+LANES = tm.LANES
 
 
 class Bits(int):
@@ -290,7 +291,8 @@ def case_tags():
     # every tag value meets every set, corner and way of the TVC, each followed by its neighbours at a
     # distance of one tag bit, which must miss, and by itself again, which must hit. anchors in the
     # opposite set stay cached and fill the other corners. the positions lie on bent rows and
-    # columns, so that no three of them are in line.
+    # columns, so that no three of them are in line. each set is tried in one view of every lane,
+    # taking the views of a lane in turn, so the case stays small and every lane is kept busy.
     case = Case("tags", "TVC tags of every set, corner and way against tags one bit apart")
     headset(case, tile_code=1, cull_mode=0)
     for index in range(128):
@@ -299,7 +301,16 @@ def case_tags():
         case.write(index, -0.12 + 0.2 * column / 15 + 0.0015 * row * row, -0.12 + 0.24 * row / 7 - 0.0003 * column * column,
                    -2.0 - 0.05 * row + 0.01 * column)
 
-    state = tm.TvcTags(tm.LANES)
+    state = tm.TvcTags(LANES)
+    served = [[v for v in range(tm.VIEWS) if tm.lane_of(v, LANES) == lane] for lane in range(LANES)]
+    sets = state.sets[0]
+    tags = tm.POSITIONS // sets
+    tag_bits = tags.bit_length() - 1
+    assert all(state.sets[views[0]] == sets for views in served if len(views) > 1)
+
+    def shifted(base, step, number):
+        # a tag that differs from base by step modulo the tag count, never by zero
+        return (base + 1 + (step - 1 + number) % (tags - 1)) % tags
 
     def prim(corners, where):
         # the named vertices go to the given corners, anchors fill the rest
@@ -308,62 +319,71 @@ def case_tags():
             order[corner] = index
         rest = iter(anchors)
         order = [index if index is not None else next(rest) for index in order]
-        case.prim(*order, STEREO, len(case.items) & 0x7FF, expect="visible")
-        state.lookup(0, order)
+        case.prim(*order, mask, len(case.items) & 0x7FF, expect="visible")
+        for other in range(tm.VIEWS):
+            if (mask >> other) & 1:
+                state.lookup(other, order)
 
     def spare(s, avoid):
         # an index of the set that is neither cached nor to be avoided
-        return next(s + 16 * tag for tag in range(8) if s + 16 * tag not in set(state.tags[0][s]) | avoid)
+        return next(s + sets * tag for tag in range(tags) if s + sets * tag not in set(state.tags[view][s]) | avoid)
 
     def place(s, way, avoid):
         # an index of the set cached in the given way, after at most two misses
-        if state.tags[0][s][way] is not None and state.tags[0][s][way] not in avoid:
-            return state.tags[0][s][way]
-        if state.lru[0][s] != way:
+        if state.tags[view][s][way] is not None and state.tags[view][s][way] not in avoid:
+            return state.tags[view][s][way]
+        if state.lru[view][s] != way:
             prim([spare(s, avoid)], [0])
         index = spare(s, avoid)
         prim([index], [0])
-        assert state.tags[0][s][way] == index
+        assert state.tags[view][s][way] == index
         return index
 
-    for s in range(16):
-        anchors = ((s + 8) % 16, (s + 8) % 16 + 112)
-        case.prim(anchors[0], anchors[1], (s + 9) % 16 + 48, STEREO, 0, expect="visible")
+    for s in range(sets):
+        chosen = [views[s % len(views)] for views in served]
+        mask = sum(1 << v for v in chosen)
+        view = chosen[0]
+        opposite = (s + sets // 2) % sets
+        anchors = (opposite, opposite + sets * (tags - 1))
+        case.prim(anchors[0], anchors[1], (opposite + 1) % sets + sets * (tags // 2 - 1), mask, 0, expect="visible")
+        for other in chosen:
+            state.lookup(other, (anchors[0], anchors[1], (opposite + 1) % sets + sets * (tags // 2 - 1)))
         for corner in range(3):
-            index = s + 16 * ((3 * corner + s) % 8)
+            index = s + sets * ((3 * corner + s) % tags)
             prim([index], [corner])
-            for bit in range(3):
-                prim([index ^ (16 << bit)], [(corner + bit + 1) % 3])
+            for bit in range(tag_bits):
+                prim([index ^ (sets << bit)], [(corner + bit + 1) % 3])
             prim([index], [(corner + 1) % 3])
         for first, second in ((0, 1), (0, 2), (1, 2)):
-            tags = ((s + first) % 8, (s + second + 4) % 8)
-            pair = [s + 16 * tags[0], s + 16 * tags[1]]
+            low = (s + first) % tags
+            pair = [s + sets * low, s + sets * shifted(low, tags // 2, second - first)]
             prim(pair, [first, second])
-            for bit in range(3):
-                prim([pair[0] ^ (16 << bit), pair[1] ^ (16 << bit)], [second, first])
+            for bit in range(tag_bits):
+                prim([pair[0] ^ (sets << bit), pair[1] ^ (sets << bit)], [second, first])
         # a new vertex beside a cached one of the same set, in every order of corners
         for number, (new, cached) in enumerate(((0, 1), (0, 2), (1, 0), (1, 2), (2, 0), (2, 1))):
-            kept = s + 16 * ((s + 3 * number) % 8)
-            fresh = s + 16 * ((s + 3 * number + 4 + number % 3) % 8)
+            low = (s + 3 * number) % tags
+            kept = s + sets * low
+            fresh = s + sets * shifted(low, tags // 2, number % 3)
             prim([kept], [cached])
             prim([fresh, kept], [new, cached])
-            for bit in range(3):
-                prim([fresh ^ (16 << bit)], [new])
+            for bit in range(tag_bits):
+                prim([fresh ^ (sets << bit)], [new])
             prim([fresh, kept], [cached, new])
         # two new vertices and a cached one of one set, where the second new vertex takes the way
         # of the cached one at corner 2. the cached vertex is first placed in each way, and the
         # new vertex takes each value of the top tag bit.
         for way in range(2):
-            for tag in ((s + way) % 8, (s + way + 4) % 8):
-                fresh = s + 16 * tag
-                while fresh in state.tags[0][s]:
+            for tag in ((s + way) % tags, (s + way + tags // 2) % tags):
+                fresh = s + sets * tag
+                while fresh in state.tags[view][s]:
                     prim([spare(s, {fresh})], [0])
                 kept = place(s, way, avoid={fresh})
                 other = spare(s, avoid={fresh, kept})
                 prim([other, fresh, kept], [0, 1, 2])
-                assert state.tags[0][s][way] == fresh
-                for bit in (2, 1, 0):
-                    prim([fresh ^ (16 << bit)], [0])
+                assert state.tags[view][s][way] == fresh
+                for bit in reversed(range(tag_bits)):
+                    prim([fresh ^ (sets << bit)], [0])
                 prim([fresh], [2])
     return case
 
@@ -420,6 +440,25 @@ def case_rewrite():
         else:
             a, b, c = rng.sample(pool + others, 3)
             case.prim(a, b, c, mask, 7)
+
+    # every index cached in every view, rewritten and named again, so that a write that leaves its
+    # entry valid gives the old vertex. the three indices of a triangle differ in set and tag, so no
+    # other write to the tag comes between the write and the next primitive.
+    def spot(index, moved):
+        column = index % 16
+        row = index // 16
+        return (-0.15 + 0.02 * column + 0.004 * moved, -0.15 + 0.04 * row - 0.0004 * column * column + 0.003 * moved,
+                -2.0 - 0.02 * row - 0.1 * moved)
+
+    for index in range(128):
+        case.write(index, *spot(index, 0))
+    for family, tags in enumerate(((0, 1, 2), (3, 0, 1))):
+        for s in range(32):
+            corners = tuple(32 * tag + (s + 11 * k) % 32 for k, tag in enumerate(tags))
+            case.prim(*corners, STEREO, 8, expect="visible")
+            for index in corners[:3 - 2 * family]:
+                case.write(index, *spot(index, 1))
+                case.prim(*corners, STEREO, 9, expect="visible")
     return case
 
 
@@ -866,26 +905,31 @@ def case_extreme():
         index = 32 + (index + 3 - 32) % 90
 
     # an overflowing z or w product meets a finite one of nearly the same size and the other sign in
-    # the transform, and their sum stays infinite. the w row of view 1 scales every w to 30.
+    # the transform, and their sum stays infinite. views 0 and 1 take the same settings, so that every
+    # lane sees it, and their w row scales every w to 30.
     huge = 3e38
+    pair = 0b0011
+    case.viewport(0, 1.0, 0.0, 1.0, 0.0, (0, 8191), (0, 8191))
     for z_row, w_row, w, z in (([0.0, 0.0, 2.0, 1.0], 1e-37, huge, -huge), ([0.0, 0.0, -1.0, 2.0], 1e-37, huge, huge),
                                ([0.0, 0.0, -2.0, -1.0], -1e-37, -huge, huge), ([0.0, 0.0, 1.0, -2.0], -1e-37, -huge, -huge)):
-        case.matrix(1, [[1.0, 0.0, 0.0, 0.0], [0.0, 1.0, 0.0, 0.0], z_row, [0.0, 0.0, 0.0, w_row]])
+        for view in range(2):
+            case.matrix(view, [[1.0, 0.0, 0.0, 0.0], [0.0, 1.0, 0.0, 0.0], z_row, [0.0, 0.0, 0.0, w_row]])
         for k, (x, y, depth) in enumerate(((9000.0, 6000.0, z), (36000.0, 6000.0, 1.0), (9000.0, 45000.0, -1.0),
                                            (45000.0, 36000.0, -z))):
             case.write(120 + k, x, y, depth, w)
-        case.prim(120, 121, 122, 0b0010, 8, expect="visible")
-        case.prim(123, 120, 121, 0b0010, 8, expect="visible")
-        case.prim(121, 122, 123, 0b0010, 8, expect="visible")
+        case.prim(120, 121, 122, pair, 8, expect="visible")
+        case.prim(123, 120, 121, pair, 8, expect="visible")
+        case.prim(121, 122, 123, pair, 8, expect="visible")
 
     # a clip z of x + z whose sum loses its top bit and rounds up from a fraction that is all ones but
     # for bit 16, which must not carry into the exponent
-    case.matrix(1, [[1.0, 0.0, 0.0, 0.0], [0.0, 1.0, 0.0, 0.0], [1.0, 0.0, 1.0, 0.0], [0.0, 0.0, 0.0, 1.0]])
+    for view in range(2):
+        case.matrix(view, [[1.0, 0.0, 0.0, 0.0], [0.0, 1.0, 0.0, 0.0], [1.0, 0.0, 1.0, 0.0], [0.0, 0.0, 0.0, 1.0]])
     case.write(122, 340.0, 360.0, 0.25)
     for k, (x, z) in enumerate(((319.0, Bits(0xC2800001)), (319.0000305175781, Bits(0xC2800005)))):
         case.write(124 + 2 * k, x, 300.0, z)
         case.write(125 + 2 * k, x + 40.0, 330.0 + 10 * k, 0.5)
-        case.prim(124 + 2 * k, 125 + 2 * k, 122, 0b0010, 9, expect="visible")
+        case.prim(124 + 2 * k, 125 + 2 * k, 122, pair, 9, expect="visible")
     return case
 
 
@@ -967,9 +1011,9 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
-def emit(case):
+def emit(case, cases):
     result = tm.run(case.items)
-    tvc = tm.tvc_misses(case.items, tm.LANES)
+    tvc = tm.tvc_misses(case.items, LANES, {(t.primitive, t.view) for t in result.visible})
 
     verdicts = {(number, view): reason for number, view, reason in result.trace}
     for number, view, reason in case.expectations:
@@ -977,12 +1021,12 @@ def emit(case):
         if got != reason:
             raise SystemExit(f"{case.name}: primitive {number} view {view} gives {got}, expected {reason}")
 
-    folder = os.path.join(CASES, case.name)
+    folder = os.path.join(cases, case.name)
     os.makedirs(folder, exist_ok=True)
     stim = [stim_line(t) for t in case.items] + [f"{KIND_END << 196:050x}"]
     expect = [expect_line(t) for t in result.visible] + ["f" * 145]
     per_view = [len(result.view(v)) for v in range(4)]
-    counts = [len(case.items), len(result.visible)] + per_view + tvc.slots
+    counts = [len(case.items), len(result.visible)] + per_view + tvc.slots + tvc.first + tvc.paced
     write_lines(os.path.join(folder, "stim.hex"), stim)
     write_lines(os.path.join(folder, "expect.hex"), expect)
     write_lines(os.path.join(folder, "counts.hex"), [f"{value:08x}" for value in counts])
@@ -990,15 +1034,26 @@ def emit(case):
 
 
 def main():
-    names = sys.argv[1:]
-    slots = " ".join(f"{'slots' + str(lane):>6s}" for lane in range(tm.LANES))
+    global LANES
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write, all when none is given")
+    parser.add_argument("--lanes", type=int, default=tm.LANES, choices=(1, 2, 3))
+    parser.add_argument("--out", default=CASES, help="folder of the case folders")
+    arguments = parser.parse_args()
+    LANES = arguments.lanes
+
+    lanes = [f"{name + str(lane):>6s}" for name in ("slots", "first", "paced") for lane in range(LANES)]
     print(f"{'case':10s} {'stim':>6s} {'prims':>6s} {'expect':>6s} {'view0':>6s} {'view1':>6s} {'view2':>6s} "
-          f"{'view3':>6s} {slots}  culled")
+          f"{'view3':>6s} {' '.join(lanes)}  culled")
+    known = {builder.__name__[len("case_"):] for builder in CASE_BUILDERS}
+    unknown = sorted(set(arguments.names) - known)
+    if unknown:
+        raise SystemExit(f"unknown cases: {' '.join(unknown)}")
     for builder in CASE_BUILDERS:
         case = builder()
-        if names and case.name not in names:
+        if arguments.names and case.name not in arguments.names:
             continue
-        result, tvc, counts = emit(case)
+        result, tvc, counts = emit(case, arguments.out)
         culled = " ".join(f"{reason}={count}" for reason, count in sorted(result.culled.items()))
         print(f"{case.name:10s} {counts[0]:6d} {result.primitives:6d} " + " ".join(f"{v:6d}" for v in counts[1:])
               + f"  {culled}")

@@ -5,7 +5,7 @@ from model.fp32 import fadd, fmul, fsub, int_to_fp, is_nan, is_zero, recip, sign
 
 VIEWS = 4
 POSITIONS = 128
-LANES = 1
+LANES = 2
 
 POSITION = "position"
 PACKET = "packet"
@@ -328,7 +328,7 @@ class TvcTags:
             ways[0] = ways[1] = None
 
     def lookup(self, view, indices):
-        # hits become most recent first, then misses take ways in corner order
+        # hits become most recent first, then misses take ways in corner order. gives the corners that miss
         misses = []
         for index in indices:
             number = index % self.sets[view]
@@ -344,7 +344,7 @@ class TvcTags:
             way = self.lru[view][number]
             ways[way] = index
             self.lru[view][number] = 1 - way
-        return len(misses)
+        return [corner for corner, index in enumerate(indices) if index in misses]
 
 
 @dataclass
@@ -352,11 +352,104 @@ class TvcResult:
     misses: list = field(default_factory=list)
     slots: list = field(default_factory=list)
     histogram: list = field(default_factory=list)
+    first: list = field(default_factory=list)
+    paced: list = field(default_factory=list)
 
 
-def tvc_misses(transactions, lanes):
-    # one (primitive, view, misses) record for every triangle-view issued to a lane
+# issue timing of the lanes, in cycles, for the paced checks of the testbench. a primitive is looked
+# up once the one before it has left the packet queue and every beat of the last primitive with
+# triangle-views has been loaded. its new positions are read once for all lanes, one a cycle in
+# corner order, and the packet leaves after the last read. a lane loads a beat once the beat's
+# position has arrived and the lane's previous beat has issued, and issues at most one beat every
+# four cycles. a configuration packet waits until the lanes are empty. holds, position writes and
+# the west port are left out, so the times hold only while the plane cache keeps up. its one access
+# a cycle takes a write and a read for every visible triangle-view, so a backlog of writes builds up
+# wherever descriptors come faster than one every two cycles, and the lanes hold once it fills the
+# write queue.
+SLOT_CYCLES = 4
+POSITION_CYCLES = 3
+LANE_DRAIN_CYCLES = 100
+PORT_CYCLES = 2
+PORT_BACKLOG = 4
+
+
+class LaneTiming:
+    def __init__(self, lanes):
+        self.lanes = lanes
+        self.head = 0
+        self.loaded = 0
+        self.last = [None] * lanes
+        self.first = [None] * lanes
+        self.start = None
+        self.done = []
+
+    def config(self):
+        ready = [issue + LANE_DRAIN_CYCLES for issue in self.last if issue is not None]
+        applied = max([self.head, self.loaded] + ready)
+        self.head = applied + 1
+
+    def culled(self):
+        lookup = self.head + 1
+        self.head = lookup + 2
+
+    def primitive(self, corners, visible):
+        # corners: the missing corners of each view that takes part, by view. the issue of the last
+        # beat of a visible triangle-view stands for its descriptor
+        lookup = max(self.head + 1, self.loaded)
+        reads = sorted(set(c for missing in corners.values() for c in missing))
+        arrival = {corner: lookup + POSITION_CYCLES + rank for rank, corner in enumerate(reads)}
+        loads = []
+        for view in sorted(corners):
+            lane = lane_of(view, self.lanes)
+            for corner in corners[view] or [None]:
+                load = lookup + 1 if corner is None else arrival[corner]
+                if self.last[lane] is None:
+                    issue = load + 1
+                else:
+                    load = max(load, self.last[lane] + 1)
+                    issue = max(load + 1, self.last[lane] + SLOT_CYCLES)
+                if self.start is None:
+                    self.start = issue
+                self.last[lane] = issue
+                loads.append(load)
+            if view in visible:
+                if self.first[lane] is None:
+                    self.first[lane] = self.last[lane]
+                self.done.append((self.last[lane], lane))
+        self.loaded = max(loads)
+        self.head = lookup + max(1, len(reads)) + 1
+
+    def port_bound(self):
+        backlog = 0.0
+        previous = None
+        for issue in sorted(issue for issue, _ in self.done):
+            if previous is not None:
+                backlog = max(0.0, backlog - (issue - previous) / PORT_CYCLES)
+            backlog += 1
+            previous = issue
+            if backlog > PORT_BACKLOG:
+                return True
+        return False
+
+    def offsets(self):
+        # the first and last descriptor of every lane, one slot after the issue of its last beat,
+        # from the first issue of the case. zero for a lane without descriptors, and for every lane
+        # when the plane cache sets the pace
+        if not self.done or self.port_bound():
+            return [0] * self.lanes, [0] * self.lanes
+        last = [None] * self.lanes
+        for issue, lane in self.done:
+            last[lane] = issue
+        first = [0 if issue is None else issue - self.start + SLOT_CYCLES for issue in self.first]
+        paced = [0 if issue is None else issue - self.start + SLOT_CYCLES for issue in last]
+        return first, paced
+
+
+def tvc_misses(transactions, lanes, visible=None):
+    # one (primitive, view, misses) record for every triangle-view issued to a lane. visible holds the
+    # (primitive, view) pairs that give descriptors, all of them when it is None
     tags = TvcTags(lanes)
+    timing = LaneTiming(lanes)
     written = [False] * POSITIONS
     result = TvcResult(slots=[0] * lanes, histogram=[Counter() for _ in range(VIEWS)])
     number = 0
@@ -371,19 +464,27 @@ def tvc_misses(transactions, lanes):
             view = invalidated_view((data >> 48) & 0xFF)
             if view is not None:
                 tags.invalidate_view(view)
+            timing.config()
             continue
         fields = primitive_fields(data)
         indices = fields["indices"]
+        corners = {}
         for view in range(VIEWS):
             if not (fields["view_mask"] >> view) & 1:
                 continue
             if dispatch_cull(indices, written) is not None:
                 continue
-            count = tags.lookup(view, indices)
+            corners[view] = tags.lookup(view, indices)
+            count = len(corners[view])
             result.misses.append((number, view, count))
             result.slots[lane_of(view, lanes)] += max(1, count)
             result.histogram[view][count] += 1
+        if corners:
+            timing.primitive(corners, {view for view in corners if visible is None or (number, view) in visible})
+        else:
+            timing.culled()
         number += 1
+    result.first, result.paced = timing.offsets()
     return result
 
 

@@ -1,9 +1,10 @@
 `timescale 1ns/1ps
 
-module tsu_tb;
+module tsu_tb #(
+  // the design's default lane count, and the count that the cases were generated for
+  parameter int LANES = 2
+);
 
-  // must equal the design's default lane count, and the count that the case generator used
-  localparam int LANES = 1;
   localparam int STIM_DEPTH = 1 << 16;
   localparam int EXPECT_DEPTH = 1 << 16;
   localparam int RESET_EDGES = 16;
@@ -47,9 +48,7 @@ module tsu_tb;
   logic tri_ready = 1'b0;
   logic [63:0] tri_data;
 
-  tsu #(
-    .LANES (LANES)
-  ) dut (
+  tsu dut (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
@@ -199,6 +198,7 @@ module tsu_tb;
   endfunction
 
   string random_pool[$] = '{"workload", "mono", "collide", "rewrite", "cull", "config", "fill", "extreme"};
+  string flows[2] = '{"mono", "workload"};
 
   task automatic make_plan();
     step_t s;
@@ -286,17 +286,20 @@ module tsu_tb;
         s.paced = 1'b1;
         steps.push_back(s);
 
-        // resets in full flow at every phase of the slot, each followed by the start of a case
-        for (int k = 0; k < 4; k++) begin
-          steps.push_back(reset_step(RESET_EDGES));
-          s = case_step("mono");
-          s.stop_after = 400 + k;
-          steps.push_back(s);
-          steps.push_back(reset_step(RESET_EDGES));
-          s = case_step("mono");
-          s.stop_after = 600;
-          s.paced = 1'b1;
-          steps.push_back(s);
+        // resets in full flow at every phase of the slot, each followed by the start of a case, once
+        // with one lane busy and once with all
+        foreach (flows[f]) begin
+          for (int k = 0; k < 4; k++) begin
+            steps.push_back(reset_step(RESET_EDGES));
+            s = case_step(flows[f]);
+            s.stop_after = 400 + k;
+            steps.push_back(s);
+            steps.push_back(reset_step(RESET_EDGES));
+            s = case_step(flows[f]);
+            s.stop_after = 600;
+            s.paced = 1'b1;
+            steps.push_back(s);
+          end
         end
       end
       "readstorm": begin
@@ -365,7 +368,7 @@ module tsu_tb;
   // vectors of the case under way
   logic [199:0] stim_mem [STIM_DEPTH];
   logic [577:0] expect_mem [EXPECT_DEPTH];
-  logic [31:0] counts_mem [16];
+  logic [31:0] counts_mem [24];
   int stim_count;
   int stim_lead;
   int expect_count;
@@ -537,8 +540,8 @@ module tsu_tb;
                      name, counts_mem[0], counts_mem[1], counts_mem[2], counts_mem[3], counts_mem[4], counts_mem[5],
                      stim_count, expect_count, per_view[0], per_view[1], per_view[2], per_view[3]));
     end
-    if (counts_mem[6 + LANES - 1] == '1 || counts_mem[6 + LANES] != '1) begin
-      fail($sformatf("case %s: counts.hex does not hold slot counts for exactly %0d lanes", name, LANES));
+    if (counts_mem[6 + 3 * LANES - 1] == '1 || counts_mem[6 + 3 * LANES] != '1) begin
+      fail($sformatf("case %s: counts.hex does not hold the slots and issue times of exactly %0d lanes", name, LANES));
     end
   endtask
 
@@ -636,26 +639,31 @@ module tsu_tb;
   // lane rate
   // the figure is the busiest lane's mean interval between descriptors once the pipeline has filled.
   // the expected time counts from the start of the case, with one cycle for each stim record ahead of
-  // the first primitive, four for each slot of the model and the pipeline fill. a lane that is
-  // faster than that by more than the margin hits in the TVC where the model misses.
+  // the first primitive, the model's time of the lane's last descriptor and the pipeline fill. the
+  // model's time is four cycles a slot for a lane that never waits for another one. a lane that is
+  // faster than that by more than the margin hits in the TVC where the model misses. where the plane
+  // cache sets the pace, the model gives no time, and the lane is only held to its own slots.
   task automatic report_rate();
     int busiest = -1;
     real figure = 0.0;
     for (int l = 0; l < LANES; l++) begin
       int n = lane_count[l];
       int slots = int'(counts_mem[6 + l]);
-      int ideal = SLOT_CYCLES * slots;
+      int modeled = int'(counts_mem[6 + 2 * LANES + l]);
+      int ideal = modeled > 0 ? modeled : SLOT_CYCLES * slots;
       int expected = stim_lead + ideal + FILL_CYCLES;
       int margin = FILL_SLACK_CYCLES + ideal * RATE_MARGIN_PERMILLE / 1000;
       int used = lane_last[l] - step_start;
       real interval = 0.0;
+      string bound = "";
       if (n == 0 || slots == 0) continue;
+      if (modeled == 0) bound = "at least ";
       if (n > SKIP_PER_LANE + 1) begin
         interval = real'(lane_last[l] - lane_from[l]) / (n - 1 - SKIP_PER_LANE);
       end
-      $display("lane %0d: %0d descriptors in %0d slots, the last at cycle %0d of the case (expected %0d, margin %0d), %0.3f cycles apart after the first %0d",
-               l, n, slots, used, expected, margin, interval, SKIP_PER_LANE);
-      if (step.paced && (used > expected + margin || used < expected - margin)) begin
+      $display("lane %0d: %0d descriptors in %0d slots, the last at cycle %0d of the case (expected %0s%0d, margin %0d), %0.3f cycles apart after the first %0d",
+               l, n, slots, used, bound, expected, margin, interval, SKIP_PER_LANE);
+      if (step.paced && ((modeled > 0 && used > expected + margin) || used < expected - margin)) begin
         fail($sformatf("%s lane %0d: last descriptor at cycle %0d, expected %0d within %0d for %0d slots after %0d lead records",
                        case_label(), l, used, expected, margin, slots, stim_lead));
       end
@@ -1024,10 +1032,10 @@ module tsu_tb;
     read_time.push_back(cycle + between(0, step.read_delay));
     begin
       int lane = v % LANES;
-      // the first triangle-view of a case has at most three beats
-      if (step.paced && lane_count[lane] == 0 && cycle - step_start > stim_lead + FILL_CYCLES + FILL_SLACK_CYCLES + 3 * SLOT_CYCLES) begin
+      int bound = stim_lead + int'(counts_mem[6 + LANES + lane]) + FILL_CYCLES + FILL_SLACK_CYCLES;
+      if (step.paced && counts_mem[6 + 2 * LANES + lane] > 0 && lane_count[lane] == 0 && cycle - step_start > bound) begin
         fail($sformatf("%s lane %0d: first descriptor at cycle %0d of the case, above the bound of %0d after %0d lead records",
-                       case_label(), lane, cycle - step_start, stim_lead + FILL_CYCLES + FILL_SLACK_CYCLES + 3 * SLOT_CYCLES, stim_lead));
+                       case_label(), lane, cycle - step_start, bound, stim_lead));
       end
       if (lane_count[lane] == SKIP_PER_LANE) lane_from[lane] = cycle;
       lane_last[lane] = cycle;

@@ -64,6 +64,46 @@ module lane_bench #(
     .cull_mode   (cull_mode)
   );
 
+  // settings of the views that the lane serves, as the top hands them on
+  localparam int VIEW_SLOTS = tsu_pkg::views_per_lane(LANES);
+
+  logic [31:0] lane_matrix      [VIEW_SLOTS][16];
+  logic [31:0] lane_vp_scale_x  [VIEW_SLOTS];
+  logic [31:0] lane_vp_offset_x [VIEW_SLOTS];
+  logic [31:0] lane_vp_scale_y  [VIEW_SLOTS];
+  logic [31:0] lane_vp_offset_y [VIEW_SLOTS];
+  logic [12:0] lane_vp_x0       [VIEW_SLOTS];
+  logic [12:0] lane_vp_x1       [VIEW_SLOTS];
+  logic [12:0] lane_vp_y0       [VIEW_SLOTS];
+  logic [12:0] lane_vp_y1       [VIEW_SLOTS];
+
+  // a slot without a view gets ones, so a lane that reads it gives wrong results
+  for (genvar slot = 0; slot < VIEW_SLOTS; slot++) begin : g_view
+    localparam int VIEW = LANE + slot * LANES;
+
+    if (VIEW < 4) begin : g_served
+      assign lane_matrix[slot] = matrix[VIEW];
+      assign lane_vp_scale_x[slot] = vp_scale_x[VIEW];
+      assign lane_vp_offset_x[slot] = vp_offset_x[VIEW];
+      assign lane_vp_scale_y[slot] = vp_scale_y[VIEW];
+      assign lane_vp_offset_y[slot] = vp_offset_y[VIEW];
+      assign lane_vp_x0[slot] = vp_x0[VIEW];
+      assign lane_vp_x1[slot] = vp_x1[VIEW];
+      assign lane_vp_y0[slot] = vp_y0[VIEW];
+      assign lane_vp_y1[slot] = vp_y1[VIEW];
+    end else begin : g_unused
+      assign lane_matrix[slot] = '{default: '1};
+      assign lane_vp_scale_x[slot] = '1;
+      assign lane_vp_offset_x[slot] = '1;
+      assign lane_vp_scale_y[slot] = '1;
+      assign lane_vp_offset_y[slot] = '1;
+      assign lane_vp_x0[slot] = '1;
+      assign lane_vp_x1[slot] = '1;
+      assign lane_vp_y0[slot] = '1;
+      assign lane_vp_y1[slot] = '1;
+    end
+  end
+
   tsu_lane #(
     .LANES (LANES),
     .LANE  (LANE)
@@ -85,15 +125,15 @@ module lane_bench #(
     .hold_q        (hold_q),
     .busy          (busy),
     .hold_in       (hold_in),
-    .matrix        (matrix),
-    .vp_scale_x    (vp_scale_x),
-    .vp_offset_x   (vp_offset_x),
-    .vp_scale_y    (vp_scale_y),
-    .vp_offset_y   (vp_offset_y),
-    .vp_x0         (vp_x0),
-    .vp_x1         (vp_x1),
-    .vp_y0         (vp_y0),
-    .vp_y1         (vp_y1),
+    .matrix        (lane_matrix),
+    .vp_scale_x    (lane_vp_scale_x),
+    .vp_offset_x   (lane_vp_offset_x),
+    .vp_scale_y    (lane_vp_scale_y),
+    .vp_offset_y   (lane_vp_offset_y),
+    .vp_x0         (lane_vp_x0),
+    .vp_x1         (lane_vp_x1),
+    .vp_y0         (lane_vp_y0),
+    .vp_y1         (lane_vp_y1),
     .tile_code     (tile_code),
     .cull_mode     (cull_mode),
     .out_valid     (out_valid),

@@ -178,6 +178,8 @@ check: $(BUILD)/detail_place.def $(BUILD)/cts.def $(BUILD)/scan_chains.txt
 ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci
 	$(MAKE) check-selftest
+	tb/run.sh --lanes 1
+	tb/run.sh --lanes 3
 	$(MAKE) place check
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/detail_place.def --out build/signoff/early
 	$(MAKE) final route-check

@@ -319,7 +319,7 @@ Plane reads
 
 A request offered in cycle n returns its entry on ``plane_rsp_data`` with ``plane_rsp_valid`` in cycle n + 4. Every request is accepted outside reset, and responses return in request order. A read takes the one macro access of its cycle ahead of any plane write, so writes wait while reads come.
 
-The rasterizer must keep to this read budget: on average at most one read for each descriptor received, and at most eight reads in any sixteen consecutive cycles. The four-cycle lane rate below is met only under this budget. Reads outside it are still answered, and only the write rate suffers.
+The rasterizer must keep to this read budget: on average at most one read for each descriptor received, and at most eight reads in any sixteen consecutive cycles. The four-cycle lane rate below is met only under this budget, and at three lanes not even under it. Reads outside it are still answered, and only the write rate suffers.
 
 Requests that meet
 ------------------
@@ -372,3 +372,5 @@ Throughput
 ----------
 
 A vertex is new to a view when the view's TVC misses on it. A lane finishes one triangle-view every four cycles while at most one vertex of each triangle-view is new to its view, the binner takes descriptors as they come and the rasterizer keeps to its read budget. Each further new vertex costs four cycles.
+
+The lanes move through the primitives together. The dispatcher looks up a primitive only once every beat of the one before has been loaded into every lane, so a lane whose views have more new vertices in a primitive sets the pace of the others for that primitive. With two lanes, eight plane writes and eight reads in sixteen cycles fill the plane cache's one access a cycle exactly. With three busy lanes the writes alone need three accesses in four cycles, so under the full read budget the plane cache, not the lanes, sets the rate (6.1 cycles a triangle-view a lane in the bench's tags case at three lanes).

@@ -405,3 +405,29 @@ Power
 The stereo workload is the activity for sign-off power. The project's own scripts run the stereo, mono (view mask 0001 at full primitive rate) and idle runs on the routed netlist and compare standard-cell power.
 
 With one lane, mono at full primitive rate keeps the lane exactly as busy as stereo does, one triangle-view every four cycles, while the front end runs at four times the stereo primitive rate. With F the front end's dynamic power at the stereo rate and S the stereo power, mono is about S + 3F, which is above the 60% target whatever the gating. Meeting it needs two lanes, so that mono leaves one lane idle, and two lanes do not fit the size above. This target is listed as open. Idle power is held to the plan's budget of 8% of stereo: every lane stage, queue entry and port register is gated, and only valid bits, hold bits, counters and state machines stay on the free clock.
+
+RTL changes after the freeze
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - report that called for it
+   * - d715e4e
+     - ``LANES`` defaults to 2
+     - size and lane count above
+   * - d715e4e
+     - each lane takes only the settings of its own views
+     - look-ahead route of the first two-lane placement (runs r01 and r07): 78,507 tracks short at the first routes beside the configuration unit
+   * - d715e4e
+     - the plane write queue's head is read through a loop over its six entries, so pointer values 6 and 7 read zero
+     - equivalence job, which needed an assumption on X for the reads past the queue's end
+   * - 269d9f2
+     - the view slot is computed from an int argument
+     - bench at two lanes: the simulator sign-extended the two-bit view, and every case with view 3 failed
+   * - f3669c7
+     - corner, lane and slot selections read through loops over the legal values
+     - equivalence reference findings of reads that an unused code could take past an array's end
+

@@ -366,9 +366,12 @@ module tsu_dispatch #(
     assign write_set = wr_index[SET_BITS-1:0];
     assign write_tag = wr_index[6:SET_BITS];
 
-    // tags and lru change only at lookup, valid bits also on invalidation
+    // tags and lru change only at lookup, valid bits also on an invalidation that hits
+    logic write_hit;
     logic tag_clk;
     logic valid_clk;
+
+    assign write_hit = |(valid_q[write_set] & {tag_q[write_set][1] == write_tag, tag_q[write_set][0] == write_tag});
 
     clock_gate u_tag_gate (
       .clk     (clk),
@@ -379,7 +382,7 @@ module tsu_dispatch #(
 
     clock_gate u_valid_gate (
       .clk     (clk),
-      .en      (rst_q | wr_apply | cfg_invalidate[v] | view_fire[v]),
+      .en      (rst_q | (wr_apply & write_hit) | cfg_invalidate[v] | view_fire[v]),
       .test_en (test_en),
       .gclk    (valid_clk)
     );

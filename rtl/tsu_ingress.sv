@@ -300,23 +300,24 @@ module tsu_ingress (
     assign pkt_q[e] = packet_q;
 
     // a new write is younger than every queued packet and a new packet younger than
-    // every queued write, so the column of a pushed entry is cleared in the other matrix
+    // every queued write, so the column of a pushed entry is cleared in the other matrix.
+    // a push leaves a row unclocked when its bit of the pushed entry is clear already.
+    logic [DEPTH-1:0] wr_wait_row_q;
+    logic [DEPTH-1:0] pkt_wait_row_q;
+
     clock_gate u_wr_wait_gate (
       .clk     (clk),
-      .en      (wr_load | pkt_push),
+      .en      (wr_load | (pkt_push & wr_wait_row_q[pkt_tail_q])),
       .test_en (test_en),
       .gclk    (wr_wait_clk)
     );
 
     clock_gate u_pkt_wait_gate (
       .clk     (clk),
-      .en      (pkt_load | wr_push),
+      .en      (pkt_load | (wr_push & pkt_wait_row_q[wr_tail_q])),
       .test_en (test_en),
       .gclk    (pkt_wait_clk)
     );
-
-    logic [DEPTH-1:0] wr_wait_row_q;
-    logic [DEPTH-1:0] pkt_wait_row_q;
 
     always_ff @(posedge wr_wait_clk) begin
       for (int p = 0; p < DEPTH; p++) begin

@@ -141,12 +141,17 @@ module tsu_plane_cache #(
   logic [7:0]   macro_addr;
   logic [511:0] macro_rdata;
 
-  // head entry; pointer values past the last entry select nothing and read zero
-  logic         head_valid;
-  logic [511:0] head_entry;
-  logic [7:0]   head_index;
-  logic [55:0]  head_desc;
-  logic [1:0]   head_lane;
+  // head entry
+  // The fields come through a one-hot select that equals the head whenever the head holds an
+  // entry and keeps the last written slot while the queue is empty, so the macro data pins do
+  // not swing to a stale entry and back for each write. Pointer values past the last entry
+  // give no valid head.
+  logic                   head_valid;
+  logic [WRITE_DEPTH-1:0] select_q;
+  logic [511:0]           head_entry;
+  logic [7:0]             head_index;
+  logic [55:0]            head_desc;
+  logic [1:0]             head_lane;
 
   always_comb begin
     head_valid = 1'b0;
@@ -157,11 +162,11 @@ module tsu_plane_cache #(
     for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
       if (wq_head_q == POINTER'(slot)) begin
         head_valid = wq_valid_q[slot];
-        head_entry = wq_entry_q[slot];
-        head_index = wq_index_q[slot];
-        head_desc = wq_desc_q[slot];
-        head_lane = wq_lane_q[slot];
       end
+      head_entry = head_entry | (wq_entry_q[slot] & {512{select_q[slot]}});
+      head_index = head_index | (wq_index_q[slot] & {8{select_q[slot]}});
+      head_desc = head_desc | (wq_desc_q[slot] & {56{select_q[slot]}});
+      head_lane = head_lane | (wq_lane_q[slot] & {2{select_q[slot]}});
     end
   end
 
@@ -340,6 +345,34 @@ module tsu_plane_cache #(
     assign wq_lane_q[slot] = lane_q;
   end
 
+  // entry select, loaded only when the next head holds an entry
+  logic [POINTER-1:0]     head_next;
+  logic [WRITE_DEPTH-1:0] select_next;
+  logic                   select_load;
+  logic                   select_clk;
+
+  always_comb begin
+    head_next = advance(wq_head_q, int'(write_go));
+    select_load = 1'b0;
+    for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
+      select_next[slot] = head_next == POINTER'(slot);
+      if (head_next == POINTER'(slot)) begin
+        select_load = slot_write[slot] | (wq_valid_q[slot] & ~(write_go && wq_head_q == POINTER'(slot)));
+      end
+    end
+  end
+
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .en      (select_load | rst_q),
+    .test_en (test_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_q <= rst_q ? WRITE_DEPTH'(1) : select_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       wq_valid_q <= '0;
@@ -422,5 +455,12 @@ module tsu_plane_cache #(
   end
 
   assign hold = hold_q;
+
+  // the entry select follows the head whenever the head holds an entry
+  always_ff @(posedge clk) begin
+    if (~rst_q & head_valid) begin
+      assert (select_q == (WRITE_DEPTH'(1) << wq_head_q));
+    end
+  end
 
 endmodule

@@ -47,7 +47,7 @@ module tsu_pos_buffer (
 
   clock_gate u_written_gate (
     .clk     (clk),
-    .en      (wr_apply | rst_q),
+    .en      ((wr_apply & ~written_q[wr_index]) | rst_q),
     .test_en (test_en),
     .gclk    (written_clk)
   );

@@ -110,13 +110,18 @@ $(CHECKS_POWER)/%.pins.saif: $(CHECKS_POWER)/%.saif checks/saif_pins.py
 
 $(CHECKS_POWER)/%.power: $(CHECKS_POWER)/%.pins.saif checks/power.tcl $(CHECKS)/inputs/sdc.sha
 	POWER_PLATFORM=$(PLATFORM_DIR) POWER_DESIGN=$(CHECK_LAYOUT) POWER_SPEF=$(CHECK_SPEF) POWER_SDC=$(CHECK_SDC) \
-	  POWER_SAIF=$< POWER_REPORT=$@.new openroad -no_init -exit checks/power.tcl > $@.log 2>&1 \
+	  POWER_SAIF=$< POWER_REPORT=$@.new POWER_INSTANCES=$(CHECKS_POWER)/$*.instances.new openroad -no_init -exit checks/power.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
+	mv $(CHECKS_POWER)/$*.instances.new $(CHECKS_POWER)/$*.instances
 	mv $@.new $@
 
 .SECONDARY: $(foreach run,$(CHECKS_POWER_RUNS),$(addprefix $(CHECKS_POWER)/$(run),.log .window .saif .pins.saif))
 
-check-power: $(foreach run,$(CHECKS_POWER_RUNS),$(CHECKS_POWER)/$(run).power)
+# the same power by class and unit, in breakdown.csv and breakdown.rst
+$(CHECKS_POWER)/breakdown.csv: $(foreach run,$(CHECKS_POWER_RUNS),$(CHECKS_POWER)/$(run).power) checks/power.py
+	python3 checks/power.py breakdown $(CHECKS_POWER) $(CHECKS)/layout/tsu.v --period-ns $(CHECK_PERIOD_NS)
+
+check-power: $(foreach run,$(CHECKS_POWER_RUNS),$(CHECKS_POWER)/$(run).power) $(CHECKS_POWER)/breakdown.csv
 	@echo "layout $(CHECK_LAYOUT)"
 	python3 checks/power.py judge $(CHECKS_POWER)
 
@@ -131,6 +136,10 @@ check-scan: $(CHECKS)/scan/tsu.v $(CHECKS)/inputs/chains.sha $(CELL_FLAVOURS)
 
 # every check seen to fail on a bad input
 CHECKS_SELFTEST = $(CHECKS)/selftest
+
+# power of a four-cell layout, $(1) its extracted wires, $(2) report
+power_small = POWER_PLATFORM=$(PLATFORM_DIR) POWER_DESIGN=tests/checks/power_spef/layout.def POWER_SDC=tests/checks/power_spef/clock.sdc \
+  POWER_SAIF=tests/checks/power_spef/activity.saif POWER_SPEF=tests/checks/power_spef/$(1) POWER_REPORT=$(2) openroad -no_init -exit checks/power.tcl
 
 # $(1) what, $(2) command that must fail, $(3) text that its output must hold
 define expect_failure
@@ -157,6 +166,12 @@ check-selftest: $(CELL_FLAVOURS)
 	$(call expect_failure,power above the limits,python3 checks/power.py judge tests/checks/power_high,power: FAIL)
 	$(call expect_failure,power with a run missing,python3 checks/power.py judge $(CHECKS_SELFTEST)/none,missing input)
 	$(call expect_failure,power window of a failed bench run,python3 checks/power.py window tests/checks/bench_failed.log workload,did not pass)
+	python3 checks/power.py breakdown tests/checks/power_split tests/checks/power_split/layout.v --csv $(CHECKS_SELFTEST)/power_split.csv --rst $(CHECKS_SELFTEST)/power_split.rst > $(CHECKS_SELFTEST)/power_split.log
+	$(call expect_failure,power breakdown of an unreadable instance table,python3 checks/power.py breakdown tests/checks/power_split_broken tests/checks/power_split/layout.v --csv $(CHECKS_SELFTEST)/power_broken.csv --rst $(CHECKS_SELFTEST)/power_broken.rst,unparsed line)
+	$(call expect_failure,power breakdown that misses part of the design,python3 checks/power.py breakdown tests/checks/power_split_short tests/checks/power_split/layout.v --csv $(CHECKS_SELFTEST)/power_short.csv --rst $(CHECKS_SELFTEST)/power_short.rst,add up to)
+	$(call power_small,layout.spef,$(CHECKS_SELFTEST)/power_small.power) > $(CHECKS_SELFTEST)/power_small.log 2>&1 \
+	  || { tail -5 $(CHECKS_SELFTEST)/power_small.log; exit 1; }
+	$(call expect_failure,power with the wires of another layout,$(call power_small,other.spef,$(CHECKS_SELFTEST)/power_other.power),have no parasitics)
 	sed 's/\.d *( *rst_n *)/.d (1'"'"'b1)/' rtl/tsu.sv > $(CHECKS_SELFTEST)/noreset/tsu.sv
 	@! cmp -s rtl/tsu.sv $(CHECKS_SELFTEST)/noreset/tsu.sv || { echo "selftest: no reset input found to remove in rtl/tsu.sv"; exit 1; }
 	$(call expect_failure,four-state with the reset input removed,$(call sim_fourstate,$(SIM_NO_ASSERT) $(filter-out rtl/tsu.sv,$(CHECK_RTL)) $(CHECKS_SELFTEST)/noreset/tsu.sv $(MACRO_MODELS) tests/fourstate/tsu_fourstate_tb.sv,tsu_fourstate_tb,$(CHECKS_SELFTEST)/noreset/run.log),FOURSTATE FAIL,$(CHECKS_SELFTEST)/noreset/run.log)

@@ -61,6 +61,20 @@ set spef [setting POWER_SPEF none]
 if {$spef ne "none"} {
   read_spef [need $spef]
   set wires "extracted"
+
+  # extracted wires of another layout leave most drivers bare
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+    puts "power: no annotation count for $spef"
+    exit 1
+  }
+  set nets [llength [get_nets *]]
+  if {$bare > 0.01 * $nets} {
+    puts "power: $bare of $nets nets have no parasitics in $spef"
+    exit 1
+  }
 } elseif {[string match *.def* $design]} {
   source [need $platform/setRC.tcl]
   estimate_parasitics -placement
@@ -81,11 +95,27 @@ foreach instance [get_cells *] {
 }
 
 # standard cells alone, macros and pads taken off the total
-set power [sta::design_power [sta::cmd_scene]]
+set scene [sta::cmd_scene]
+set power [sta::design_power $scene]
 set total [lindex $power 3]
+set sequential [lindex $power 7]
+set combinational [lindex $power 11]
+set clock [lindex $power 15]
 set macro [lindex $power 19]
 set pad [lindex $power 23]
 set cells [expr {$total - $macro - $pad}]
+
+# every leaf instance, for the breakdown by class and unit
+set instances [setting POWER_INSTANCES none]
+if {$instances ne "none"} {
+  set table [open $instances w]
+  puts $table "instance\tmaster\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  foreach instance [get_cells *] {
+    set figures [sta::instance_power $instance $scene]
+    puts $table [join [list [get_full_name $instance] [get_property $instance ref_name] {*}$figures] "\t"]
+  }
+  close $table
+}
 
 set out [open $report w]
 puts $out "design $design"
@@ -93,6 +123,9 @@ puts $out "activity $saif"
 puts $out "wires $wires"
 puts $out "cell_pins $pins"
 puts $out "total_w $total"
+puts $out "sequential_w $sequential"
+puts $out "combinational_w $combinational"
+puts $out "clock_w $clock"
 puts $out "macro_w $macro"
 puts $out "pad_w $pad"
 puts $out "cells_w $cells"

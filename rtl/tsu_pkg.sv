@@ -19,9 +19,17 @@ package tsu_pkg;
     return (4 + lanes - 1) / lanes;
   endfunction
 
-  // The view enters as an int: Verilator sign-extends int'() of a two-bit argument inside the division.
-  function automatic logic [1:0] view_slot(input int view, input int lanes);
-    return 2'(view / lanes);
+  // Compares with constants only: a division of the view, signed or cast, left an adder at each use
+  // in synthesis, and the simulator sign-extended int'() of the two-bit view.
+  function automatic logic [1:0] view_slot(input logic [1:0] view, input int lanes);
+    view_slot = 2'd0;
+    for (int slot = 1; slot < 4; slot++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        if (lane + slot * lanes < 4 && view == 2'(lane + slot * lanes)) begin
+          view_slot = 2'(slot);
+        end
+      end
+    end
   endfunction
 
 endpackage

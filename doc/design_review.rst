@@ -82,3 +82,58 @@ The plan was reviewed before any design work, from the requirements and the plan
      - A batch of writes to indices that no queued primitive names waits until every older primitive has been issued, so the lane idles for about 60 cycles in every 256 and averages nearly five cycles a triangle-view.
      - A write waits only for older primitives that name its index, and a primitive waits only for older writes to its own indices.
      - ``workload`` (batched writes), ``rewrite``
+
+Two-lane review
+---------------
+
+The change of the configuration wiring (each lane takes only the settings of its own views) and the two-lane floorplan were reviewed from the requirements, the specification, the RTL change and the floorplan scripts, by a reviewer who had no part in them. The mapping of views to lanes and slots was worked through for one, two and three lanes, the outline, keep-out, pins and plane read path were recomputed, and a cycle model of the shared plane write queue was run under read patterns that keep to the read budget (each lane held 99.9% of its rate over 20,000 cycles). Nothing broke function or a target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - T1
+     - medium
+     - At three lanes the floorplan stacks three TVC pairs of 67.2 um in one column of a 177.12 um core, so the middle pair overlaps both others.
+     - The floorplan stops with a message above two lanes, and the specification says that it covers one and two lanes. Three lanes stay legal in the RTL and the bench.
+     - floorplan step
+   * - T2
+     - medium
+     - The lane gate's enable takes ``beat_valid`` from the dispatcher, another unit, and the gate's clock is about 200 ps ahead of its flip-flops, so the specification's budget of the whole cycle less 30 ps overstated its margin by about 170 ps.
+     - The timing budgets give the lane and beat gates their own budget, and the measured enable slack.
+     - gate enable report of each stage (r07: +140 and +146 ps)
+   * - T3
+     - medium
+     - The outline is sized on the synthesized area before the scan swap, which adds 0.073 um2 a flip-flop, so the placed design stands near 68% and not 62%.
+     - The 62% starting utilization is the requirement's and is taken at the floorplan on the synthesized netlist. The specification says so and gives the placed figure.
+     - floorplan check in CI
+   * - T4
+     - medium
+     - The power section still gave the one-lane argument and called two lanes too large, while the size section chose two lanes for the mono target.
+     - The power section is rewritten for two lanes with the measured shares of the front end and the idle lane.
+     - power check on the routed layout
+   * - T5
+     - low
+     - The clock tree section gave the one-lane distances (275 um to the farthest register, a lane 150 x 175 um).
+     - The section gives the two-lane distances and figures of the routed two-lane layout.
+     - clock report of the final layout
+   * - T6
+     - low
+     - The specification gave about 1,150 setting wires a lane at two lanes. A view has 692 setting bits, so a lane takes 1,388 wires and both 2,776, against 5,544 before.
+     - Corrected.
+     - none needed
+   * - T7
+     - low
+     - The placement strips count only the named west and east units, so 3,997 cells of top-level glue found no room in them while the lane fences kept them out.
+     - Cells of no unit now count to the west strip, where most of them were placed.
+     - placement step
+   * - T8
+     - low
+     - The floorplan table put the scan ports beside the clock, a 12 um channel for the read registers and 2 um between the cache columns. The script spreads the chain pins over the north edge, the read registers sit west of the west column, and the columns are 2.3 um apart.
+     - Corrected.
+     - none needed

@@ -263,7 +263,7 @@ Scan is full scan in 16 balanced chains. SRAMs are not in the chains.
 Size and lane count
 -------------------
 
-Synthesis at two lanes, at SS with LVT and RVT cells, every register kept and the clock gates of the RTL, gives these counts (commit d715e4e).
+Synthesis at two lanes, at SS with LVT and RVT cells, every register kept and the clock gates of the RTL, gives these counts (commit d4a68e5).
 
 .. list-table::
    :header-rows: 1
@@ -272,32 +272,32 @@ Synthesis at two lanes, at SS with LVT and RVT cells, every register kept and th
      - cells
      - registers
    * - view lane (each)
-     - 57,462
+     - 57,399
      - 13,191
    * - plane cache
-     - 12,302
-     - 4,786
+     - 12,320
+     - 4,792
    * - dispatcher
-     - 10,304
+     - 10,798
      - 1,884
    * - configuration
-     - 5,812
+     - 5,835
      - 2,773
    * - ingress
-     - 3,331
+     - 3,346
      - 1,841
    * - descriptor output
-     - 1,109
+     - 1,111
      - 593
    * - position buffer
-     - 929
+     - 977
      - 129
    * - reset synchronizer and top-level glue
-     - 3,997
+     - 4,066
      - 2
    * - total
-     - 152,708
-     - 38,390
+     - 153,251
+     - 38,396
 
 A lane holds thirteen FP32 multipliers of about 2,000 cells and eight adders of about 1,250, because every slot needs 41 multiplies and 26 additions (sixteen and twelve in the transform, eight and four in two reciprocals, five and two in the projection, twelve and eight in the planes). A lane is therefore about 58,000 cells, twice what the estimate of 82,000 placed cells allows for it, and the estimate is corrected to the synthesized count. No operator is removed and no logic is added to reach a figure.
 
@@ -305,12 +305,12 @@ A lane holds thirteen FP32 multipliers of about 2,000 cells and eight adders of 
 
 A lane receives only the matrices and viewports of the views that it serves, 692 bits a view, so 1,388 wires a lane with the tile size and cull mode (2,776 in all, against 5,544 with every view's settings wired to each lane). With all four views' settings wired to each lane, the configuration unit's fan-out crowded the channel between the west units and the lanes (see the congestion map of the first two-lane placement in the run records).
 
-The synthesized count is within the locked size of 164,000 cells, which is this design's planned size. One flat level of this size takes the sign-off command longer than the roughly 110,000 synthesized cells that it was sized for on the build machine, so its time-outs are raised by its patience setting.
+The synthesized count of 153,251 cells is within the locked size of 164,000 cells, which is this design's planned size. One flat level of this size takes the sign-off command longer than the roughly 110,000 synthesized cells that it was sized for on the build machine, so its time-outs are raised by its patience setting.
 
 Floorplan
 ---------
 
-The core outline follows from the synthesized area of cells and macros (29,336 um2 at two lanes, before the scan flip-flops replace the plain ones) at 62% utilization and the height of two stacked plane-cache macros (168 um) with their halos. The height is rounded up to 177.12 um, the first multiple of 2.16 um (a whole number of rows, sites and M4 and M5 tracks) above 176 um, and the width is 267.19 um, so the core is 267.19 x 177.12 um (47,325 um2) and the die, with a margin of 2.16 um on each side, is 271.51 x 181.44 um (49,263 um2). The scan flip-flops add 0.073 um2 each, and with buffering the placed design stands at about 69.5% (run r07). The floorplan covers one and two lanes, because a third lane's TVC pair does not fit one column at this height.
+The core outline follows from the synthesized area of cells and macros (30,187 um2 at two lanes, before the scan flip-flops replace the plain ones) at 62% utilization and the height of two stacked plane-cache macros (168 um) with their halos. The height is rounded up to 177.12 um, the first multiple of 2.16 um (a whole number of rows, sites and M4 and M5 tracks) above 176 um, and the width is 274.91 um, so the core is 274.91 x 177.12 um (48,693 um2) and the die, with a margin of 2.16 um on each side, is 279.23 x 181.44 um (50,664 um2). The scan flip-flops add 0.073 um2 each, and with buffering the placed design stands at about 69.5% (run r10). The floorplan covers one and two lanes, because a third lane's TVC pair does not fit one column at this height.
 
 .. list-table::
    :header-rows: 1
@@ -344,27 +344,27 @@ Flip-flops are swapped for scan flip-flops (SDFH cells) after the floorplan and 
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the middle of the north edge, and the farthest registers, the port registers at the south-west and south-east corners, lie about 305 um away (130 um across and 178 um down). The longest branch passes both levels of gating. The root and trunk reach the two lane gates, one near the middle of each lane's band, and each lane gate covers its band of about 165 x 89 um ahead of the stage gates and their leaf buffers. The plan aimed at about 300 ps of insertion delay at SS, a third of the period, with the free branches padded to match. The two-lane layout comes out near 340 ps, with a trunk that also runs half the core's height down to lane 1's gate.
+The clock enters at the middle of the north edge, and the farthest registers, the port registers at the south-west and south-east corners, lie about 310 um away (135 um across and 178 um down). The longest branch passes both levels of gating. The root and trunk reach the two lane gates, one near the middle of each lane's band, and each lane gate covers its band of about 165 x 89 um ahead of the stage gates and their leaf buffers. The tree aims at about 300 ps of insertion delay at SS, a third of the period, with the free branches padded to match. The final two-lane layout comes out at 296 ps on average, with a trunk that also runs half the core's height down to lane 1's gate. Its spread over all registers, 36 ps, is above the 30 ps aimed at, and the port registers stay within the 45 ps that their budgets allow.
 
 The skew bound of 30 ps follows from the port registers, which must lie within 5% of the period (45 ps) of the mean arrival. It leaves 15 ps for routing and the ECO, and keeps the hold repair on scan paths small against the 8 ps hold uncertainty. The macro clock pins stay on the register tree, behind their own clock gates.
 
-.. list-table:: Clock tree of the two-lane layout (run r08)
+.. list-table:: Clock tree of the final two-lane layout (run r10)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - mean insertion delay
-     - 338 ps
-     - 203 ps
+     - 296 ps
+     - 179 ps
    * - spread over all registers
-     - 28.7 ps
-     - 23.7 ps
+     - 36.0 ps
+     - 22.4 ps
    * - largest clock-pin slew
-     - 46.8 ps
+     - 41.1 ps
      -
    * - clock buffers
-     - 2,036, of which 1,662 drive leaves
+     - 2,305, of which 1,952 drive leaves
      -
 
 Timing budgets
@@ -404,7 +404,9 @@ Power
 
 The stereo workload is the activity for sign-off power. The project's own scripts run the stereo, mono (view mask 0001 at full primitive rate) and idle runs on the routed netlist and compare standard-cell power.
 
-With one lane, mono at full primitive rate keeps the lane exactly as busy as stereo does, one triangle-view every four cycles, while the front end runs at four times the stereo primitive rate. With F the front end's dynamic power at the stereo rate and S the stereo power, mono is about S + 3F, which is above the 60% target whatever the gating. Meeting it needs two lanes, so that mono leaves one lane idle, and two lanes do not fit the size above. This target is listed as open. Idle power is held to the plan's budget of 8% of stereo: every lane stage, queue entry and port register is gated, and only valid bits, hold bits, counters and state machines stay on the free clock.
+With two lanes, mono keeps lane 0 exactly as busy as stereo does, one triangle-view every four cycles, and leaves lane 1 idle behind its lane gate, so the lanes together come to half of their stereo power. The front end (ingress, position buffer and dispatcher) takes a primitive every four cycles in mono against every eight in stereo. With L the power of one busy lane, F the front end's at the stereo rate, P the plane cache and descriptor output, C the clock root above every gate and S = 2L + F + P + C, mono is about L + 2F + P/2 + C = S/2 + 1.5 F + C/2, if the plane cache's power halves with its writes. The target of 0.6 S therefore needs 1.5 F + C/2 under 0.1 S. The lanes are about 87% of stereo power, and the front end and clock root measure about 2.5% and 1.1% of it, which gives about 54%. Idle power is held to the plan's budget of 8% of stereo: every lane stage, queue entry and port register is gated, and only valid bits, hold bits, counters and state machines stay on the free clock.
+
+The routed two-lane layout measured mono at 55.3% and idle at 3.8% of stereo (run r08). The breakdown by unit showed the plane write queue's head select switching the macro data pins for every write, and front-end registers clocked on writes that did not change them. Those gates now open only when their registers change (commit 9ede8ca), which brought mono to 53.2% and idle to 3.1% on the next routed layout. The power report gives the figures of the final layout by class and unit.
 
 RTL changes after the freeze
 ----------------------------
@@ -430,4 +432,9 @@ RTL changes after the freeze
    * - f3669c7
      - corner, lane and slot selections read through loops over the legal values
      - equivalence reference findings of reads that an unused code could take past an array's end
-
+   * - 9ede8ca
+     - the plane write queue's head select holds the last written slot while the queue is empty, and the dispatcher's valid bits, the position buffer's written bits and the ingress wait rows are clocked only when a write changes them
+     - power breakdown of the routed two-lane layout (run r08): mono 55.3% of stereo, 2.7 mW beyond half of stereo outside the lanes
+   * - d4a68e5
+     - the view slot is found by comparing the view with the numbers of the views that the lane serves
+     - synthesis counts: the division left an adder at each of the slot's nine uses, 666 cells a lane

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it. Overflow is the global router's, DRC the detailed router's violation count, and area the standard-cell area without taps. A record of each run stands beside this table.
+Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. A record of each run stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,8 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - hold (ps)
      - overflow
      - DRC
-     - placed cells
+     - cells
+     - cell area (um2)
      - record
    * - r01
      - faf6a8d
@@ -27,6 +28,7 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 8% of the die over capacity in a look-ahead
      - not routed
      - 162,469
+     - not recorded
      - :doc:`r01_lane_count`
    * - r02
      - 054b7b2
@@ -38,6 +40,7 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - not routed
      - not routed
      - 93,093
+     - not recorded
      - :doc:`r01_lane_count`
    * - r03
      - 7884044
@@ -49,6 +52,7 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 0
      - 0
      - 105,376
+     - not recorded
      - :doc:`r03_first_route`
    * - r04
      - ac64b5d
@@ -60,6 +64,7 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 0
      - 0
      - 104,874
+     - not recorded
      - :doc:`r04_power_grid`
    * - r05
      - 63d12cb
@@ -71,6 +76,7 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 0
      - 0
      - 105,376
+     - not recorded
      - :doc:`r05_first_signoff`
    * - r06
      - 13e1963
@@ -82,4 +88,54 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 0
      - 0
      - 104,874
+     - not recorded
      - :doc:`r06_signoff_pass`
+   * - r07
+     - 24d0d94
+     - 2
+     - ECO, GDS, whole sign-off
+     - +6.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 171,995
+     - 27,163
+     - :doc:`r07_two_lanes`
+   * - r08
+     - b9e7129
+     - 2
+     - ECO, GDS, views
+     - +35.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 166,192
+     - 27,215
+     - :doc:`r08_scan_order`
+   * - r09
+     - 9ede8ca
+     - 2
+     - ECO, GDS, power of stereo, mono and idle
+     - +17.4
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 170,676
+     - 27,508
+     - :doc:`r09_power`
+   * - r10
+     - d4a68e5
+     - 2
+     - ECO, GDS, power, equivalence
+     - +4.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 166,873
+     - 27,237
+     - :doc:`r09_power`
+

@@ -80,6 +80,6 @@ r10: the view slot's adders
 
 Synthesis of r09's RTL gave 154,967 cells, 2,259 more than the first two-lane synthesis. Each lane had grown by 666 cells since the view slot was computed by dividing an int: synthesis kept an adder for the signed division at each of the slot's nine uses. Commit d4a68e5 finds the slot by comparing the view with the numbers of the lane's views, which gives 57,399 cells a lane and 153,251 in all. The bench, the one- and three-lane runs and the lane unit benches pass.
 
-r10 is the layout of that commit: core 274.91 x 177.12 um at 62%, 160,499 placed cells at +20.9 ps, and after the ECO 166,873 cells, setup +4.6 ps at SS (the dispatcher's TVC lookup from the ingress's head packet to a way register), hold +8.2 ps at FF, no overflow and no router violations. The final netlist is equivalent to the RTL (no assumption on X, 66 s). Power of r10: @R10_POWER@.
+r10 is the layout of that commit: core 274.91 x 177.12 um at 62%, 160,499 placed cells at +20.9 ps, and after the ECO 166,873 cells, setup +4.6 ps at SS (the dispatcher's TVC lookup from the ingress's head packet to a way register), hold +8.2 ps at FF, no overflow and no router violations. The final netlist is equivalent to the RTL (no assumption on X, 66 s). Power of r10: stereo 51.03 mW, mono 27.39 mW (53.67%) and idle 1.48 mW (2.89%).
 
 The first whole sign-off of a two-lane layout (r07, commit 24d0d94) took 2 hours at two jobs, with at most 25 GB in its own processes. No check timed out. Its gate-level, RTL-pairing, power and IR checks failed on the netlists of commit d715e4e, whose view-slot division was rewritten twice afterwards (269d9f2 and d4a68e5): every failing bench run miscomputes a view that sits in a lane's second slot (views 2 and 3), while the RTL bench of the later commits passes, and so do the gate-level bench runs of r10's netlist that the power check makes. The cause in d715e4e's netlist was not traced further. Its record check failed because the committed figures were the one-lane layout's. Its timing read +19.6 ps setup at SS and +7.3 ps hold at FF, against the flow's +5.8 and +8.0 ps.

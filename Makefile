@@ -1,4 +1,4 @@
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/tsu
 export BUILD
 

@@ -17,7 +17,7 @@ proc need {path} {
   return $path
 }
 
-set platform [setting POWER_PLATFORM $::env(FLOW_HOME)/platforms/asap7]
+set platform [setting POWER_PLATFORM]
 set design [need [setting POWER_DESIGN]]
 set sdc [need [setting POWER_SDC]]
 set saif [need [setting POWER_SAIF]]

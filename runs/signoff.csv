@@ -11,5 +11,5 @@ tsu,period_ns,0.901
 tsu,power_mw,79.8743
 tsu,setup_slack_ns,0.015443
 tsu,synth_cells,153241
-tsu,timed_endpoints,100826
+tsu,timed_endpoints,157112
 tsu,wire_length_um,949641

@@ -162,7 +162,7 @@ route-check: $(BUILD)/reports/final_func_checks.txt $(BUILD)/reports/final_shift
 OWN_CHECKS = check-gated check-slvt check-fourstate check-power check-scan route-check
 
 signoff: final views
-	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out build/signoff/$(DESIGN_NAME)
+	signoff run signoff/$(DESIGN_NAME).toml -j 6 --out build/signoff/$(DESIGN_NAME)
 	python3 checks/own_checks.py --pending signoff/pending $(OWN_CHECKS)
 
 CHECK_INPUTS = --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place.def --chains $(BUILD)/scan_chains.txt \

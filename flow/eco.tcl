@@ -24,10 +24,14 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [pins_of $net]
 }
 
-# the last misses on extracted wires, setup without moving cells, then hold with the scan enable free
+# the last misses on extracted wires: slew with the scan enable free, setup without moving cells, then
+# hold with the scan enable free
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 set scan_enable [get_ports $::env(SCAN_ENABLE)]
+unset_case_analysis $scan_enable
+repair_design
+set_case_analysis 0 $scan_enable
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 unset_case_analysis $scan_enable
 set_false_path -from $scan_enable
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}$::env(HOLD_REPAIR_FLAGS)

@@ -20,11 +20,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair on the routes, the scan enable free for hold as in the tree stage
+# Repair on the routes. The scan enable is free during the slew repair, because the repair leaves the
+# loads of a net under case analysis as they are, and during hold repair as in the tree stage.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set scan_enable [get_ports $::env(SCAN_ENABLE)]
+unset_case_analysis $scan_enable
+repair_design
+set_case_analysis 0 $scan_enable
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis $scan_enable
 set_false_path -from $scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_FLAGS)

@@ -71,6 +71,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.70
 export GPL_SEED = 1
 export WEST_UNITS = u_ingress u_pos_buffer u_dispatch u_config
+export KEEP_PORT_BUFFERS = rst_n
 export EAST_UNITS = u_plane_cache u_tri_out
 
 # clock tree

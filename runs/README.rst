@@ -138,4 +138,28 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 166,873
      - 27,237
      - :doc:`r09_power`
+   * - r11
+     - 8d6ec18
+     - 2
+     - whole sign-off from a clean checkout: FAIL (electrical)
+     - +4.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 166,873
+     - 27,237
+     - :doc:`r11_first_release`
+   * - r12
+     - afd6f1e
+     - 2
+     - ECO, GDS, sign-off of electrical
+     - +18.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 168,420
+     - 27,387
+     - :doc:`r11_first_release`
 

@@ -8,8 +8,8 @@ tsu,exceptions,6
 tsu,hold_slack_ns,0.006677
 tsu,max_delays_ns,10.901
 tsu,period_ns,0.901
-tsu,power_mw,79.8743
+tsu,power_mw,81.303
 tsu,setup_slack_ns,0.015443
 tsu,synth_cells,153241
 tsu,timed_endpoints,157112
-tsu,wire_length_um,949641
+tsu,wire_length_um,953225

@@ -162,4 +162,16 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 168,420
      - 27,387
      - :doc:`r11_first_release`
+   * - r13
+     - 2889b99
+     - 2
+     - release 1.0: make signoff from a clean checkout, SIGNOFF PASS
+     - +18.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 168,420
+     - 27,387
+     - :doc:`r13_release`
 

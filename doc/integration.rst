@@ -1,0 +1,170 @@
+Mayville-TSU integration notes
+==============================
+
+The GPU places two instances of ``tsu``, one for each raster pipe. Each is a hard block with its own clock tree, supply mesh and scan chains, hardened flat on ASAP7. The interface document gives the ports and their protocols, and the specification gives the design. This document gives what the chip needs to place, supply, time and test the block.
+
+Outline and orientation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die (block boundary)
+     - 279.23 x 181.44 um (50,664 um2)
+   * - core
+     - 274.91 x 177.12 um (48,693 um2), 2.16 um inside the boundary on every side
+   * - placement grid
+     - rows of 0.27 um, sites of 0.054 um, and the outline a multiple of 2.16 um in height
+   * - allowed orientations
+     - R0, and MX where the chip brings clock, reset and scan from the south
+
+Mirroring about the vertical axis (MY, R180) would put the position and packet ports on the east side, away from the geometry front end, so it is not allowed. The timing views hold for R0 and MX alike.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+     - layer
+   * - west
+     - ``pos_*`` and ``prim_*``, facing the geometry front end, which abuts the block
+     - M4
+   * - east
+     - ``plane_*`` (rasterizer) and ``tri_*`` (binner)
+     - M4
+   * - north
+     - ``clk`` at the middle of the edge, ``rst_n`` and ``scan_en`` 2 um either side, and each chain's ``scan_in`` and ``scan_out`` pair above its sixteenth of the core width
+     - M5
+
+Pins on the west edge leave out the stretch beside the position-buffer macros. The abstract view gives every pin's shape.
+
+Monitor keep-out
+----------------
+
+A 20 x 20 um area is reserved for the SoC's thermal and process monitor at the GPU hot spot. It is centered 40% across and 55% up the core, at x 102.13 to 122.13 um and y 89.58 to 109.58 um in block coordinates. The block has no cells there and no wires on M1 to M4. Its own signal wires cross it on M5 to M7, and its M8 and M9 supply mesh runs over it. The SoC may place the monitor in the area and route the monitor's wires there on M1 to M4. The abstract view leaves M1 to M4 open over the area and obstructs M5 to M7.
+
+Supply
+------
+
+The supply nets are ``VDD`` and ``VSS`` at 0.7 V. The block's supply pins are its M9 straps, 2.0 um wide on a 21.6 um pitch for each net, running north to south across the whole block. Below them, M8 straps run east to west on a 10.8 um pitch, M5 and M6 straps on a 5.4 um pitch, and M1 and M2 rails follow the rows. The chip joins its supply to the M9 straps along their length.
+
+Static IR drop was judged with feed points on the M9 straps under a bump array of 40 um pitch, one point every 4 um under each 16 um pad. With the SRAM macros at 1.5 mW (256x128) and 0.8 mW (128x64) and the standard cells at their stereo activity, the block's own worst drop is 1.18% of the supply on VDD and 1.05% on VSS (release run r13). The levels' drops add, so the chip's grid must keep its share within the rest of the 3% limit.
+
+Clock
+-----
+
+``clk`` enters at the north pin and drives one tree, with lane and stage clock gates inside it. The figures below are the insertion delay from the pin to the registers' clock pins on the final layout, with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - least
+     - mean
+     - most
+     - spread
+   * - SS, 0.63 V, 100 C
+     - 311 ps
+     - 322 ps
+     - 334 ps
+     - 23 ps
+   * - FF
+     - 182 ps
+     - 195 ps
+     - 206 ps
+     - 24 ps
+
+The port budgets below count from the mean arrival at the registers, so the chip's clock must reach the ``clk`` pin of each instance early by the mean insertion delay above, balanced against the flip-flops of the neighbouring blocks. The Liberty views include the insertion delay in their arcs, referred to the ``clk`` pin.
+
+Port timing
+-----------
+
+Budgets hold at SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty, in mode ``func`` at 901 ps. Every input goes to a register beside its pin and every output comes from one, except that ``tri_ready`` also enables the descriptor output register in its own cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - the outside may take
+     - the block takes
+   * - geometry front end, in
+     - ``pos_valid``, ``pos_index``, ``pos_data``, ``prim_valid``, ``prim_data``
+     - 405 ps from the clock to the pin
+     - the rest of the cycle
+   * - geometry front end, out
+     - ``pos_ready``, ``prim_ready``
+     - 405 ps from the pin to its register
+     - the rest of the cycle
+   * - rasterizer and binner, in
+     - ``plane_req_*``, ``plane_free_*``, ``tri_ready``
+     - 450 ps from the clock to the pin
+     - the rest of the cycle
+   * - rasterizer and binner, out
+     - ``plane_req_ready``, ``plane_rsp_*``, ``plane_free_ready``, ``tri_valid``, ``tri_data``
+     - 495 ps from the pin to its register
+     - the rest of the cycle
+   * - north
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``rst_n``
+     - 45% of the period
+     - the rest of the period
+
+Inputs are timed with a driver of the strength of BUFx2 and outputs into 4 fF, 8 fF on the east ports. ``rst_n`` is asynchronous, and its wire to the synchronizer is bounded to one period.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous. It enters a two-flop synchronizer, and the internal reset, which is synchronous, follows ``rst_n`` two or three rising edges later. Hold ``rst_n`` low for at least 16 rising edges of ``clk``. During the internal reset every ready output is low, ``tri_valid`` and ``plane_rsp_valid`` are low, and no port accepts a transfer. The ready outputs rise within four rising edges after ``rst_n`` rises, and a transfer in the first cycle of ready is accepted. Reset clears every queue, position entry, TVC entry, plane entry and configuration register, so the chip must reload the configuration after each reset.
+
+Plane reads
+-----------
+
+A request offered in cycle n returns its 512-bit entry on ``plane_rsp_data`` in cycle n + 4, through the request register, the macro read, the read register and the output register. Reads are never refused outside reset and take the macros ahead of the block's own plane writes. The lane rate of one triangle-view every four cycles holds only while the rasterizer keeps to its read budget: on average at most one read for each descriptor received, and at most eight reads in any sixteen consecutive cycles.
+
+Scan
+----
+
+The block has full scan in 16 chains of SDFH flip-flops, shifted in mode ``shift`` at 100 MHz with ``scan_en`` high. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the chains hold 2,399 or 2,400 flip-flops. The SDFH cell has only an inverted output, so every stage inverts and the chain's data comes out inverted or not by the parity of the stages, which the chain file gives stage by stage. While ``scan_en`` is high the clock gates pass the clock. In mode ``shift`` it is timed like the other north inputs, at 45% of the 10 ns period. In mode ``func`` the chip must hold it low, and it is held there by case analysis, so the timing models give it no arcs. The SRAM macros are not in the chains.
+
+Views
+-----
+
+``make views`` builds these from the final database into ``build/tsu/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner and mode
+   * - GDS
+     - ``tsu.gds``
+     - layout, merged with the cells; the fake SRAMs are empty cells
+   * - abstract
+     - ``tsu.lef``
+     - outline, pins, M9 supply straps as ``VDD`` and ``VSS`` pins, obstructions on M1 to M7 with M1 to M4 open over the keep-out, and on M8 where its supply straps run
+   * - timing model
+     - ``tsu_slow.lib``
+     - SS, mode ``func``, extracted wires, arcs referred to ``clk`` with the insertion delay
+   * - timing model
+     - ``tsu_fast.lib``
+     - FF, mode ``func``, as above
+   * - netlist
+     - ``tsu.v``
+     - final netlist with the scan chains stitched
+   * - chain definitions
+     - ``tsu_chains.txt``
+     - each chain's ports, length, flip-flops in order and each stage's polarity, traced from the final database
+   * - parasitics
+     - ``tsu_SS.spef``, ``tsu_TT.spef``, ``tsu_FF.spef``
+     - one extraction for every corner, because ASAP7's rules hold one RC corner
+   * - constraints
+     - ``tsu_func.sdc``, ``tsu_shift.sdc``
+     - each mode, written from the final database with resolved numbers
+
+Each view is read back once by the tool that takes it: the GDS and the abstract in KLayout, which compares every pin and the outline with the DEF, the abstract also in the router, the timing models, netlist, SPEF and SDC in OpenSTA. The timing models were compared with the block's own timing at each port group and corner. ASAP7's full-adder cell has timing arcs from its output pin ``CON`` that OpenSTA does not read, so the models, like OpenSTA, leave those internal arcs out, and the router's own timing, which closes the design, is the stricter one on such paths.

@@ -1,36 +1,38 @@
 # Mayville-TSU
 
-Mayville-TSU is the multi-view tile setup unit of a headset GPU. It takes shared vertex positions and primitive packets from the geometry front end, transforms each primitive for up to four views (two eyes, each with a foveal inset), culls it, and for every visible triangle-view writes barycentric, depth and 1/w plane equations into a 256-entry plane cache and sends a triangle descriptor to the binner. The rasterizer reads the plane cache by index with a fixed four-cycle latency. The block is one flat level, `tsu`, on ASAP7 with one clock `clk` at 901 ps (1.11 GHz), one view lane (`LANES = 1`) and eight SRAM macros.
+Mayville-TSU is the multi-view tile setup unit of a headset GPU. It takes shared vertex positions and primitive packets from the geometry front end, transforms each primitive for up to four views (two eyes, each with a foveal inset), culls it, and for every visible triangle-view writes barycentric, depth and 1/w plane equations into a 256-entry plane cache and sends a triangle descriptor to the binner. The rasterizer reads the plane cache by index with a fixed four-cycle latency. The block is one flat level, `tsu`, on ASAP7 with one clock `clk` at 901 ps (1.11 GHz), two view lanes (`LANES = 2`) and ten SRAM macros.
 
-![Final layout of tsu, standard cells coloured by unit](doc/layout.png)
+![Final two-lane layout of tsu, standard cells coloured by unit](doc/layout.png)
 
-The picture is the final layout of run r06, drawn by `flow/unit_map.py` from the routed DEF: transform red, reciprocal orange, projection yellow, setup green, planes blue, other lane logic grey, configuration brown, ingress purple, dispatcher light green, plane cache cyan, SRAM macros dark. The black square is the monitor keep-out.
+The picture is the final layout of release 1.0, drawn by `flow/unit_map.py` from the routed DEF: transform red, reciprocal orange, projection yellow, setup green, planes blue, other lane logic grey, configuration brown, ingress purple, dispatcher light green, plane cache cyan, SRAM macros dark. Lane 0 fills the north half and lane 1 the south half. The black square is the monitor keep-out.
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and ordering rules are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/README.rst).
+The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and ordering rules are in [doc/interface.rst](doc/interface.rst), the chip's integration notes in [doc/integration.rst](doc/integration.rst), the power report in [doc/power.rst](doc/power.rst), and the reviews in [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/README.rst).
 
 ## Status
 
-The RTL is frozen at commit f35a19f. The design is **not signed off**. The whole sign-off of run r06 (layout of commit 13e1963) ended in SIGNOFF PASS, with 29 checks passed in both modes at SS, TT and FF, but the project's own power check fails: mono power is 106.1% of stereo against 60%, which one lane cannot meet. `signoff/pending` lists it with the two notes that follow from the lane count (eight macros, and a locked planned size that is twice the specification's). Every other own check passes. The block is flat, so its timing is the flat timing.
+Release 1.0 is commit 2889b99. The figures below come from its release run (r13): `make signoff` from a clean checkout of that commit on an empty build folder, which rebuilt the layout from synthesis to GDS and the views and ended in **SIGNOFF PASS** at level `tsu`, with every own check passing (95 minutes in all, 65 of them in the sign-off command at six jobs). `signoff/pending` is empty. The block is flat, so its timing is the flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 901 ps, 5% OCV, 27 ps uncertainty | slack at least 0 | +27.8 ps (func), +5.13 ns (shift) | r06, sign-off |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +9.0 ps | r06, sign-off |
-| placed cells | about 82,000 | 104,874 placed (88,742 synthesized) | r06, sign-off |
-| SRAM macros | ten | eight (one lane), **open** | r01 |
-| starting utilization | 62% | 61.99% of 185.38 x 177.12 um | r06, floorplan |
-| monitor keep-out | no cells, no routing below M5 | met | r06, floorplan check |
-| routing layers | signals M1 to M7, supply M8 and M9 | met | r06, sign-off routing |
-| static IR drop per rail | at most 3% | 1.18% VDD, 1.01% VSS | r06, sign-off |
-| SLVT cells | at most 32% | 0.0% | r06, own check |
-| gated flip-flops | at least 92% | 99.62% | r06, own check |
-| idle standard-cell power | at most 15% of stereo | 5.4% | r06, own check |
-| mono standard-cell power | at most 60% of stereo | 106.1%, **open** | r06, own check |
+| setup at SS, 901 ps, 5% OCV, 27 ps uncertainty | slack at least 0 | +23.6 ps (func), +5.03 ns (shift) | r13, sign-off |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +5.1 ps | r13, sign-off |
+| size | two lanes, locked planned size 164,000 cells | 153,241 synthesized, 168,420 in the final layout | r13, sign-off size |
+| SRAM macros | ten | ten | r13 |
+| starting utilization | 62% | 61.99% of a 274.91 x 177.12 um core (die 279.23 x 181.44 um) | r13, floorplan |
+| monitor keep-out | no cells, no routing below M5 | met | r13, floorplan check |
+| routing layers | signals M1 to M7, supply M8 and M9 | met, no overflow, no router violations | r13, sign-off routing |
+| static IR drop per rail | at most 3% | 1.18% VDD, 1.05% VSS | r13, sign-off |
+| SLVT cells | at most 32% | 0.0% | r13, own check |
+| gated flip-flops | at least 92% | 99.72% | r13, own check |
+| idle standard-cell power | at most 15% of stereo | 3.12% (1.64 of 52.53 mW) | r13, own check |
+| mono standard-cell power | at most 60% of stereo | 53.82% (28.27 of 52.53 mW) | r13, own check |
 | plane read latency | four cycles | four cycles in every bench run | bench |
-| lane rate | four cycles a triangle-view | 4.000 | bench, workload |
-| scan | 16 chains | 16 chains of 1,527 to 1,528 flip-flops, shifted through | r06, own check |
+| lane rate | four cycles a triangle-view | 3.998 (busiest lane, stereo workload) | r13, bench |
+| scan | 16 chains | 16 chains of 2,399 and 2,400 flip-flops, shifted through | r13, own check |
 
-Closed: function (all twelve bench runs, gate-level runs from random starts, 99.7% of lines and 99.1% of branches, 28 of 30 and 16 of 20 mutants), equivalence of the final netlist with the synthesized one and with the RTL, timing in both modes at SS, TT and FF, electrical limits, clocks, placement, routing, the grid and IR drop, DRC and LVS as far as ASAP7's decks go. Open: mono power, and the macro count and planned size that the lane count decides (see the specification's sections on size and power). The sign-off command's checks are never wrapped or repeated here. The block is signed off only when a run gives SIGNOFF PASS and the own checks pass too.
+Closed: function (twelve bench runs at two lanes and short runs at one and three lanes, gate-level runs of the synthesized and final netlists, 99.75% of lines and 99.37% of branches, every mutant of the sample killed and 90% of the control mutants), equivalence of the final netlist with the RTL without any assumption on X, timing in both modes at SS, TT and FF, electrical limits, clocks, placement, routing, the grid and IR drop, DRC and LVS as far as ASAP7's decks go, and every own check (gated flip-flops, SLVT share, four-state reset, power, scan shift, routed reports). The hand-off views are built and read back by `make views`.
+
+Known limits: DRC is judged in the sign-off command's sampled windows, and ASAP7 LVS traces metal to the pins only. OpenSTA, which the sign-off command's timing uses, does not read ASAP7's full-adder arcs from the output pin CON; the router's timing, which closed the layout, includes them and read +18.5 ps at SS. The SRAM models are typical-only, so macro power and the IR drop that rests on it are estimates. Two control mutants survive the sample: a reset of lane 1's last-slot bits, which every use masks with the reset valid bits, and the reset value of `prim_ready`, which only moves ready one cycle earlier after reset, as the interface allows. The power figures come from zero-delay simulation, without glitch power.
 
 ## Building and testing
 
@@ -38,13 +40,13 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the own checks' failure tests, synthesis and layout at full size through detailed routing and the final layout, the floorplan and scan check, the early sign-off of the placed layout, the check of the routed layout's reports against `signoff/pending`, and the equivalence proof of the final netlist against the RTL. `make signoff` rebuilds the final layout and the views from the committed files and runs the whole sign-off and the own checks; `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist, SPEF, SDC) into `build/tsu/views/`.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the own checks' failure tests, the bench at one and three lanes, synthesis and layout at full size through detailed routing and the final layout, the floorplan and scan check, the early sign-off of the placed layout, the check of the routed layout's reports against `signoff/pending`, and the equivalence proof of the final netlist against the RTL. `make signoff` rebuilds the final layout and the views from the committed files and runs the whole sign-off and the own checks. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/tsu/views/` and reads each back. `make congestion` draws the congestion map of the placed design. On the build machine `make ci` took 24 minutes from a clean clone (commit 2889b99).
 
 The project needs these tools on the path:
 
 - `signoff`, the sign-off command, which judges every check that it makes;
 - the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step;
-- OpenROAD, Yosys, KLayout (with its Python module) and Verilator, for pictures, the GDS merge and the checks that the sign-off command runs;
+- OpenROAD and OpenSTA, Yosys, KLayout (with its Python module) and Verilator, for pictures, the GDS merge, the read-back of the views and the checks that the sign-off command runs;
 - Python 3.11 with NumPy, for the reference model and the project's own checks.
 
 | folder | contents |
@@ -54,7 +56,7 @@ The project needs these tools on the path:
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases, unit testbenches and inputs of the own checks |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | layout scripts and settings by stage |
+| `flow/` | layout and view scripts and settings by stage |
 | `checks/` | the project's own checks of targets that the sign-off command does not measure |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
 | `tools/` | everything that names the installed tools |

@@ -68,3 +68,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_cycles_per_triangle_view"
 max = 4.0
+
+# outline of the two-lane block at 62% starting utilization (core 274.91 x 177.12 um, die 279.23 x 181.44 um)
+[[goal]]
+figure = "die_area_um2"
+max = 50700

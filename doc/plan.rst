@@ -310,7 +310,9 @@ The synthesized count of 153,251 cells is within the locked size of 164,000 cell
 Floorplan
 ---------
 
-The core outline follows from the synthesized area of cells and macros (30,187 um2 at two lanes, before the scan flip-flops replace the plain ones) at 62% utilization and the height of two stacked plane-cache macros (168 um) with their halos. The height is rounded up to 177.12 um, the first multiple of 2.16 um (a whole number of rows, sites and M4 and M5 tracks) above 176 um, and the width is 274.91 um, so the core is 274.91 x 177.12 um (48,693 um2) and the die, with a margin of 2.16 um on each side, is 279.23 x 181.44 um (50,664 um2). The scan flip-flops add 0.073 um2 each, and with buffering the placed design stands at about 69.5% (run r10). The floorplan covers one and two lanes, because a third lane's TVC pair does not fit one column at this height.
+The core outline was derived from the synthesized area of cells and macros (30,187 um2 at two lanes, before the scan flip-flops replace the plain ones) at 62% utilization and the height of two stacked plane-cache macros (168 um) with their halos. The height is rounded up to 177.12 um, the first multiple of 2.16 um (a whole number of rows, sites and M4 and M5 tracks) above 176 um, and the width is 274.91 um, so the core is 274.91 x 177.12 um (48,693 um2) and the die, with a margin of 2.16 um on each side, is 279.23 x 181.44 um (50,664 um2). The scan flip-flops add 0.073 um2 each, and with buffering the placed design stands at about 69.5% (run r10). The floorplan covers one and two lanes, because a third lane's TVC pair does not fit one column at this height.
+
+Since release 1.0 the outline is the chip's and no longer follows the netlist. The flow settings hold the die and core of release 1.0 as fixed numbers, and the floorplan stage prints the starting utilization that results and stops if it falls outside 61% to 63%. The pins stand where release 1.0 placed them: a pin table, generated from the floorplan of release 1.0, gives every port's layer and place, and the floorplan check fails on a pin that has moved.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +332,7 @@ The core outline follows from the synthesized area of cells and macros (30,187 u
    * - monitor keep-out
      - 20 x 20 um centered at 40% of the core width and 55% of its height, with a hard placement blockage and routing blockages on M1 to M4, supply rails included
    * - pins
-     - position and packet ports on the west edge, plane and descriptor ports on the east edge, ``clk`` at the middle of the north edge with ``rst_n`` and ``scan_en`` beside it, and each chain's ``scan_in`` and ``scan_out`` pair above its sixteenth of the core width
+     - position and packet ports on the west edge, plane and descriptor ports on the east edge, ``clk`` at the middle of the north edge with ``rst_n`` and ``scan_en`` beside it, and each chain's ``scan_in`` and ``scan_out`` pair above its sixteenth of the core width, all at the places of release 1.0
 
 The keep-out lies on the line between the two lane bands, mostly in lane 0's, west of the plane cache, so the 512-bit read bus from the plane cache to the east edge never crosses it. Lane signals cross it on M5 to M7. The placement blockage and the cut rows are widened to whole rows and sites, because a rail that ends inside a row would leave the cells beside the keep-out without supply.
 

@@ -4,9 +4,8 @@ import fnmatch
 import re
 import sys
 
-UTILIZATION = 62.0
-UTILIZATION_TOLERANCE = 0.5
-MIN_CORE_HEIGHT = 176.0
+UTILIZATION_RANGE = (61.0, 63.0)
+PIN_TOLERANCE = 0.001
 KEEPOUT_SIZE = 20.0
 KEEPOUT_CENTER = (0.40, 0.55)
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4"]
@@ -26,8 +25,10 @@ PIN_SIDES = [
     ("tri_*", "east"),
 ]
 SETTINGS_WANTED = {
-    "CORE_UTILIZATION": "62",
-    "CORE_MIN_HEIGHT": "176",
+    "DIE_AREA": "0 0 279.234 181.44",
+    "CORE_AREA": "2.16 2.16 277.074 179.28",
+    "CORE_UTILIZATION_MIN": "61",
+    "CORE_UTILIZATION_MAX": "63",
     "KEEPOUT_SIZE": "20",
     "KEEPOUT_CENTER": "0.40 0.55",
     "KEEPOUT_LAYERS": "M1 M2 M3 M4",
@@ -310,7 +311,7 @@ def read_component(design, words, where):
 
 def read_pin(design, words, where):
     name = words[1]
-    pin = {"net": None, "layers": [], "at": None, "special": False, "use": None}
+    pin = {"net": None, "layers": [], "rects": [], "at": None, "special": False, "use": None}
     index = 2
     while index < len(words):
         if words[index] != "+":
@@ -330,6 +331,7 @@ def read_pin(design, words, where):
             index += 2
         elif key == "LAYER":
             pin["layers"].append(words[index + 2])
+            pin["rects"].append(tuple(float(words[index + offset]) for offset in (4, 5, 8, 9)))
             index += 11
         elif key in PLACEMENT:
             pin["at"] = (float(words[index + 3]), float(words[index + 4]))
@@ -426,8 +428,6 @@ def check_settings(report, settings):
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     report.check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS,
                  f"signal routing layers {low}-{high} are not within M1-M7")
-    for name in ("IO_PLACER_H", "IO_PLACER_V"):
-        report.check(settings.get(name) in SIGNAL_LAYERS, f"setting {name} is not a signal layer")
 
 
 def check_utilization(report, floorplan, masters, scale):
@@ -440,11 +440,55 @@ def check_utilization(report, floorplan, masters, scale):
         area += size[0] * size[1]
     core_area = (core[2] - core[0]) * (core[3] - core[1] + floorplan["row_height"] * scale) / scale / scale
     utilization = 100.0 * area / core_area
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {utilization:.2f}%, the target is {UTILIZATION}%")
-    height = (core[3] - core[1]) / scale + floorplan["row_height"]
-    report.check(height >= MIN_CORE_HEIGHT, f"core height {height:.2f} um, at least {MIN_CORE_HEIGHT} um")
+    report.check(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
+                 f"starting utilization {utilization:.2f}%, outside {UTILIZATION_RANGE[0]}% to {UTILIZATION_RANGE[1]}%")
     return utilization
+
+
+def check_outline(report, floorplan, scale):
+    die = list(floorplan["die"])
+    wanted_die = [float(value) for value in SETTINGS_WANTED["DIE_AREA"].split()]
+    report.check(all(abs(a - b) <= PIN_TOLERANCE for a, b in zip(die, wanted_die)),
+                 f"die {die} um, the fixed outline is {wanted_die}")
+    rows = core_of(floorplan)
+    core = [rows[0] / scale, rows[1] / scale, rows[2] / scale, rows[3] / scale + floorplan["row_height"]]
+    wanted_core = [float(value) for value in SETTINGS_WANTED["CORE_AREA"].split()]
+    report.check(all(abs(a - b) <= PIN_TOLERANCE for a, b in zip(core, wanted_core)),
+                 f"core rows span {[round(value, 3) for value in core]} um, the fixed core is {wanted_core}")
+
+
+def read_pin_table(path):
+    table = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            line = line.strip()
+            if not line or line.startswith("#") or line.startswith("name,"):
+                continue
+            fields = line.split(",")
+            if len(fields) != 6:
+                raise CheckError(f"{path}:{number}: unparsed line: {line}")
+            table[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+    if not table:
+        raise CheckError(f"{path}: no pins")
+    return table
+
+
+def check_pin_table(report, placed, table, scale):
+    seen = set()
+    for name, pin in placed["pins"].items():
+        if pin["special"] or pin["use"] in ("POWER", "GROUND") or pin["at"] is None or not pin["rects"]:
+            continue
+        seen.add(name)
+        if not report.check(name in table, f"pin {name} has no row in the pin table"):
+            continue
+        layer, x, y = table[name]
+        x0, y0, x1, y1 = pin["rects"][0]
+        center = ((pin["at"][0] + (x0 + x1) / 2) / scale, (pin["at"][1] + (y0 + y1) / 2) / scale)
+        report.check(pin["layers"][0] == layer and abs(center[0] - x) <= PIN_TOLERANCE and abs(center[1] - y) <= PIN_TOLERANCE,
+                     f"pin {name} is on {pin['layers'][0]} at ({center[0]:.3f}, {center[1]:.3f}), "
+                     f"the pin table puts it on {layer} at ({x:.3f}, {y:.3f})")
+    missing = sorted(set(table) - seen)
+    report.check(not missing, f"{len(missing)} pins of the pin table are not placed: {', '.join(missing[:5])}")
 
 
 def component_box(component, masters, scale):
@@ -692,10 +736,12 @@ def main():
         floorplan["row_height"] = site_height
         check_settings(report, settings)
         utilization = check_utilization(report, floorplan, masters, floorplan["dbu"])
+        check_outline(report, floorplan, floorplan["dbu"])
         core_rows = core_of(floorplan)
         core = (core_rows[0] / scale, core_rows[1] / scale, core_rows[2] / scale, core_rows[3] / scale + site_height)
         check_keepout(report, placed, core, masters, scale)
         check_pins(report, placed, scale)
+        check_pin_table(report, placed, read_pin_table(settings["PIN_TABLE"]), scale)
         check_macros(report, placed, settings, core, masters, scale)
         check_supply(report, placed)
         scan_layout = read_def(arguments.scan_layout, vias) if arguments.scan_layout else placed

@@ -9,7 +9,7 @@ proc snap {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
-# outline from the synthesized area, macros included
+# cell and macro area against the fixed outline
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -26,15 +26,21 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # macros, pins and rows share this grid: rows (0.27), sites (0.054) and M4/M5 tracks (0.048)
 set grid_y 2.16
 set grid_x 0.432
-set margin $::env(CORE_MARGIN)
-set core_height [expr {ceil($::env(CORE_MIN_HEIGHT) / $grid_y) * $grid_y}]
-set core_width [expr {ceil($cell_area / ($::env(CORE_UTILIZATION) / 100.0) / $core_height / $site_width) * $site_width}]
-set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-set die [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+set die $::env(DIE_AREA)
+set core $::env(CORE_AREA)
 lassign $core core_x0 core_y0 core_x1 core_y1
 lassign $die die_x0 die_y0 die_x1 die_y1
-puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, %.2f%%" \
-  $cell_area $core_width $core_height [expr {100.0 * $cell_area / $core_width / $core_height}]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set utilization [expr {100.0 * $cell_area / $core_width / $core_height}]
+puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $core_width $core_height $utilization]
+
+# the outline is the chip's, so a netlist that no longer fits it stops here
+if {$utilization < $::env(CORE_UTILIZATION_MIN) || $utilization > $::env(CORE_UTILIZATION_MAX)} {
+  error [format "floorplan: utilization %.2f%% outside %s%% to %s%% of the fixed core" \
+    $utilization $::env(CORE_UTILIZATION_MIN) $::env(CORE_UTILIZATION_MAX)]
+}
 
 initialize_floorplan -die_area $die -core_area $core -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
@@ -142,47 +148,26 @@ set placement_x1 [expr {$core_x0 + ceil(($center_x + $reach - $core_x0) / $site_
 set placement_y1 [expr {$core_y0 + ceil(($center_y + $reach - $core_y0) / $row_height - 1e-9) * $row_height}]
 odb::dbBlockage_create $block {*}[lmap value [list $placement_x0 $placement_y0 $placement_x1 $placement_y1] {microns $value}]
 
-# north pins by hand: the clock in the middle, scan pairs spread so that each chain has its own stretch
-set north_y $die_y1
-set middle [expr {($die_x0 + $die_x1) / 2}]
-place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $middle $north_y] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $::env(IO_PLACER_V) -location [list [expr {$middle - 2}] $north_y] -force_to_die_boundary
-place_pin -pin_name $::env(SCAN_ENABLE) -layer $::env(IO_PLACER_V) -location [list [expr {$middle + 2}] $north_y] -force_to_die_boundary
-set chains $::env(SCAN_CHAINS)
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set x [expr {$core_x0 + ($chain + 0.5) * $core_width / $chains}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $::env(IO_PLACER_V) -location [list [expr {$x - 0.5}] $north_y] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $::env(IO_PLACER_V) -location [list [expr {$x + 0.5}] $north_y] -force_to_die_boundary
+# pins at the places of the pin table, which holds every port
+set placed {}
+set table [open $::env(PIN_TABLE)]
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} continue
+  lassign [split $line ","] name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "floorplan: pin table names $name, which is no port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict set placed $name 1
 }
+close $table
 
-# west and east pins, clear of macros that sit on those edges
-set west {}
-set east {}
 foreach port [$block getBTerms] {
-  set name [$port getName]
-  if {[string match {pos_*} $name] || [string match {prim_*} $name]} {
-    lappend west $name
-  } elseif {[string match {plane_*} $name] || [string match {tri_*} $name]} {
-    lappend east $name
+  if {[[$port getNet] getSigType] in {POWER GROUND}} continue
+  if {![dict exists $placed [$port getName]]} {
+    error "floorplan: port [$port getName] has no row in the pin table"
   }
 }
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-
-set excluded [list -exclude top:* -exclude bottom:*]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set low [expr {double([$box yMin]) / $dbu - 1}]
-  set high [expr {double([$box yMax]) / $dbu + 1}]
-  if {[$box xMin] <= [microns $core_x0]} {
-    lappend excluded -exclude left:$low-$high
-  }
-  if {[$box xMax] >= [microns $core_x1]} {
-    lappend excluded -exclude right:$low-$high
-  }
-}
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$excluded
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)

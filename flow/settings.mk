@@ -36,9 +36,11 @@ export SHIFT_SDC_FILE = constraints/shift.sdc
 export SYNTH_BLACKBOXES ?=
 
 # floorplan
-export CORE_UTILIZATION = 62
-export CORE_MIN_HEIGHT = 176
-export CORE_MARGIN = 2.16
+export DIE_AREA = 0 0 279.234 181.44
+export CORE_AREA = 2.16 2.16 277.074 179.28
+export CORE_UTILIZATION_MIN = 61
+export CORE_UTILIZATION_MAX = 63
+export PIN_TABLE = flow/pins.csv
 export POSITION_MACROS = u_pos_buffer.*
 export CACHE_MACROS = u_plane_cache.*
 export TVC_MACROS = g_lane*
@@ -50,8 +52,6 @@ export KEEPOUT_SIZE = 20
 export KEEPOUT_CENTER = 0.40 0.55
 export KEEPOUT_LAYERS = M1 M2 M3 M4
 export KEEPOUT_CLEARANCE = 0.1
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
 
 # taps
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R

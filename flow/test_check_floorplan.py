@@ -14,9 +14,10 @@ def run(arguments):
     return result.returncode, result.stdout + result.stderr
 
 
-def move_pin(text, name, x):
-    pattern = re.compile(r"(^    - " + re.escape(name) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \))", re.M | re.S)
-    moved, count = pattern.subn(lambda match: match.group(1) + str(x) + match.group(3), text, count=1)
+def move_pin(text, name, x, dy=0):
+    pattern = re.compile(r"(^    - " + re.escape(name) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))", re.M | re.S)
+    moved, count = pattern.subn(lambda match: match.group(1) + str(x if x is not None else match.group(2)) + " "
+                                + str(int(match.group(3)) + dy) + match.group(4), text, count=1)
     if count != 1:
         raise SystemExit(f"test_check_floorplan: pin {name} not found")
     return moved
@@ -62,6 +63,8 @@ def main():
         cases = [
             ("good inputs", arguments_with(), 0, "pass"),
             ("west pin moved east", arguments_with(placed_path=write("moved.def", move_pin(placed, "pos_valid", die_x))), 1, "pos_valid"),
+            ("west pin moved along its edge", arguments_with(placed_path=write("along.def", move_pin(placed, "pos_valid", None, 96))), 1, "pin table"),
+            ("outline not the fixed one", arguments_with(settings_path=write("outline.mk", settings.replace("DIE_AREA = 0 0 279.234 181.44", "DIE_AREA = 0 0 283.554 181.44"))), 1, "DIE_AREA"),
             ("missing chain file", arguments_with(chains_path=os.path.join(folder, "none.txt")), 1, "No such file"),
             ("unparsed DEF line", arguments_with(placed_path=write("garbage.def", placed.replace("\nPINS ", "\nGARBAGE here ;\nPINS ", 1))), 1, "unparsed"),
             ("unbalanced chains", arguments_with(chains_path=write("chains.txt", unbalanced)), 1, "chain"),

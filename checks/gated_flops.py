@@ -11,6 +11,8 @@ import netlist
 FLOP = re.compile(r"(DFF|SDF|ASYNC_DFF)\w*_ASAP7_75t_\w+$")
 GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUF|INV|HB\d|CKINV|CKBUF)\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"(CK)?INV\w*_ASAP7_75t_\w+$")
+TIE = re.compile(r"TIE(HI|LO)\w*_ASAP7_75t_\w+$")
 MACRO = [r"fakeram", r"fakeregfile", r"sram_"]
 OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
@@ -38,6 +40,28 @@ def trace(design, drivers, net):
     return "loop"
 
 
+def constant(design, drivers, constants, net):
+    """value of a net tied high or low, through buffers and inverters, else None"""
+    inverted = False
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if net in constants:
+            return constants[net] ^ inverted
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        cell, pins = driver
+        tie = TIE.match(cell)
+        if tie:
+            return (tie.group(1) == "HI") ^ inverted
+        if not BUFFER.match(cell) or not pins.get("A"):
+            return None
+        inverted ^= bool(INVERTER.match(cell))
+        net = design.find(pins["A"][0])
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="share of flip-flops clocked from a clock gate")
     parser.add_argument("netlist")
@@ -63,6 +87,27 @@ def main():
             if is_output(cell, pin):
                 for number in nets:
                     drivers[design.find(number)] = (cell, pins)
+
+    # A gate whose enable is tied, or whose test enable is tied high, keeps every flip-flop
+    # behind it counted as gated although its clock runs always or never.
+    constants = {}
+    for (prefix, value), number in design.names.items():
+        if prefix == "const" and value in ("0", "1"):
+            constants[design.find(number)] = value == "1"
+
+    def pin_value(pins, pin):
+        nets = pins.get(pin, [])
+        return constant(design, drivers, constants, design.find(nets[0])) if len(nets) == 1 else None
+
+    tied = []
+    for cell, path, pins, _ in design.leaves:
+        if not GATE.match(cell):
+            continue
+        enable = pin_value(pins, "ENA")
+        if enable is not None:
+            tied.append(f"clock gate {path}: ENA tied to {int(enable)}")
+        if pin_value(pins, "SE"):
+            tied.append(f"clock gate {path}: SE tied to 1")
 
     # macros are leaves here, so flip-flops inside them never count
     flops = 0
@@ -96,8 +141,16 @@ def main():
         print("clocks of ungated flops")
         for source, count in sources.most_common(10):
             print(f"  {count:7d}  {source}")
+    for line in tied[:args.list]:
+        print(f"gated_flops: {line}")
+    failed = False
+    if tied:
+        print(f"gated_flops: FAIL, {len(tied)} clock gates with a constant enable")
+        failed = True
     if percent < args.min_pct:
         print(f"gated_flops: FAIL, {percent:.2f}% is below {args.min_pct}%")
+        failed = True
+    if failed:
         return 1
     print("gated_flops: pass")
     return 0

@@ -55,3 +55,34 @@ reason = "scan flip-flops are swapped after the floorplan and stitched by locati
 [[rebuilt]]
 committed = "signoff/feed_points.toml"
 built = "$final/feed_points.toml"
+
+# faults the sign-off does not measure itself
+[[fault]]
+patch = "tests/faults/plane_read_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/plane_write_first.patch"
+fails = "bench"
+
+[[fault]]
+name = "lane_gate_open"
+build = "sh tests/faults/lane_gate_open.sh"
+command = "python3 checks/gated_flops.py build/tsu/synth/tsu.v"
+says = "g_lane[0].u_lane.u_position_gate.u_icg: ENA tied to 1"
+needs = ["build/tsu/synth/tsu.v"]
+
+[[fault]]
+name = "scan_stage_flipped"
+build = "sh tests/faults/scan_stage_flipped.sh"
+command = "make check-scan"
+says = "takes the true value in the netlist"
+needs = ["build/tsu/final/tsu.def", "build/tsu/views/tsu_chains.txt"]
+release = true
+
+[[fault]]
+name = "mono_power_high"
+build = "sh tests/faults/mono_power_high.sh"
+command = "python3 checks/power.py judge build/checks/power"
+says = "mono is 100.00% of stereo full load"
+release = true

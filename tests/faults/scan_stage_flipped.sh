@@ -1,0 +1,8 @@
+#!/bin/sh
+# deliberate test bug: the first stage of chain 0 is listed with the inverted scan value
+set -e
+
+chains=build/tsu/views/tsu_chains.txt
+sed -n 1p "$chains" | grep -q '^chain 0 ' || { echo "scan_stage_flipped: $chains does not begin with chain 0"; exit 1; }
+sed -i '2s/^  true /  inverted /' "$chains"
+sed -n 2p "$chains" | grep -q '^  inverted ' || { echo "scan_stage_flipped: no true stage on line 2 of $chains"; exit 1; }

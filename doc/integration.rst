@@ -119,7 +119,7 @@ Inputs are timed with a driver of the strength of BUFx2 and outputs into 4 fF, 8
 Reset
 -----
 
-``rst_n`` is active low and asynchronous. It enters a two-flop synchronizer, and the internal reset, which is synchronous, follows ``rst_n`` two or three rising edges later. Hold ``rst_n`` low for at least 16 rising edges of ``clk``. During the internal reset every ready output is low, ``tri_valid`` and ``plane_rsp_valid`` are low, and no port accepts a transfer. The ready outputs rise within four rising edges after ``rst_n`` rises, and a transfer in the first cycle of ready is accepted. Reset clears every queue, position entry, TVC entry, plane entry and configuration register, so the chip must reload the configuration after each reset.
+``rst_n`` is active low and asynchronous. It enters a two-flop synchronizer, and the internal reset, which is synchronous, follows ``rst_n`` two or three rising edges later. Hold ``rst_n`` low for at least 16 rising edges of ``clk``. During the internal reset every ready output is low, ``tri_valid`` and ``plane_rsp_valid`` are low, and no port accepts a transfer. ``plane_req_ready`` and ``plane_free_ready`` are first sampled high at the fourth rising edge after the first edge that samples ``rst_n`` high, and ``pos_ready`` and ``prim_ready`` at the fifth (one edge later when ``rst_n`` rises close to an edge), and a transfer in the first cycle of ready is accepted. Reset clears every queue, position entry, TVC entry, plane entry and configuration register, so the chip must reload the configuration after each reset.
 
 Plane reads
 -----------

@@ -359,7 +359,21 @@ Reset
 
 ``rst_n`` is asynchronous. It passes through a two-flop synchronizer, and the internal reset follows ``rst_n`` two or three rising edges later. The minimum reset length is 16 rising edges of ``clk`` with ``rst_n`` low. At its end every queue is empty, every position entry counts as unwritten, every TVC entry is invalid, every plane entry is free and every configuration register is zero.
 
-Every ready output is low in every cycle of internal reset, and ``tri_valid`` and ``plane_rsp_valid`` are low too. No port accepts a transfer while the logic behind it is in reset. The ready outputs rise within four rising edges after ``rst_n`` rises, and a transfer in the first cycle of ready is accepted. There is one clock domain, so a reset always resets the whole block.
+Every ready output is low in every cycle of internal reset, and ``tri_valid`` and ``plane_rsp_valid`` are low too. No port accepts a transfer while the logic behind it is in reset. There is one clock domain, so a reset always resets the whole block.
+
+After reset the ready outputs rise at fixed edges. Edges are counted from edge 1, the first rising edge of ``clk`` that samples ``rst_n`` high. The table gives the first edge that samples each ready output high. The edges before it, from edge 1 on, sample it low. The queues are empty after reset, so a transfer offered at that edge is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ready output
+     - first edge high
+   * - ``plane_req_ready``, ``plane_free_ready``
+     - 4
+   * - ``pos_ready``, ``prim_ready``
+     - 5
+
+The west ready registers are cleared by the ingress's own registered copy of the internal reset, so they rise one edge after the east ones. The edges hold when ``rst_n`` changes between rising edges of ``clk``. When it rises close to a rising edge, the synchronizer can take the change one edge later, and every ready output then rises one edge later too.
 
 Guard band
 ----------

@@ -18,6 +18,9 @@ module tsu_tb #(
   localparam int FILL_CYCLES = 108;
   localparam int FILL_SLACK_CYCLES = 8;
   localparam int RATE_MARGIN_PERMILLE = 2;
+  // first edge that sees each ready high, edge 1 being the first to sample rst_n high
+  localparam int EAST_READY_EDGE = 4;
+  localparam int WEST_READY_EDGE = 5;
 
   localparam int STEP_RESET = 0;
   localparam int STEP_CASE = 1;
@@ -286,6 +289,16 @@ module tsu_tb #(
         s.paced = 1'b1;
         steps.push_back(s);
 
+        // a reset with lane 1 midway through triangle-views of several beats and its TVC sets partly
+        // filled, then a case that tries every set
+        s = case_step("rewrite");
+        s.stop_after = 330;
+        steps.push_back(s);
+        steps.push_back(reset_step(RESET_EDGES));
+        s = case_step("tags");
+        s.paced = 1'b1;
+        steps.push_back(s);
+
         // resets in full flow at every phase of the slot, each followed by the start of a case, once
         // with one lane busy and once with all
         foreach (flows[f]) begin
@@ -386,7 +399,6 @@ module tsu_tb #(
   int low_edges = 0;
   int high_edges = 0;
   bit reset_seen = 1'b0;
-  bit ready_seen [4];
   int step_index = -1;
   bit live = 1'b0;
   int step_start = 0;
@@ -736,6 +748,8 @@ module tsu_tb #(
   // checks on the outputs of this cycle
   task automatic check_cycle();
     bit strict;
+    bit east_up;
+    bit west_up;
     // the internal reset follows rst_n by up to three edges at either end, so the outputs are judged
     // from the third low edge until two edges after rst_n rises
     strict = (!rst_n && low_edges >= 3) || (rst_n && reset_seen && high_edges <= 1);
@@ -757,14 +771,14 @@ module tsu_tb #(
     end
     if (!rst_n) return;
 
-    if (high_edges >= 2 && high_edges <= 4) begin
-      ready_seen[0] |= pos_ready;
-      ready_seen[1] |= prim_ready;
-      ready_seen[2] |= plane_req_ready;
-      ready_seen[3] |= plane_free_ready;
-      if (high_edges == 4 && !(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3])) begin
-        fail($sformatf("ready not up four edges after reset: pos %b prim %b plane_req %b plane_free %b",
-                       ready_seen[0], ready_seen[1], ready_seen[2], ready_seen[3]));
+    // ready rise after reset
+    // a pass after high edge h sees the values that edge h + 1 samples
+    if (high_edges < WEST_READY_EDGE) begin
+      east_up = high_edges + 1 >= EAST_READY_EDGE;
+      west_up = high_edges + 1 >= WEST_READY_EDGE;
+      if (pos_ready !== west_up || prim_ready !== west_up || plane_req_ready !== east_up || plane_free_ready !== east_up) begin
+        fail($sformatf("ready at edge %0d after reset: pos %b prim %b plane_req %b plane_free %b, expected %b %b %b %b", high_edges + 1,
+                       pos_ready, prim_ready, plane_req_ready, plane_free_ready, west_up, west_up, east_up, east_up));
       end
     end
     if (awake && !(plane_req_ready && plane_free_ready)) begin
@@ -1056,7 +1070,6 @@ module tsu_tb #(
       high_edges = 0;
       reset_seen = 1'b1;
       if (low_edges == RESET_EDGES / 2) $asserton;
-      foreach (ready_seen[k]) ready_seen[k] = 1'b0;
       settled = 1'b0;
       read_history = '0;
       return;
@@ -1136,7 +1149,6 @@ module tsu_tb #(
     void'($value$plusargs("seed=%d", seed));
     rng = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
     if (rng == 0) rng = 1;
-    foreach (ready_seen[k]) ready_seen[k] = 1'b0;
     next_rst_n = 1'b0;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     make_plan();

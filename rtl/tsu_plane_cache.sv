@@ -414,7 +414,7 @@ module tsu_plane_cache #(
   logic [COUNT-1:0] wq_lane_count [LANES];
   logic             two_free [4];
   logic             hold_next [LANES];
-  logic             hold_q [LANES];
+  logic [LANES-1:0] hold_q;
 
   always_comb begin
     wq_count = '0;
@@ -454,7 +454,10 @@ module tsu_plane_cache #(
     end
   end
 
-  assign hold = hold_q;
+  // packed, so that every reading numbers the lanes' bits alike
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hold
+    assign hold[lane] = hold_q[lane];
+  end
 
   // the entry select follows the head whenever the head holds an entry
   always_ff @(posedge clk) begin

@@ -40,11 +40,6 @@ what = "unread_input"
 names = ["prim_data[36]", "prim_data[37]", "prim_data[38]", "prim_data[39]", "prim_data[40]", "prim_data[41]", "prim_data[42]", "prim_data[43]", "prim_data[44]", "prim_data[45]", "prim_data[46]", "prim_data[47]", "prim_data[56]", "prim_data[57]", "prim_data[58]", "prim_data[59]", "prim_data[60]", "prim_data[61]", "prim_data[62]"]
 reason = "bits 47:36 and 62:56 are reserved in both packet types, and the interface ignores them"
 
-# hold bits of the plane cache and their copies in the lanes
-[[retimed]]
-registers = ["u_plane_cache.hold_q*", "g_lane*.u_lane.hold_q"]
-reason = "the register-by-register comparison with the RTL finds these four next states different, while the equivalence job, with registers free, proves the final netlist equal to the RTL; the synthesized netlist feeds each lane's hold copy from the plane cache's hold register through one inverter, as the RTL does, and the cause of the mismatch was not traced"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

@@ -31,7 +31,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-.PHONY: congestion all synth floorplan place cts global_route route eco final gds views route-check signoff check ci clean FORCE
+.PHONY: congestion all synth floorplan place cts global_route route eco final gds views route-check signoff release check ci clean FORCE
 
 all: place
 
@@ -164,6 +164,13 @@ OWN_CHECKS = check-gated check-slvt check-fourstate check-power check-scan route
 signoff: final views
 	signoff run signoff/$(DESIGN_NAME).toml -j 6 --out build/signoff/$(DESIGN_NAME)
 	python3 checks/own_checks.py --pending signoff/pending $(OWN_CHECKS)
+
+# The release: every sign-off check under the release bars, then the own checks, with nothing
+# open. The release faults plant bugs in the chain file and the power reports, so both are built
+# before the sign-off starts.
+release: final views $(CHECKS)/power/breakdown.csv $(CHECK_CHAINS)
+	signoff run signoff/$(DESIGN_NAME).toml --release -j 6 --out build/signoff/$(DESIGN_NAME)
+	python3 checks/own_checks.py --release --pending signoff/pending $(OWN_CHECKS)
 
 CHECK_INPUTS = --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place.def --chains $(BUILD)/scan_chains.txt \
   --scan-layout $(BUILD)/cts.def \

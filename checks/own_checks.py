@@ -28,6 +28,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", required=True)
     parser.add_argument("--make", default="make")
+    parser.add_argument("--release", action="store_true", help="a release: an open row fails too")
     parser.add_argument("targets", nargs="+")
     args = parser.parse_args()
 
@@ -42,7 +43,7 @@ def main():
         result = subprocess.run([args.make, "--no-print-directory", target])
         if result.returncode == 0:
             verdict = "PASS"
-        elif key in listed:
+        elif key in listed and not args.release:
             verdict = "OPEN"
         else:
             verdict = "FAIL"

@@ -440,3 +440,6 @@ RTL changes after the freeze
    * - d4a68e5
      - the view slot is found by comparing the view with the numbers of the views that the lane serves
      - synthesis counts: the division left an adder at each of the slot's nine uses, 666 cells a lane
+   * - 5a0b766
+     - the plane cache's hold bits are a packed vector instead of a one-bit unpacked array
+     - the sign-off's register-by-register comparison with the RTL, whose reading numbers a one-bit unpacked array's elements in reverse and so paired each lane's hold bit with the other lane's (run r14)

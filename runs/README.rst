@@ -174,4 +174,15 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 168,420
      - 27,387
      - :doc:`r13_release`
-
+   * - r14
+     - 5a0b766
+     - 2
+     - plane cache hold bits packed, fixed outline: whole sign-off in the working folder, 29 passed
+     - +14.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 167,823
+     - 27,344
+     - :doc:`r14_hold_bits`

@@ -87,3 +87,153 @@ equiv: $(NETLIST_TO_CHECK) $(EQUIV_DIR)/reference/ref.v $(EQUIV_DIR)/synth/stage
 	echo "equiv: $(EQUIV_CHECK) exit $$status, elapsed $$(( $$(date +%s) - start )) s" | tee -a eqcheck.out; \
 	[ $$status -eq 0 ] || echo "equiv: report in $(EQUIV_RUN)/report.json"; \
 	exit $$status
+
+# A control mutant that survives the sign-off sample, proved equivalent on the lane that carries it.
+# The hints give every register of the next netlist in a chain as a function of the one before. The
+# committed lane's last-slot bits are the mutant's bits ANDed with the valid bits, and not the other
+# way round, so the mutant is the golden side: the chain runs from the mutated reference over the
+# committed reference to the netlist of the committed lane. Mode reset compares both ways.
+MUTANT ?= lane_slot_last_reset
+MUTANT_PATCH = tests/mutants/$(MUTANT).patch
+MUTANT_DIR ?= $(BUILD)/mutant
+MUTANT_TOP = tsu_lane
+MUTANT_LANE = 1
+MUTANT_RESET_CYCLES ?= 15
+MUTANT_WALL_S ?= 900
+MUTANT_MASKED = slot_last
+MUTANT_MASK = slot_valid
+
+# Two unchanged units are compared at their pins. The top bits of a product register in the setup
+# unit were still undecided after 24 minutes. With the reciprocal unit inside, the checker's proof
+# checker refused to replay any difference ("loop entry"), so a bad input ended as exit 2, not 1.
+MUTANT_BOXES = tsu_setup tsu_recip
+
+# bad input: lane 1's valid bits lose their reset as well
+MUTANT_EDIT_broken = s/^( *)slot_valid <= '0;/\1slot_valid <= (LANE == 1) ? {slot_valid[SLOTS-2:0], pend} : '0;/
+
+MUTANT_REFERENCE = gatesyn ref --top $(MUTANT_TOP) -G LANES=$(LANES) -G LANE=$(MUTANT_LANE) \
+  $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MUTANT_BOXES)) --threads $(EQUIV_THREADS)
+
+.PHONY: equiv-mutant equiv-mutant-broken
+.PRECIOUS: $(MUTANT_DIR)/%/rtl/tsu_lane.sv $(MUTANT_DIR)/%/reference/ref.v $(MUTANT_DIR)/%/chain/hints.lec
+
+equiv-mutant: $(MUTANT_DIR)/$(MUTANT)/verdict.txt
+
+# must fail, with exit 1 of the checker
+equiv-mutant-broken: $(MUTANT_DIR)/broken/verdict.txt
+
+# committed lane
+$(MUTANT_DIR)/design/ref.v: $(RTL)
+	@mkdir -p $(@D)
+	@echo "equiv-mutant: gatesyn ref $(MUTANT_TOP) LANE=$(MUTANT_LANE)"
+	@$(MUTANT_REFERENCE) --findings $(@D)/findings.txt -o $(@D)/new.v $(RTL) > $(@D)/ref.log 2>&1 \
+	  || { tail -30 $(@D)/ref.log; exit 1; }
+	@mv $(@D)/new.v.boxes $@.boxes
+	@mv $(@D)/new.v $@
+
+$(MUTANT_DIR)/synth/$(MUTANT_TOP).v: $(RTL) $(SYNTH_SCRIPT) $(SDC_FILE)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "equiv-mutant: gatesyn $(SYNTH_SCRIPT) $(MUTANT_TOP) LANE=$(MUTANT_LANE) -stages"
+	@env SYNTH_OUT=$(@D) SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_TOP=$(MUTANT_TOP) SYNTH_RTL="$(RTL)" \
+	  SYNTH_PARAMETERS="LANES $(LANES) LANE $(MUTANT_LANE)" SYNTH_BLACKBOXES="$(MUTANT_BOXES)" SYNTH_SDC=$(SDC_FILE) \
+	  SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(ADDITIONAL_LIBS)" SYNTH_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  gatesyn -e 'rename synthesize synthesize_plain' \
+	  'proc synthesize {args} {synthesize_plain {*}$$args -stages $(@D)/stages}' \
+	  'source $(SYNTH_SCRIPT)' > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+
+# The mutated sources are a patched copy of rtl/. A patch or edit that leaves tsu_lane.sv as it was
+# fails, so that a stale patch never proves the committed lane against itself.
+$(MUTANT_DIR)/%/rtl/tsu_lane.sv: $(RTL) $(MUTANT_PATCH)
+	@rm -rf $(MUTANT_DIR)/$*/rtl
+	@mkdir -p $(MUTANT_DIR)/$*/rtl
+	@cp $(RTL) $(MUTANT_DIR)/$*/rtl/
+	@patch --quiet --batch -p1 -d $(MUTANT_DIR)/$* < $(MUTANT_PATCH)
+	@cp $@ $@.patched
+	@sed -E -i "$(MUTANT_EDIT_$*)" $@
+	@if [ -n "$(MUTANT_EDIT_$*)" ] && cmp -s $@ $@.patched; then \
+	  echo "equiv-mutant: the edit of $* changes nothing"; rm -f $@; exit 1; fi
+	@rm $@.patched
+	@{ diff -u rtl/tsu_lane.sv $@ || true; } | grep '^[-+] ' | sed 's/^/equiv-mutant: $* /' \
+	  || { echo "equiv-mutant: $* leaves rtl/tsu_lane.sv unchanged"; rm -f $@; exit 1; }
+
+$(MUTANT_DIR)/%/reference/ref.v: $(MUTANT_DIR)/%/rtl/tsu_lane.sv
+	@mkdir -p $(@D)
+	@echo "equiv-mutant: gatesyn ref $(MUTANT_TOP) LANE=$(MUTANT_LANE), $*"
+	@$(MUTANT_REFERENCE) --findings $(@D)/findings.txt -o $(@D)/new.v $(addprefix $(MUTANT_DIR)/$*/,$(RTL)) > $(@D)/ref.log 2>&1 \
+	  || { tail -30 $(@D)/ref.log; exit 1; }
+	@mv $(@D)/new.v.boxes $@.boxes
+	@mv $(@D)/new.v $@
+
+# registers of a reference, one a line: output net, cell, width
+mutant_registers = awk '/^  \\\$$dff / {on = 1} on && /WIDTH/ {match($$0, /[0-9]+\)/); width = substr($$0, RSTART, RLENGTH - 1)} \
+  on && /^  \) / {cell = $$2} on && /\.Q\(/ {net = $$0; sub(/^ *\.Q\( */, "", net); sub(/ *\),? *$$/, "", net)} \
+  on && /^  \);/ {print net "\t" cell "\t" width; on = 0}' $(1) | sort
+
+# Every register of the committed reference equals its namesake in the mutated one, except the
+# masked register, which equals the mutant's ANDed with its mask. The start lines let the mutant
+# power up as the committed lane does. The checker takes nothing in the hints on trust.
+$(MUTANT_DIR)/%/chain/hints.lec: $(MUTANT_DIR)/%/reference/ref.v $(MUTANT_DIR)/design/ref.v
+	@mkdir -p $(@D)
+	@if grep -qE '\\\$$(adff|adffe|aldff|aldffe|dffe|dffsr|dffsre|sdff|sdffe|sdffce|dlatch|mem|mem_v2) ' $^; then \
+	  echo "equiv-mutant: a reference holds registers that the hints do not cover"; exit 1; fi
+	@$(call mutant_registers,$<) > $(@D)/mutant.tsv
+	@$(call mutant_registers,$(MUTANT_DIR)/design/ref.v) > $(@D)/design.tsv
+	@cmp -s <(cut -f1,3 $(@D)/mutant.tsv) <(cut -f1,3 $(@D)/design.tsv) \
+	  || { echo "equiv-mutant: the two references hold other registers"; exit 1; }
+	@cat $(MUTANT_DIR)/design/ref.v $(MUTANT_DIR)/design/ref.v.boxes > $(@D)/design.v
+	@paste $(@D)/mutant.tsv $(@D)/design.tsv | awk -F '\t' -v top=$(MUTANT_TOP) -v masked='$(MUTANT_MASKED)' -v mask='$(MUTANT_MASK)' ' \
+	  { net[NR] = $$1; cell[NR] = $$2; width[NR] = $$3; partner[NR] = $$5; position[$$1] = NR } \
+	  END { \
+	    if (!(masked in position) || !(mask in position)) exit 1; \
+	    print "middle design design.v " top; print "chain design"; print "link A design"; \
+	    for (i = 1; i <= NR; i++) { \
+	      print "word a" i " = A:@q:" cell[i] "[" width[i] - 1 ":0]"; \
+	      print "word d" i " = design:@q:" partner[i] "[" width[i] - 1 ":0]" } \
+	    for (i = 1; i <= NR; i++) print "map d" i " = a" i (net[i] == masked ? " & a" position[mask] : ""); \
+	    for (i = 1; i <= NR; i++) print "start a" i " = d" i }' > $@.new \
+	  || { echo "equiv-mutant: no register $(MUTANT_MASKED) or $(MUTANT_MASK) in the references"; exit 1; }
+	@mv $@.new $@
+
+# Clock gates find no partner of their own across a chain, so the control rule is off. It looks for
+# pulses on clocks and resets, which the equivalence of the whole netlist covers.
+$(MUTANT_DIR)/%/verdict.txt: $(MUTANT_DIR)/%/chain/hints.lec $(MUTANT_DIR)/synth/$(MUTANT_TOP).v FORCE
+	@rm -rf $(MUTANT_DIR)/$*/run $@
+	@mkdir -p $(MUTANT_DIR)/$*/run/in/stages $(MUTANT_DIR)/$*/run/in/chain
+	@cp -al $(MUTANT_DIR)/$*/reference/ref.v $(MUTANT_DIR)/$*/reference/ref.v.boxes $(MUTANT_DIR)/$*/run/in/
+	@cp -al $(MUTANT_DIR)/synth/$(MUTANT_TOP).v $(MUTANT_DIR)/$*/run/in/net.v
+	@cp -al $(MUTANT_DIR)/synth/stages/. $(MUTANT_DIR)/$*/run/in/stages/
+	@cp -al $(MUTANT_DIR)/$*/chain/hints.lec $(MUTANT_DIR)/$*/chain/design.v $(MUTANT_DIR)/$*/run/in/chain/
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(MUTANT_TOP)'"; \
+	  echo "verilog_design2_top: '$(MUTANT_TOP)'"; \
+	  echo "liberty_files:"; \
+	  printf "  - '%s'\n" $(EQUIV_LIBS); \
+	  echo "mode: reset"; \
+	  echo "reset: {rst: 1}"; \
+	  echo "reset_cycles: $(MUTANT_RESET_CYCLES)"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQUIV_CLOCKS)]"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages', 'in/chain']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(MUTANT_WALL_S)"; \
+	  echo "budget_rss_gb: $(EQUIV_RSS_GB)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(MUTANT_DIR)/$*/run/job.yaml
+	@echo "equiv-mutant: eqcheck $* against the committed lane"
+	@start=$$(date +%s); \
+	( cd $$(realpath $(MUTANT_DIR)/$*/run) && timeout $$(( $(MUTANT_WALL_S) + 300 )) eqcheck --config job.yaml > eqcheck.out 2>&1 ); \
+	status=$$?; \
+	grep -h 'Verdict:' $(MUTANT_DIR)/$*/run/eqcheck.out | sed 's/^.*Verdict:/Verdict:/'; \
+	peak=$$(grep -o '"peak_rss_mb": *[0-9]*' $(MUTANT_DIR)/$*/run/report.json 2> /dev/null | grep -o '[0-9]*$$'); \
+	echo "equiv-mutant: $* exit $$status, elapsed $$(( $$(date +%s) - start )) s, peak $${peak:-unknown} MB" \
+	  | tee -a $(MUTANT_DIR)/$*/run/eqcheck.out; \
+	[ $$status -eq 0 ] || echo "equiv-mutant: report in $(MUTANT_DIR)/$*/run/report.json"; \
+	echo "exit $$status" > $@; \
+	exit $$status

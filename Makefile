@@ -191,6 +191,8 @@ ci:
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/detail_place.def --out build/signoff/early
 	$(MAKE) final route-check
 	$(MAKE) equiv NETLIST_TO_CHECK=$(FINAL)/$(DESIGN_NAME).v
+	$(MAKE) equiv-mutant
+	! $(MAKE) equiv-mutant-broken
 	python3 checks/gated_flops.py $(NETLIST)
 
 clean:

@@ -137,3 +137,48 @@ The change of the configuration wiring (each lane takes only the settings of its
      - The floorplan table put the scan ports beside the clock, a 12 um channel for the read registers and 2 um between the cache columns. The script spreads the chain pins over the north edge, the read registers sit west of the west column, and the columns are 2.3 um apart.
      - Corrected.
      - none needed
+
+Release 1.0 reading
+-------------------
+
+Release 1.0 was read against its own sign-off and records once it had landed. Each finding below was corrected in release 1.0.1, and nothing was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - U1
+     - high
+     - The plane cache's hold bits and the lanes' copies stood under ``[[retimed]]``, which nothing does to them, because the sign-off's RTL comparison found their next states different.
+     - The one-bit unpacked array ``hold_q`` was read with its elements in reverse, which crossed the lanes' pairs. It is now a packed vector, and the entry is gone.
+     - sign-off RTL check (run r14)
+   * - U2
+     - medium
+     - The reset value of ``prim_ready_q`` could be inverted unseen, because the interface let a ready output rise anywhere within four edges after reset.
+     - The interface gives the exact edge of each ready output after reset, and the bench checks it after every reset.
+     - every bench run
+   * - U3
+     - low
+     - Dropping lane 1's reset of its last-slot bits went unseen by every run, including a new reset at full flow with lane 1's slots in flight.
+     - None needed: every use of the bits is taken with the valid bits of the same slot, which are reset and shift on the same clock. The equivalence checker proves the lane with the mutant equal to the committed lane from a reset of at least 15 cycles, with every input free, the setup and reciprocal units and the TVC macros compared at their pins, and finds the lane different when the valid bits lose their reset too. The mutant is counted as a survivor.
+     - ``make equiv-mutant`` and ``make equiv-mutant-broken`` in CI; reset run at two and three lanes
+   * - U4
+     - medium
+     - The floorplan derived the outline from each synthesis, so any netlist change moved the die and the pins that the chip relies on.
+     - The die, core and pins of release 1.0 are fixed in the flow settings and a pin table, and the floorplan stops outside 61% to 63% utilization.
+     - floorplan check in CI, sign-off goal on the die
+   * - U5
+     - medium
+     - The gated flip-flop check passed a lane stage gate with its enable tied to 1, since the share stayed at 99.72%.
+     - The check also fails on any clock gate whose enable is a constant or whose test enable is tied high.
+     - own check self-test, sign-off faults
+   * - U6
+     - low
+     - The sign-off's faults check had nothing to judge, so no check was shown to catch a planted bug in what the sign-off does not measure itself.
+     - Five faults are listed: two RTL bugs in the plane read path for the bench, a tied gate for the gated check, a flipped chain stage for the scan check and a false mono figure for the power check.
+     - sign-off faults (release run r15)

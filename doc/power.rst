@@ -3,7 +3,7 @@ Mayville-TSU power report
 
 Power is measured on the routed two-lane netlist with its extracted parasitics, at the typical corner (TT libraries, 0.7 V, 25 C), from the activity of three testbench runs simulated on that netlist. The targets compare standard-cell power only: idle at most 15% and mono at full primitive rate at most 60% of stereo full load. The SRAM macros are given apart. Their models are typical-only, so every macro figure here is an estimate.
 
-The figures below come from the release run r13 (layout of commit 2889b99), made by ``make check-power`` on the final layout. ``checks/power.py breakdown`` writes the same tables into ``build/checks/power/breakdown.rst`` and ``breakdown.csv``.
+The figures below come from the release run r15 (layout of commit 68bf8f9), made by ``make check-power`` on the final layout. ``checks/power.py breakdown`` writes the same tables into ``build/checks/power/breakdown.rst`` and ``breakdown.csv``.
 
 Runs
 ----
@@ -15,31 +15,52 @@ Each run simulates the bench case on the routed netlist with the kit's cell mode
 
    * - run
      - bench case
-     - traffic
      - window
    * - stereo
-     - 13.098
-     - 23.135
-     - 16.292
-     - 52.525
+     - ``+test=workload``, both eyes' views at full primitive rate
+     - 465.8 to 2,267.8 ns
+   * - mono
+     - ``+test=mono``, one view at full primitive rate
+     - 465.8 to 2,267.8 ns
+   * - idle
+     - ``+test=idle``, clock running, no valid input
+     - 137.0 to 1,939.0 ns
+
+Standard-cell power in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock tree
+     - sequential
+     - combinational
+     - total
+     - of stereo
+     - target
+   * - stereo
+     - 12.707
+     - 23.057
+     - 16.419
+     - 52.183
      - 100%
      -
    * - mono
-     - 7.237
-     - 12.124
-     - 8.908
-     - 28.268
-     - 53.82%
+     - 6.953
+     - 12.068
+     - 9.007
+     - 28.028
+     - 53.71%
      - at most 60%
    * - idle
-     - 0.963
+     - 1.182
      - 0.213
-     - 0.464
-     - 1.640
-     - 3.12%
+     - 0.459
+     - 1.853
+     - 3.55%
      - at most 15%
 
-The clock tree holds the clock buffers and the clock gates. Of the flip-flops, 99.72% (38,289 of 38,396) sit behind a clock gate (target at least 92%), counted by ``checks/gated_flops.py`` on the routed netlist.
+The clock tree holds the clock buffers and the clock gates. Of the flip-flops, 99.72% (38,289 of 38,396) sit behind a clock gate (target at least 92%), counted by ``checks/gated_flops.py`` on the routed netlist, which also fails on any clock gate whose enable is a constant or whose test enable is tied high.
 
 Clock tree
 ----------
@@ -52,17 +73,17 @@ Clock tree
      - buffers behind gates (mW)
      - clock gates (mW)
    * - stereo
-     - 0.906
-     - 10.700
-     - 1.493
+     - 1.121
+     - 9.122
+     - 2.464
    * - mono
-     - 0.906
-     - 5.560
-     - 0.771
+     - 1.121
+     - 4.560
+     - 1.273
    * - idle
-     - 0.906
-     - 0.015
-     - 0.042
+     - 1.121
+     - 0.011
+     - 0.050
 
 The buffers above every gate are paid in each run alike, and they are most of idle power. Behind the lane gate, lane 1's whole subtree stops in mono.
 
@@ -76,32 +97,32 @@ Standard-cell power in mW.
 ==========================  ========  ======  =====  ================  =================
 unit                        stereo    mono    idle   mono % of stereo  mono - stereo / 2
 ==========================  ========  ======  =====  ================  =================
-g_lane[0].u_lane.u_xform    3.212     3.124   0.010  97.3              1.518
-g_lane[0].u_lane.u_recip    3.368     3.359   0.007  99.7              1.675
-g_lane[0].u_lane.u_project  1.654     1.611   0.005  97.4              0.784
-g_lane[0].u_lane.u_tvc      0.078     0.077   0.000  98.4              0.038
-g_lane[0].u_lane.u_setup    1.465     1.416   0.004  96.7              0.684
-g_lane[0].u_lane.u_planes   8.134     8.507   0.010  104.6             4.440
-g_lane[0].u_lane (rest)     5.176     5.040   0.023  97.4              2.452
-g_lane[1].u_lane.u_xform    3.215     0.010   0.010  0.3               -1.598
-g_lane[1].u_lane.u_recip    3.272     0.008   0.008  0.2               -1.628
-g_lane[1].u_lane.u_project  1.611     0.005   0.005  0.3               -0.800
-g_lane[1].u_lane.u_tvc      0.073     0.000   0.000  0.1               -0.036
-g_lane[1].u_lane.u_setup    1.483     0.004   0.004  0.3               -0.738
-g_lane[1].u_lane.u_planes   8.105     0.010   0.010  0.1               -4.043
-g_lane[1].u_lane (rest)     4.836     0.014   0.014  0.3               -2.404
-u_ingress                   0.418     0.613   0.655  146.6             0.404
-u_pos_buffer                0.043     0.068   0.012  158.7             0.047
-u_dispatch                  0.891     0.861   0.064  96.6              0.415
-u_config                    0.018     0.020   0.016  111.8             0.011
-u_plane_cache               4.078     2.443   0.174  59.9              0.404
-u_tri_out                   0.476     0.263   0.047  55.1              0.024
-top glue                    0.359     0.256   0.004  71.5              0.077
-clock root                  0.560     0.560   0.560  100.0             0.280
-g_lane[0].u_lane total      23.087    23.135  0.058  100.2             11.591
-g_lane[1].u_lane total      22.595    0.050   0.050  0.2               -11.248
-g_lane[*].u_lane total      45.682    23.185  0.108  50.8              0.344
-total                       52.525    28.268  1.640  53.8              2.006
+g_lane[0].u_lane.u_xform    3.245     3.163   0.009  97.5              1.540
+g_lane[0].u_lane.u_recip    3.338     3.332   0.007  99.8              1.663
+g_lane[0].u_lane.u_project  1.639     1.596   0.005  97.4              0.777
+g_lane[0].u_lane.u_tvc      0.077     0.076   0.000  98.4              0.037
+g_lane[0].u_lane.u_setup    1.478     1.427   0.003  96.6              0.688
+g_lane[0].u_lane.u_planes   8.037     8.412   0.009  104.7             4.393
+g_lane[0].u_lane (rest)     4.866     4.846   0.023  99.6              2.413
+g_lane[1].u_lane.u_xform    3.280     0.009   0.009  0.3               -1.631
+g_lane[1].u_lane.u_recip    3.433     0.007   0.007  0.2               -1.710
+g_lane[1].u_lane.u_project  1.747     0.005   0.005  0.3               -0.869
+g_lane[1].u_lane.u_tvc      0.069     0.000   0.000  0.1               -0.035
+g_lane[1].u_lane.u_setup    1.466     0.003   0.003  0.2               -0.730
+g_lane[1].u_lane.u_planes   8.082     0.009   0.009  0.1               -4.032
+g_lane[1].u_lane (rest)     4.535     0.023   0.023  0.5               -2.244
+u_ingress                   0.461     0.646   0.711  140.1             0.415
+u_pos_buffer                0.035     0.059   0.004  170.6             0.042
+u_dispatch                  0.927     0.898   0.145  96.8              0.434
+u_config                    0.012     0.015   0.010  122.3             0.009
+u_plane_cache               4.169     2.458   0.240  59.0              0.374
+u_tri_out                   0.385     0.224   0.066  58.4              0.032
+top glue                    0.344     0.262   0.010  76.2              0.090
+clock root                  0.557     0.557   0.557  100.0             0.279
+g_lane[0].u_lane total      22.680    22.852  0.055  100.8             11.512
+g_lane[1].u_lane total      22.612    0.056   0.056  0.2               -11.250
+g_lane[*].u_lane total      45.291    22.908  0.111  50.6              0.262
+total                       52.183    28.028  1.853  53.7              1.937
 ==========================  ========  ======  =====  ================  =================
 
 The last column is what mono spends beyond half of stereo, which is what lifts the ratio above 50%. With two lanes, mono keeps lane 0 as busy as stereo and leaves lane 1 idle, so the lanes together come to half of stereo. What is left comes from the front end (ingress, position buffer and dispatcher), which handles a primitive every four cycles in mono against every eight in stereo, from the plane cache, whose reads follow the rasterizer's budget and not the view mask, and from the clock root, which runs in every mode.

@@ -186,3 +186,15 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 167,823
      - 27,344
      - :doc:`r14_hold_bits`
+   * - r15
+     - 68bf8f9
+     - 2
+     - release 1.0.1: make release from a clean checkout with the lock, SIGNOFF PASS
+     - +14.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 167,823
+     - 27,344
+     - :doc:`r15_release`

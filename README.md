@@ -41,7 +41,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the own checks' failure tests, the bench at one and three lanes, synthesis and layout at full size through detailed routing and the final layout, the floorplan and scan check, the early sign-off of the placed layout, the check of the routed layout's reports against `signoff/pending`, the equivalence proof of the final netlist against the RTL, and the equivalence proof of the surviving control mutant (`make equiv-mutant`) with its bad input. `make signoff` rebuilds the final layout and the views from the committed files and runs the whole sign-off and the own checks. `make release` does the same under the sign-off's release bars, which add the faults that need a layout and allow nothing open, with the own checks' inputs built first and no open row taken for the own checks; a release is made with it from a clean checkout with the locked limits beside it. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/tsu/views/` and reads each back. `make congestion` draws the congestion map of the placed design. On the build machine `make ci` took 24 minutes from a clean clone (commit 2889b99, release 1.0).
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the own checks' failure tests, the bench at one and three lanes, synthesis and layout at full size through detailed routing and the final layout, the floorplan and scan check, the early sign-off of the placed layout, the check of the routed layout's reports against `signoff/pending`, the equivalence proof of the final netlist against the RTL, and the equivalence proof of the surviving control mutant (`make equiv-mutant`) with its bad input. `make signoff` rebuilds the final layout and the views from the committed files and runs the whole sign-off and the own checks. `make release` does the same under the sign-off's release bars, which add the faults that need a layout and allow nothing open, with the own checks' inputs built first and no open row taken for the own checks; a release is made with it from a clean checkout with the locked limits beside it. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/tsu/views/` and reads each back. `make congestion` draws the congestion map of the placed design. On the build machine `make ci` took 29 minutes from a clean clone with an empty HOME (commit 01817d4).
 
 The project needs these tools on the path:
 

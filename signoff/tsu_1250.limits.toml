@@ -1,0 +1,76 @@
+# speed grade 1250: the two-lane block at 1.25 GHz in the outline and pins of the 1.11 GHz grade
+kind = "block"
+kit = "asap7"
+cells = 164000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# macro power for static ir: the 1.11 GHz figures (1.5 and 0.8 mW) scaled by 901/800
+[power.macro_mw]
+fakeram_256x128 = 1.69
+fakeregfile_128x64 = 0.90
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.800
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# west, abutting the front end: 405 ps of 901, scaled to 800
+[[timing.port]]
+name = ["pos_*", "prim_*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+# east, rasterizer and binner: 450 and 495 ps of 901, scaled to 800
+[[timing.port]]
+name = ["plane_*", "tri_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.440]
+
+# north
+[[timing.port]]
+name = ["scan_*", "rst_n"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# scan shift, every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# drivers and loads, every mode
+[[timing.port]]
+name = ["plane_*", "tri_*"]
+load_ff = 8.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# throughput of the busiest lane
+[[goal]]
+figure = "bench_lane_cycles_per_triangle_view"
+max = 4.0
+
+# the outline of the 1.11 GHz grade (core 274.91 x 177.12 um, die 279.23 x 181.44 um)
+[[goal]]
+figure = "die_area_um2"
+max = 50700

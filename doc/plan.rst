@@ -3,7 +3,7 @@ Mayville-TSU specification
 
 Mayville-TSU is the multi-view tile setup unit of a headset GPU. It transforms every primitive from the geometry front end for up to four views, culls it, and for each visible triangle-view writes one plane-cache entry and sends one triangle descriptor. The rasterizer reads the plane entries by index and the binner takes the descriptors. The GPU carries two of these units, one for each raster pipe.
 
-The block is one flat level, ``tsu``, on ASAP7, with one clock ``clk`` at 901 ps (1.11 GHz). Its ports, packets, entry formats and ordering rules are given in the interface document. This document gives the arithmetic, the units, the pipeline, the memories and the physical plan.
+The block is one flat level, ``tsu``, on ASAP7, with one clock ``clk`` at 901 ps (1.11 GHz). Its ports, packets, entry formats and ordering rules are given in the interface document. This document gives the arithmetic, the units, the pipeline, the memories and the physical plan. A second speed grade at 800 ps (1.25 GHz) is specified under Speed grade 1250, and the figures elsewhere in this document are those of the 1.11 GHz grade.
 
 The RTL was frozen at commit f35a19f. Each change since then answers a report of the two-lane layout and is listed under RTL changes after the freeze.
 
@@ -409,6 +409,100 @@ The stereo workload is the activity for sign-off power. The project's own script
 With two lanes, mono keeps lane 0 exactly as busy as stereo does, one triangle-view every four cycles, and leaves lane 1 idle behind its lane gate, so the lanes together come to half of their stereo power. The front end (ingress, position buffer and dispatcher) takes a primitive every four cycles in mono against every eight in stereo. With L the power of one busy lane, F the front end's at the stereo rate, P the plane cache and descriptor output, C the clock root above every gate and S = 2L + F + P + C, mono is about L + 2F + P/2 + C = S/2 + 1.5 F + C/2, if the plane cache's power halves with its writes. The target of 0.6 S therefore needs 1.5 F + C/2 under 0.1 S. The lanes are about 87% of stereo power, and the front end and clock root measure about 2.5% and 1.1% of it, which gives about 54%. Idle power is held to the plan's budget of 8% of stereo: every lane stage, queue entry and port register is gated, and only valid bits, hold bits, counters and state machines stay on the free clock.
 
 The routed two-lane layout measured mono at 55.3% and idle at 3.8% of stereo (run r08). The breakdown by unit showed the plane write queue's head select switching the macro data pins for every write, and front-end registers clocked on writes that did not change them. Those gates now open only when their registers change (commit 9ede8ca), which brought mono to 53.2% and idle to 3.1% on the next routed layout. The power report gives the figures of the final layout by class and unit.
+
+Speed grade 1250
+----------------
+
+The GPU's faster bin takes a second speed grade of the block, level ``tsu_1250``, with ``clk`` at 800 ps (1.25 GHz). It has the same RTL, the same two lanes and ten macros, and the outline and pins of release 1.0, so the chip can place either grade in the same spot. The same flow builds it with ``GRADE=tsu_1250`` into ``build/tsu_1250``. The default grade is ``tsu``, the 1.11 GHz grade of the sections above, whose figures stand as given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - clock
+     - 800 ps in mode ``func``, 10 ns (100 MHz) in mode ``shift``, at SS 0.63 V 100 C with 5% OCV, hold also at FF
+   * - SRAM derate
+     - 10% on the macros' typical-only views
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+   * - west ports
+     - 360 ps input and output delay
+   * - east ports
+     - 400 ps input delay, 440 ps output delay
+   * - north ports
+     - 45% of the period, input and output
+   * - drivers and loads
+     - as for the 1.11 GHz grade
+   * - outline
+     - die 279.23 x 181.44 um (at most 50,700 um2), core 274.91 x 177.12 um, with the pin order and edges, monitor keep-out, routing layers and supply straps of release 1.0
+   * - abstract
+     - equal to the abstract of release 1.0 byte for byte
+   * - starting utilization
+     - 61% to 63% of the fixed core
+   * - SLVT share
+     - at most 32% of cells
+   * - static IR drop
+     - 3% of the supply on each rail, with each 256x128 macro at 1.69 mW and each 128x64 macro at 0.90 mW
+   * - gated flip-flops
+     - at least 92%
+   * - idle power
+     - at most 15% of stereo full load, standard cells, from testbench activity on the grade's routed netlist at 800 ps
+   * - mono power
+     - at most 60% of stereo full load, mono at full primitive rate
+   * - plane read latency
+     - four cycles, reads ahead of writes
+   * - lane rate
+     - at most four cycles a triangle-view
+   * - scan
+     - full scan, 16 chains
+   * - setup
+     - slack of at least 0 at SS in the sign-off's timer and in the router's
+
+Setup is judged in two timers. The router's timing reads the arcs of ASAP7's full-adder cell from its output pin ``CON``, which the sign-off's timer leaves out, so on paths through those cells the router's figure can be the worse one. The grade is closed only when both give setup slack of at least 0 at SS.
+
+The macros' power scales with the clock, so static IR drop is judged with the 1.11 GHz figures multiplied by 901/800 (1.5 mW to 1.69 mW for a 256x128 macro, 0.8 mW to 0.90 mW for a 128x64 macro). The power ratios are measured as for the 1.11 GHz grade, from the same bench cases simulated on the grade's routed netlist at 800 ps. The power report must also give the grade's absolute stereo, mono and idle power at 1.25 GHz, with the leakage of each threshold voltage.
+
+Port budgets at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each port budget keeps the share of the period that it has in the 1.11 GHz grade, rounded to the picosecond. The west ports' 405 ps of 901 become 360 ps of 800, the east inputs' 450 ps become 400 ps and the east outputs' 495 ps become 440 ps. The north ports stay at 45% of the period, which is 360 ps. As at 901 ps, every budget counts from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - what must fit
+   * - west input to register
+     - 800 - 360 - 27 = 413 ps
+     - input buffer, wire and setup
+   * - register to west output
+     - 800 - 360 - 27 = 413 ps
+     - clock to output, wire and output buffer
+   * - east input to register
+     - 800 - 400 - 27 = 373 ps
+     - input buffer, wire and setup, including ``tri_ready`` into the descriptor output register's enable and the queue pop
+   * - register to east output
+     - 800 - 440 - 27 = 333 ps
+     - clock to output and the wire across the 12 um channel
+   * - plane read, cycle 2
+     - 800 - 27 = 773 ps
+     - macro clock to output (240 ps with the 10% derate) and the wire to the read registers
+   * - plane read, cycle 3
+     - 773 ps
+     - the read registers to the output register at the east edge
+
+With a clock tree like that of the 1.11 GHz grade, the enables of the lane and beat gates have about 800 - 27 - 200 = 573 ps less the gate's setup, against 674 ps at 901 ps.
+
+Closure of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade is closed in the layout, on the RTL and the synthesized netlist of the 1.11 GHz grade. That netlist starts at 62.25% of the fixed core (run r15), so the standard cells can grow by only about 1.6% before the floorplan stage stops at 63%. Synthesis constrained at 800 ps starts at 63.33%, outside the bound, and is not used. The speed comes from threshold voltage, sizing, placement, the clock tree and useful skew. ASAP7's threshold-voltage flavours share one footprint, so a swap costs no area, and sizing is kept small. Useful skew is taken only where the port budgets leave room for it.
+
+Every closure setting of the grade is set for that grade alone: the threshold voltages allowed, the clock tree, sizing, hold and ECO margins and placement. The 1.11 GHz grade keeps the settings and scripts of release 1.0.1, so that its layout stays that of run r15.
+
+The RTL stays frozen for both grades. An RTL change needs a path from a report that threshold voltage, sizing, placement and the clock tree cannot close, shown stage by stage, and after it both grades are rebuilt and signed off.
 
 RTL changes after the freeze
 ----------------------------

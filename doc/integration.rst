@@ -1,7 +1,7 @@
 Mayville-TSU integration notes
 ==============================
 
-The GPU places two instances of ``tsu``, one for each raster pipe. Each is a hard block with its own clock tree, supply mesh and scan chains, hardened flat on ASAP7. The interface document gives the ports and their protocols, and the specification gives the design. This document gives what the chip needs to place, supply, time and test the block.
+The GPU places two instances of ``tsu``, one for each raster pipe. Each is a hard block with its own clock tree, supply mesh and scan chains, hardened flat on ASAP7. The interface document gives the ports and their protocols, and the specification gives the design. This document gives what the chip needs to place, supply, time and test the block. The block comes in two speed grades with the same pins and outline, and the figures below are those of the 1.11 GHz grade, ``tsu``, except under Speed grade 1250.
 
 Outline and orientation
 -----------------------
@@ -168,3 +168,59 @@ Views
      - each mode, written from the final database with resolved numbers
 
 Each view is read back once by the tool that takes it: the GDS and the abstract in KLayout, which compares every pin and the outline with the DEF, the abstract also in the router, the timing models, netlist, SPEF and SDC in OpenSTA. The timing models were compared with the block's own timing at each port group and corner. ASAP7's full-adder cell has timing arcs from its output pin ``CON`` that OpenSTA does not read, so the models, like OpenSTA, leave those internal arcs out, and the router's own timing, which closes the design, is the stricter one on such paths.
+
+Speed grade 1250
+----------------
+
+The GPU's faster bin takes the block's second speed grade, ``tsu_1250``, with ``clk`` at 800 ps (1.25 GHz). It has the same RTL, ports and protocols, and its abstract view equals the abstract of release 1.0 byte for byte. The outline, pins, monitor keep-out, supply straps and obstructions given above therefore hold for both grades, and the chip can place either grade in the same spot. The layout inside the outline differs, so the chip takes the GDS, netlist, chain file, parasitics and timing models of the grade that it places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``tsu``
+     - ``tsu_1250``
+   * - ``clk`` in mode ``func``
+     - 901 ps (1.11 GHz)
+     - 800 ps (1.25 GHz)
+   * - ``clk`` in mode ``shift``
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+   * - uncertainty and OCV
+     - 27 ps setup, 8 ps hold, 5% OCV
+     - the same
+   * - geometry front end, in and out
+     - 405 ps
+     - 360 ps
+   * - rasterizer and binner, in
+     - 450 ps
+     - 400 ps
+   * - rasterizer and binner, out
+     - 495 ps
+     - 440 ps
+   * - north
+     - 45% of the period
+     - 45% of the period
+   * - drivers and loads
+     - BUFx2 driver, 4 fF, 8 fF on the east ports
+     - the same
+   * - cells
+     - RVT and LVT
+     - RVT, LVT and SLVT, with SLVT on at most 32% of cells
+   * - timing models
+     - ``build/tsu/views/tsu_slow.lib`` and ``tsu_fast.lib`` at 901 ps
+     - ``build/tsu_1250/views/tsu_slow.lib`` and ``tsu_fast.lib`` at 800 ps
+   * - macro power for static IR
+     - 1.5 mW a 256x128 macro, 0.8 mW a 128x64 macro
+     - 1.69 mW and 0.90 mW
+   * - static IR drop
+     - at most 3% on each rail
+     - at most 3% on each rail
+
+The port rows give what the outside may take, as under Port timing. Each is the 1.11 GHz share of the period applied to 800 ps, so the neighbours of the faster grade must meet their side of the interface at 800 ps as well.
+
+The grade's clock tree is built for 800 ps, so its insertion delay can differ from the figures under Clock. The chip takes it from the grade's timing models, which include it in their arcs, and brings the clock early by that amount as for the 1.11 GHz grade. The grade's tree figures will be given here from its final layout of release 1.1.
+
+The grade can use SLVT cells, so the chip's GDS merge, timing and LVS read ASAP7's SLVT library as well as the RVT and LVT ones. The faster clock and the SLVT cells both raise power, so the chip's supply and thermal budgets need the grade's figures and not those of the 1.11 GHz grade. The grade's targets are those of the 1.11 GHz grade: static IR drop at most 3% of the supply on each rail with the macro power above, idle at most 15% and mono at most 60% of stereo standard-cell power. The measured IR drop, the stereo, mono and idle power at 1.25 GHz and the leakage of each threshold voltage will be given here and in the power report from the grade's run for release 1.1.
+
+Scan is the same, 16 chains shifted at 100 MHz. The chain order follows the layout, so test patterns take the chain file of the grade that the chip places. ``make views GRADE=tsu_1250`` builds the same set of views, under the same file names, into ``build/tsu_1250/views``, with the timing models and constraints at 800 ps.

@@ -182,3 +182,43 @@ Release 1.0 was read against its own sign-off and records once it had landed. Ea
      - The sign-off's faults check had nothing to judge, so no check was shown to catch a planted bug in what the sign-off does not measure itself.
      - Five faults are listed: two RTL bugs in the plane read path for the bench, a tied gate for the gated check, a flipped chain stage for the scan check and a false mono figure for the power check.
      - sign-off faults (release run r15)
+
+Speed grade 1250
+----------------
+
+The plan of the 1.25 GHz grade was read by one reviewer against the requirements, the grade's limits and the released project. The timing budgets were recomputed at 800 ps and hold: 413 ps at the west ports, 373 ps after the east inputs and 333 ps before the east outputs are left to the block after uncertainty, and the plane read's SRAM access of 240 ps with its derate fits the cycle. No requirement was eased. The plan takes the fix of each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - G1
+     - high
+     - One flow builds both grades, so a clock tree, sizing, hold margin or placement setting tuned for 800 ps would also rebuild the 1.11 GHz layout, whose margins are small (+14.2 ps setup in the router's timing, +5.8 ps hold). A stage whose stamp leaves out a sourced constraint file is not rerun when that file changes.
+     - The 1.11 GHz grade keeps the settings and scripts of release 1.0.1, and every closure setting of the faster grade belongs to that grade alone. Each stage's stamp holds every file that the stage reads.
+     - ``make layout-sums`` in CI, which compares the 1.11 GHz grade's rebuilt final DEF and abstract with the committed sums of release run r15, and the stamps, which hold every file that a stage reads
+   * - G2
+     - high
+     - The locked list of open items accepts any row, and the route check keys its rows by the design name, which both grades share. An open item of the faster grade would then hide the same item of the released grade.
+     - The released grade carries no open row at any landing. The route check and the own checks key their rows by the configuration's name.
+     - route check and own checks keyed by ``tsu`` or ``tsu_1250``, and the 1.11 GHz grade's sign-off and own checks at each landing, with no row under ``tsu``
+   * - G3
+     - high
+     - A miss of 800 ps after three attempts stays a pending row, yet release 1.1 called for ``make release`` of both grades, which allows no open row, so the work could never end.
+     - Release 1.1 is ``make release`` of the 1.11 GHz grade, which must pass. The faster grade is released under the release bars if it closes. Otherwise ``make signoff`` of that grade from the same checkout ends in SIGNOFF OPEN with its rows, its views come from the best routed layout, and the README states that the grade is not signed off.
+     - the run of each grade for release 1.1 and its record in the run records
+   * - G4
+     - high
+     - A limit of 65% starting utilization relaxed the requirement's 62%, and the floorplan stage stops outside 61% to 63%. At 63% the standard cells of r15 can grow by only 1.6%, and a synthesis mapped for 800 ps grows far more.
+     - Both grades hold 61% to 63%. The faster grade starts from a netlist within that bound and gains its speed from threshold-voltage swaps, which keep the footprint in ASAP7, and from limited sizing.
+     - floorplan stage of each run (61% to 63%), with the starting and final cell area in each run record
+   * - G5
+     - medium
+     - The project faults name the files of the 1.11 GHz build (synthesized netlist, final layout, chain file, power folder). The faster grade's faults would then be planted in the other grade's build, or fail on a clean build that holds only the faster grade's folder.
+     - The faults take the netlist, the final layout and the checks' folder from each configuration's variables, and the fault scripts take their paths as arguments.
+     - faults check of each grade, on a build that holds only that grade

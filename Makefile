@@ -31,7 +31,8 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-.PHONY: congestion all synth floorplan place cts global_route route eco final gds views route-check signoff release check ci clean FORCE
+.PHONY: congestion all synth floorplan place cts global_route route eco final gds views route-check signoff release check ci clean FORCE \
+  constraints constraints-check
 
 all: place
 
@@ -179,6 +180,13 @@ CHECK_INPUTS = --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place
 check: $(BUILD)/detail_place.def $(BUILD)/cts.def $(BUILD)/scan_chains.txt
 	python3 flow/check_floorplan.py $(CHECK_INPUTS)
 	python3 flow/test_check_floorplan.py $(CHECK_INPUTS)
+
+# SDC of each grade and mode, written from the templates and the grades' table
+constraints:
+	python3 constraints/generate.py
+
+constraints-check:
+	python3 constraints/generate.py --check
 
 # continuous integration: sources, bench and mutants, the flow as far as it goes, the floorplan and scan
 # check, and the early sign-off of the placed design

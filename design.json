@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/settings.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/tsu/func.sdc"
     ]
   },
   "goal": {

@@ -29,8 +29,8 @@ export FAST_LIB_FILES = $(foreach vt,$(VT_LIST),$(addprefix $(LIB_DIR)/asap7sc7p
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # constraints
-export SDC_FILE = constraints/func.sdc
-export SHIFT_SDC_FILE = constraints/shift.sdc
+export SDC_FILE = constraints/tsu/func.sdc
+export SHIFT_SDC_FILE = constraints/tsu/shift.sdc
 
 # synthesis
 export SYNTH_BLACKBOXES ?=

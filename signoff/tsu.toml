@@ -13,11 +13,11 @@ gds = "$final/tsu.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/tsu/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/tsu/shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

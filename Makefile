@@ -1,8 +1,24 @@
 export FLOW_HOME ?= /opt/orfs/flow
-BUILD ?= build/tsu
-export BUILD
+
+# Speed grades: tsu at 901 ps and tsu_1250 at 800 ps. Both build the top module tsu, each into its
+# own folder, and flow/tsu_1250.mk holds what the faster grade sets otherwise.
+GRADES = tsu tsu_1250
+GRADE ?= tsu
+ifneq ($(words $(GRADE)),1)
+$(error GRADE must name one of $(GRADES))
+endif
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
+endif
+BUILD ?= build/$(GRADE)
 
 include flow/settings.mk
+ifeq ($(GRADE),tsu_1250)
+include flow/tsu_1250.mk
+endif
+
+# the grade's clock period in ns, from its functional constraints
+CLOCK_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "period" {print $$3 / 1000; exit}' $(SDC_FILE) 2> /dev/null)
 
 RTL = $(sort $(wildcard rtl/*.sv))
 NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
@@ -15,6 +31,9 @@ MODEL_SDC = $(BUILD)/model_func.sdc
 # west ports east
 ABSTRACT_SYMMETRY = X
 
+CHECKS = $(BUILD)/checks
+CHECK_SDC = $(SDC_FILE)
+CHECK_PERIOD_NS = $(or $(CLOCK_PERIOD_NS),$(error no clock period in $(SDC_FILE)))
 CHECK_LAYOUT = $(FINAL)/$(DESIGN_NAME).def
 CHECK_SPEF = $(FINAL)/$(DESIGN_NAME).spef
 CHECK_SCAN_LAYOUT = $(FINAL)/$(DESIGN_NAME).def
@@ -173,11 +192,20 @@ release: final views $(CHECKS)/power/breakdown.csv $(CHECK_CHAINS)
 	signoff run signoff/$(DESIGN_NAME).toml --release -j 6 --out build/signoff/$(DESIGN_NAME)
 	python3 checks/own_checks.py --release --pending signoff/pending $(OWN_CHECKS)
 
+# the settings that the floorplan check reads, with the grade's values
+CHECK_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION_MIN CORE_UTILIZATION_MAX KEEPOUT_SIZE KEEPOUT_CENTER KEEPOUT_LAYERS SCAN_CHAINS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_TABLE POSITION_MACROS CACHE_MACROS TVC_MACROS SCAN_SYNC_FIRST
+
+$(BUILD)/check_settings.mk: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,$(CHECK_SETTINGS),'$(name) = $($(name))') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 CHECK_INPUTS = --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place.def --chains $(BUILD)/scan_chains.txt \
   --scan-layout $(BUILD)/cts.def \
-  --settings flow/settings.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+  --settings $(BUILD)/check_settings.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-check: $(BUILD)/detail_place.def $(BUILD)/cts.def $(BUILD)/scan_chains.txt
+check: $(BUILD)/detail_place.def $(BUILD)/cts.def $(BUILD)/scan_chains.txt $(BUILD)/check_settings.mk
 	python3 flow/check_floorplan.py $(CHECK_INPUTS)
 	python3 flow/test_check_floorplan.py $(CHECK_INPUTS)
 

@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build/tsu
 
-CHECKS ?= build/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_NETLIST ?= $(BUILD)/synth/tsu.v
 CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/tsu.def $(BUILD)/route.def $(BUILD)/cts.def) $(BUILD)/detail_place.def)
 CHECK_SPEF ?=

@@ -17,6 +17,8 @@ LIB_GROUPS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_n
   SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
 VT_LIST = RVT LVT
 export LIB_FILES = $(foreach vt,$(VT_LIST),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS))))
+SYNTH_VT_LIST = $(VT_LIST)
+SYNTH_LIB_FILES = $(foreach vt,$(SYNTH_VT_LIST),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS))))
 export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 
 # DFFHQx4 has no scan twin, so registers map to DFFHQN cells that the scan swap can replace
@@ -34,6 +36,7 @@ export SHIFT_SDC_FILE = constraints/tsu/shift.sdc
 
 # synthesis
 export SYNTH_BLACKBOXES ?=
+SYNTH_SDC_FILE = $(SDC_FILE)
 
 # floorplan
 export DIE_AREA = 0 0 279.234 181.44

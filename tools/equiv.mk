@@ -31,8 +31,8 @@ $(EQUIV_DIR)/synth/stages/ladder.txt: $(BUILD)/stamps/synth.sha | $(EQUIV_DIR)/r
 	@mkdir -p $(EQUIV_DIR)/synth
 	@echo "equiv: gatesyn $(SYNTH_SCRIPT) -stages"
 	@env SYNTH_OUT=$(EQUIV_DIR)/synth SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_TOP=$(DESIGN_NAME) SYNTH_RTL="$(RTL)" \
-	  SYNTH_PARAMETERS="LANES $(LANES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_SDC=$(SDC_FILE) \
-	  SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(ADDITIONAL_LIBS)" SYNTH_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  SYNTH_PARAMETERS="LANES $(LANES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_SDC=$(SYNTH_SDC_FILE) \
+	  SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_MACRO_LIBS="$(ADDITIONAL_LIBS)" SYNTH_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  gatesyn -e 'rename synthesize synthesize_plain' \
 	  'proc synthesize {args} {synthesize_plain {*}$$args -stages $(EQUIV_DIR)/synth/stages}' \
@@ -131,13 +131,13 @@ $(MUTANT_DIR)/design/ref.v: $(RTL)
 	@mv $(@D)/new.v.boxes $@.boxes
 	@mv $(@D)/new.v $@
 
-$(MUTANT_DIR)/synth/$(MUTANT_TOP).v: $(RTL) $(SYNTH_SCRIPT) $(SDC_FILE)
+$(MUTANT_DIR)/synth/$(MUTANT_TOP).v: $(RTL) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILE)
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@echo "equiv-mutant: gatesyn $(SYNTH_SCRIPT) $(MUTANT_TOP) LANE=$(MUTANT_LANE) -stages"
 	@env SYNTH_OUT=$(@D) SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_TOP=$(MUTANT_TOP) SYNTH_RTL="$(RTL)" \
-	  SYNTH_PARAMETERS="LANES $(LANES) LANE $(MUTANT_LANE)" SYNTH_BLACKBOXES="$(MUTANT_BOXES)" SYNTH_SDC=$(SDC_FILE) \
-	  SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(ADDITIONAL_LIBS)" SYNTH_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  SYNTH_PARAMETERS="LANES $(LANES) LANE $(MUTANT_LANE)" SYNTH_BLACKBOXES="$(MUTANT_BOXES)" SYNTH_SDC=$(SYNTH_SDC_FILE) \
+	  SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_MACRO_LIBS="$(ADDITIONAL_LIBS)" SYNTH_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  gatesyn -e 'rename synthesize synthesize_plain' \
 	  'proc synthesize {args} {synthesize_plain {*}$$args -stages $(@D)/stages}' \

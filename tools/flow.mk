@@ -21,8 +21,8 @@ $(NETLIST): $(BUILD)/stamps/synth.sha
 	@echo "synth: gatesyn $(SYNTH_SCRIPT)"
 	@start=$$(date +%s); \
 	env SYNTH_OUT=$(@D) SYNTH_THREADS=$(NUM_CORES) SYNTH_TOP=$(DESIGN_NAME) SYNTH_RTL="$(RTL)" \
-	  SYNTH_PARAMETERS="LANES $(LANES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_SDC=$(SDC_FILE) \
-	  SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(ADDITIONAL_LIBS)" SYNTH_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  SYNTH_PARAMETERS="LANES $(LANES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_SDC=$(SYNTH_SDC_FILE) \
+	  SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_MACRO_LIBS="$(ADDITIONAL_LIBS)" SYNTH_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  gatesyn $(SYNTH_SCRIPT) > $(BUILD)/logs/synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/synth.log; exit 1; }; \
@@ -145,7 +145,7 @@ $(FINAL)/$(DESIGN_NAME).gds: $(BUILD)/stamps/gds.sha
 	  --top $(DESIGN_NAME) > $(BUILD)/logs/gds.log 2>&1 || { tail -30 $(BUILD)/logs/gds.log; exit 1; }; \
 	echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/gds.log
 
-$(FINAL)/layout.png: $(FINAL)/$(DESIGN_NAME).def flow/layout_image.tcl
+$(FINAL)/layout.png: $(FINAL)/$(DESIGN_NAME).def flow/layout_image.tcl $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 	@echo "picture: openroad flow/layout_image.tcl"
 	@env DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl \
 	  > $(BUILD)/logs/layout_image.log 2>&1 || { tail -30 $(BUILD)/logs/layout_image.log; exit 1; }

@@ -22,7 +22,6 @@ CLOCK_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "period" {print $$3 / 100
 
 RTL = $(sort $(wildcard rtl/*.sv))
 NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
-LAYOUT_COMMON = flow/open.tcl $(SDC_FILE)
 FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
 MODEL_SDC = $(BUILD)/model_func.sdc
@@ -51,7 +50,7 @@ SHELL = /bin/bash
 .SECONDARY:
 
 .PHONY: congestion all synth floorplan place cts global_route route eco final gds views route-check signoff release check ci clean FORCE \
-  constraints constraints-check
+  constraints constraints-check stamp-check
 
 all: place
 
@@ -59,14 +58,31 @@ all: place
 # settings change, never for a newer date alone
 # $(1) stage, $(2) input files, $(3) settings
 define stamp
+STAMPS += $(1)
+STAMP_INPUTS_$(1) = $(2)
+STAMP_SETTINGS_$(1) = $(3)
 $(BUILD)/stamps/$(1).sha: FORCE $(2)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2) | cut -c1-64; printf '%s\n' $(foreach name,$(3),'$(name)=$($(name))'); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SYNTH_SETTINGS = DESIGN_NAME LANES SYNTH_BLACKBOXES LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS SYNTH_EFFORT
-LAYOUT_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS SET_RC_TCL SCAN_ENABLE
+# files that a constraint file sources
+sdc_sourced = $(shell awk '$$1 == "source" {print $$2}' $(1) 2> /dev/null)
+SDC_SOURCED := $(call sdc_sourced,$(SDC_FILE))
+SHIFT_SDC_SOURCED := $(call sdc_sourced,$(SHIFT_SDC_FILE))
+SYNTH_SDC_SOURCED := $(call sdc_sourced,$(SYNTH_SDC_FILE))
+
+# what flow/open.tcl reads besides the database, for the slow corner alone and for both
+KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(ADDITIONAL_LIBS) $(SET_RC_TCL)
+LAYOUT_COMMON = flow/open.tcl $(KIT_VIEWS) $(SDC_FILE) $(SDC_SOURCED)
+CORNER_COMMON = $(LAYOUT_COMMON) $(FAST_LIB_FILES) $(RCX_RULES)
+SHIFT_COMMON = flow/open.tcl $(KIT_VIEWS) $(FAST_LIB_FILES) $(RCX_RULES) $(SHIFT_SDC_FILE) $(SHIFT_SDC_SOURCED)
+REPORTS_COMMON = flow/report_timing.tcl flow/report_clock.tcl
+
+SYNTH_SETTINGS = DESIGN_NAME LANES SYNTH_BLACKBOXES SYNTH_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS SYNTH_EFFORT \
+  SYNTH_SDC_FILE
+LAYOUT_SETTINGS = DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS SET_RC_TCL SCAN_ENABLE
 FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) DIE_AREA CORE_AREA CORE_UTILIZATION_MIN CORE_UTILIZATION_MAX PLANE_CACHE_CHANNEL PLANE_CACHE_GAP PLANE_CACHE_STACK_GAP \
   TVC_ACROSS POSITION_MACROS CACHE_MACROS TVC_MACROS KEEPOUT_SIZE KEEPOUT_CENTER KEEPOUT_LAYERS KEEPOUT_CLEARANCE PIN_TABLE SCAN_CHAINS SCAN_ENABLE MAKE_TRACKS PLACE_SITE
 TAP_SETTINGS = $(LAYOUT_SETTINGS) TAP_CELL_NAME TAPCELL_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
@@ -81,27 +97,29 @@ ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 FINAL_SETTINGS = $(ROUTE_SETTINGS) FILL_CELLS TAP_CELL_NAME
 GDS_SETTINGS = KLAYOUT_TECH TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_ALLOW_EMPTY DESIGN_NAME
 
-$(eval $(call stamp,synth,$(RTL) $(SDC_FILE) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS)))
-$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(PIN_TABLE) $(LAYOUT_COMMON),$(FLOORPLAN_SETTINGS)))
+$(eval $(call stamp,synth,$(RTL) $(SYNTH_SDC_FILE) $(SYNTH_SDC_SOURCED) $(SYNTH_SCRIPT) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+  $(SYNTH_LIB_FILES) $(ADDITIONAL_LIBS),$(SYNTH_SETTINGS)))
+$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(PIN_TABLE) $(MAKE_TRACKS) $(LAYOUT_COMMON),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stamp,taps,$(BUILD)/floorplan.odb flow/taps.tcl $(LAYOUT_COMMON),$(TAP_SETTINGS)))
 $(eval $(call stamp,pdn,$(BUILD)/taps.odb flow/pdn.tcl $(LAYOUT_COMMON),$(PDN_SETTINGS)))
 $(eval $(call stamp,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl $(LAYOUT_COMMON),$(SCAN_SETTINGS)))
 $(eval $(call stamp,global_place,$(BUILD)/scan_swap.odb flow/global_place.tcl $(LAYOUT_COMMON),$(PLACE_SETTINGS)))
 $(eval $(call stamp,scan_stitch,$(BUILD)/global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON),$(SCAN_SETTINGS)))
 $(eval $(call stamp,detail_place,$(BUILD)/scan_stitch.odb flow/detail_place.tcl flow/report_timing.tcl $(LAYOUT_COMMON),$(PLACE_SETTINGS)))
-$(eval $(call stamp,cts,$(BUILD)/detail_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_chains.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(CTS_SETTINGS)))
-$(eval $(call stamp,global_route,$(BUILD)/cts.odb flow/global_route.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(ROUTE_SETTINGS)))
-$(eval $(call stamp,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(ROUTE_SETTINGS)))
-$(eval $(call stamp,eco,$(BUILD)/detail_route.odb flow/eco.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(ECO_SETTINGS)))
-$(eval $(call stamp,final,$(BUILD)/eco.odb flow/final.tcl $(LAYOUT_COMMON),$(FINAL_SETTINGS)))
-$(eval $(call stamp,final_func,$(BUILD)/final.odb flow/final_timing.tcl flow/report_timing.tcl flow/report_clock.tcl $(LAYOUT_COMMON),$(TIMING_SETTINGS)))
-$(eval $(call stamp,final_shift,$(BUILD)/final.odb flow/final_timing.tcl flow/report_timing.tcl flow/open.tcl $(SHIFT_SDC_FILE),$(TIMING_SETTINGS)))
-$(eval $(call stamp,gds,$(FINAL)/$(DESIGN_NAME).def flow/def_to_gds.py,$(GDS_SETTINGS)))
-$(eval $(call stamp,views_slow,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef $(MODEL_SDC) flow/views.tcl flow/open.tcl,$(TIMING_SETTINGS)))
-$(eval $(call stamp,views_fast,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef $(MODEL_SDC) flow/views.tcl flow/open.tcl,$(TIMING_SETTINGS)))
-$(eval $(call stamp,views_abstract,$(BUILD)/final.odb flow/view_abstract.tcl flow/open.tcl,$(LAYOUT_SETTINGS) MAX_ROUTING_LAYER DESIGN_NAME ABSTRACT_SYMMETRY))
-$(eval $(call stamp,views_func_sdc,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef $(SDC_FILE) flow/view_sdc.tcl flow/open.tcl,$(TIMING_SETTINGS)))
-$(eval $(call stamp,views_shift_sdc,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef $(SHIFT_SDC_FILE) flow/view_sdc.tcl flow/open.tcl,$(TIMING_SETTINGS)))
+$(eval $(call stamp,cts,$(BUILD)/detail_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_chains.tcl $(REPORTS_COMMON) $(CORNER_COMMON),$(CTS_SETTINGS)))
+$(eval $(call stamp,global_route,$(BUILD)/cts.odb flow/global_route.tcl $(REPORTS_COMMON) $(CORNER_COMMON),$(ROUTE_SETTINGS)))
+$(eval $(call stamp,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl $(REPORTS_COMMON) $(CORNER_COMMON),$(ROUTE_SETTINGS)))
+$(eval $(call stamp,eco,$(BUILD)/detail_route.odb flow/eco.tcl $(REPORTS_COMMON) $(CORNER_COMMON),$(ECO_SETTINGS)))
+$(eval $(call stamp,final,$(BUILD)/eco.odb flow/final.tcl $(CORNER_COMMON),$(FINAL_SETTINGS)))
+$(eval $(call stamp,final_func,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef flow/final_timing.tcl $(REPORTS_COMMON) $(CORNER_COMMON),$(TIMING_SETTINGS)))
+$(eval $(call stamp,final_shift,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef flow/final_timing.tcl $(REPORTS_COMMON) $(SHIFT_COMMON),$(TIMING_SETTINGS)))
+$(eval $(call stamp,gds,$(FINAL)/$(DESIGN_NAME).def flow/def_to_gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(GDS_FILES),$(GDS_SETTINGS)))
+$(eval $(call stamp,feed_points,$(FINAL)/$(DESIGN_NAME).def flow/feed_points.py,BUMP_PITCH BUMP_PAD BUMP_POINT_STEP))
+$(eval $(call stamp,views_slow,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef $(MODEL_SDC) flow/views.tcl $(CORNER_COMMON),$(TIMING_SETTINGS)))
+$(eval $(call stamp,views_fast,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef $(MODEL_SDC) flow/views.tcl $(CORNER_COMMON),$(TIMING_SETTINGS)))
+$(eval $(call stamp,views_abstract,$(BUILD)/final.odb flow/view_abstract.tcl $(LAYOUT_COMMON),$(LAYOUT_SETTINGS) MAX_ROUTING_LAYER DESIGN_NAME ABSTRACT_SYMMETRY))
+$(eval $(call stamp,views_func_sdc,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef flow/view_sdc.tcl $(CORNER_COMMON),$(TIMING_SETTINGS)))
+$(eval $(call stamp,views_shift_sdc,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).spef flow/view_sdc.tcl $(SHIFT_COMMON),$(TIMING_SETTINGS)))
 $(eval $(call stamp,chains,$(BUILD)/final.odb flow/write_chains.tcl flow/scan_chains.tcl,SCAN_CHAINS))
 
 synth: $(NETLIST) $(BUILD)/synth/units.txt
@@ -135,8 +153,8 @@ congestion: $(BUILD)/reports/congestion.rpt $(BUILD)/detail_place.def flow/conge
 
 $(FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).spef: $(BUILD)/final.odb ;
 
-$(FINAL)/feed_points.toml: $(FINAL)/$(DESIGN_NAME).def flow/feed_points.py flow/settings.mk
-	python3 flow/feed_points.py $< --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --step $(BUMP_POINT_STEP) > $@
+$(FINAL)/feed_points.toml: $(BUILD)/stamps/feed_points.sha
+	python3 flow/feed_points.py $(FINAL)/$(DESIGN_NAME).def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --step $(BUMP_POINT_STEP) > $@
 
 # Hand-off views of the final layout, each read back once by the tool that takes it. ASAP7's
 # extraction rules hold one RC corner, so every sign-off corner gets the same parasitics.
@@ -208,6 +226,18 @@ CHECK_INPUTS = --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place
 check: $(BUILD)/detail_place.def $(BUILD)/cts.def $(BUILD)/scan_chains.txt $(BUILD)/check_settings.mk
 	python3 flow/check_floorplan.py $(CHECK_INPUTS)
 	python3 flow/test_check_floorplan.py $(CHECK_INPUTS)
+
+# Every file that a stage's scripts and constraints source, every setting that they read and every
+# file that a setting names must be in the stage's stamp. The rest of the environment is the run's own.
+STAGE_RUN_VARIABLES = INPUT_DB OUTPUT_DB OUTPUT_DEF REPORTS_DIR CORNERS CLOCK_TREE_BUILT FINAL_DIR CHAINS_FILE NETLIST SDC_FILE \
+  SPEF_FILE MODE REPORT_STEM VIEW_LIBERTY VIEW_LEF VIEW_SDC PORT_TIMING
+
+stamp-check:
+	@mkdir -p $(BUILD)
+	@printf '%s\n' $(foreach stage,$(STAMPS),'stage $(stage)' $(foreach file,$(STAMP_INPUTS_$(stage)),'input $(file)') \
+	  $(foreach name,$(STAMP_SETTINGS_$(stage)),'setting $(name) $($(name))')) > $(BUILD)/stamps.txt
+	python3 flow/stamp_check.py $(BUILD)/stamps.txt --build $(BUILD) --run-variables $(STAGE_RUN_VARIABLES)
+	python3 flow/test_stamp_check.py $(BUILD)/stamps.txt --build $(BUILD) --run-variables $(STAGE_RUN_VARIABLES)
 
 # SDC of each grade and mode, written from the templates and the grades' table
 constraints:

@@ -28,11 +28,11 @@ checks: check-gated check-slvt check-fourstate check-power check-scan
 
 # Inputs from the flow are stamped by content and never remade here, so a check cannot start
 # a synthesis or layout run. A missing input fails the check.
-# $(1) name, $(2) file
+# $(1) name, $(2) files
 define check_input
 $(CHECKS)/inputs/$(1).sha: check-force
 	@mkdir -p $$(@D)
-	@test -s $(2) || { echo "checks: missing input $(2)" >&2; exit 1; }
+	@for file in $(2); do test -s $$$$file || { echo "checks: missing input $$$$file" >&2; exit 1; }; done
 	@sha256sum $(2) | cut -c1-64 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -41,7 +41,7 @@ $(eval $(call check_input,netlist,$(CHECK_NETLIST)))
 $(eval $(call check_input,layout,$(CHECK_LAYOUT)))
 $(eval $(call check_input,scan_layout,$(CHECK_SCAN_LAYOUT)))
 $(eval $(call check_input,chains,$(CHECK_CHAINS)))
-$(eval $(call check_input,sdc,$(CHECK_SDC)))
+$(eval $(call check_input,sdc,$(CHECK_SDC) $(shell awk '$$1 == "source" {print $$2}' $(CHECK_SDC) 2> /dev/null)))
 
 # netlists of the layouts, and cell models of every threshold flavour
 $(CHECKS)/layout/tsu.v: $(CHECKS)/inputs/layout.sha checks/layout_netlist.tcl

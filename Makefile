@@ -191,24 +191,32 @@ $(MODEL_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# the routed layout against its reports and the pending list
+# the routed layout against its reports and the pending list, whose rows name the grade
 route-check: $(BUILD)/reports/final_func_checks.txt $(BUILD)/reports/final_shift_checks.txt
-	python3 flow/route_check.py --reports $(BUILD)/reports --pending signoff/pending --design $(DESIGN_NAME)
+	python3 flow/route_check.py --reports $(BUILD)/reports --pending signoff/pending --config $(GRADE)
 	python3 flow/test_route_check.py
+
+# The sign-off configuration of each grade reads the grade's default build folder, so a build
+# elsewhere is refused rather than judged against another layout.
+ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
+ifneq ($(BUILD),build/$(GRADE))
+$(error signoff/$(GRADE).toml reads build/$(GRADE), not $(BUILD))
+endif
+endif
 
 # the whole sign-off of the final layout, then the project's own checks against signoff/pending
 OWN_CHECKS = check-gated check-slvt check-fourstate check-power check-scan route-check
 
 signoff: final views
-	signoff run signoff/$(DESIGN_NAME).toml -j 6 --out build/signoff/$(DESIGN_NAME)
-	python3 checks/own_checks.py --pending signoff/pending $(OWN_CHECKS)
+	signoff run signoff/$(GRADE).toml -j 6 --out build/signoff/$(GRADE)
+	python3 checks/own_checks.py --config $(GRADE) --pending signoff/pending $(OWN_CHECKS)
 
 # The release: every sign-off check under the release bars, then the own checks, with nothing
 # open. The release faults plant bugs in the chain file and the power reports, so both are built
 # before the sign-off starts.
 release: final views $(CHECKS)/power/breakdown.csv $(CHECK_CHAINS)
-	signoff run signoff/$(DESIGN_NAME).toml --release -j 6 --out build/signoff/$(DESIGN_NAME)
-	python3 checks/own_checks.py --release --pending signoff/pending $(OWN_CHECKS)
+	signoff run signoff/$(GRADE).toml --release -j 6 --out build/signoff/$(GRADE)
+	python3 checks/own_checks.py --config $(GRADE) --release --pending signoff/pending $(OWN_CHECKS)
 
 # the settings that the floorplan check reads, with the grade's values
 CHECK_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION_MIN CORE_UTILIZATION_MAX KEEPOUT_SIZE KEEPOUT_CENTER KEEPOUT_LAYERS SCAN_CHAINS \

@@ -185,4 +185,5 @@ check-selftest: $(CELL_FLAVOURS)
 	$(call expect_failure,scan shift through a chain of the wrong length,$(call sim_bench,tests/checks/scan_pair.v checks/scan_shift_tb.sv,scan_shift_tb,+chains=tests/checks/scan_pair_long.table,$(CHECKS_SELFTEST)/scan_long.log),SCAN FAIL,$(CHECKS_SELFTEST)/scan_long.log)
 	$(call expect_failure,scan shift with the wrong polarity at scan_out,$(call sim_bench,tests/checks/scan_pair.v checks/scan_shift_tb.sv,scan_shift_tb,+chains=tests/checks/scan_pair_polarity.table,$(CHECKS_SELFTEST)/scan_polarity.log),SCAN FAIL,$(CHECKS_SELFTEST)/scan_polarity.log)
 	$(call expect_failure,scan shift without chain definitions,python3 checks/scan_shift.py tests/checks/scan_pair.v $(CHECKS_SELFTEST)/none.txt $(CHECKS_SELFTEST)/none.table,missing chain definitions)
+	python3 checks/test_own_checks.py
 	@echo "selftest: every check fails on its bad input"

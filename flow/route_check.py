@@ -138,10 +138,10 @@ def read_pending(path):
     return rows
 
 
-def covered(rows, design, check, item):
+def covered(rows, config, check, item):
     for row in rows:
         parts = row.split(":")
-        if not fnmatch.fnmatchcase(design, parts[0]) or parts[1] != check:
+        if not fnmatch.fnmatchcase(config, parts[0]) or parts[1] != check:
             continue
         if len(parts) == 2 or fnmatch.fnmatchcase(item, parts[2]):
             return row
@@ -152,7 +152,7 @@ def main():
     parser = argparse.ArgumentParser(description="fails the routed layout on any check that the pending list does not name")
     parser.add_argument("--reports", required=True, type=pathlib.Path)
     parser.add_argument("--pending", required=True, type=pathlib.Path)
-    parser.add_argument("--design", required=True)
+    parser.add_argument("--config", required=True, help="sign-off configuration, which names the rows")
     arguments = parser.parse_args()
 
     try:
@@ -166,11 +166,11 @@ def main():
 
     open_items = 0
     for check, item, detail in failures:
-        row = covered(rows, arguments.design, check, item)
+        row = covered(rows, arguments.config, check, item)
         if row:
-            print(f"pending  {arguments.design}:{check}:{item}  {detail} (row {row})")
+            print(f"pending  {arguments.config}:{check}:{item}  {detail} (row {row})")
         else:
-            print(f"FAIL     {arguments.design}:{check}:{item}  {detail}")
+            print(f"FAIL     {arguments.config}:{check}:{item}  {detail}")
             open_items += 1
     if open_items:
         print(f"route_check: FAIL: {open_items} items are not on the pending list")

@@ -27,29 +27,39 @@ slack setup fast 200.0
 slack hold fast 6.0
 """
 
-# name, file to change, old text, new text, pending rows, exit code wanted
+# name, configuration, file to change, old text, new text, pending rows, exit code wanted
 CASES = [
-    ("good reports", None, "", "", "", 0),
-    ("layout report missing", "final_layout_checks.txt", None, None, "", 1),
-    ("unparsed line", "final_func_checks.txt", "unread_inputs 19\n", "unread_inputs 19\nslack everywhere fine\n", "", 1),
-    ("setup slack below zero", "final_func_checks.txt", "slack setup slow 12.0", "slack setup slow -3.5\nviolation setup slow -3.5 u_a.q/D", "", 1),
-    ("setup miss on the pending list", "final_func_checks.txt", "slack setup slow 12.0", "slack setup slow -3.5",
+    ("good reports", "tsu", None, "", "", "", 0),
+    ("layout report missing", "tsu", "final_layout_checks.txt", None, None, "", 1),
+    ("unparsed line", "tsu", "final_func_checks.txt", "unread_inputs 19\n", "unread_inputs 19\nslack everywhere fine\n", "", 1),
+    ("setup slack below zero", "tsu", "final_func_checks.txt", "slack setup slow 12.0", "slack setup slow -3.5\nviolation setup slow -3.5 u_a.q/D", "", 1),
+    ("setup miss on the pending list", "tsu", "final_func_checks.txt", "slack setup slow 12.0", "slack setup slow -3.5",
      "tsu:slack:setup/func/SS  closing in the next ECO\n", 0),
-    ("hold miss in shift mode", "final_shift_checks.txt", "slack hold fast 6.0", "slack hold fast -0.4", "", 1),
-    ("router violation", "final_layout_checks.txt", "router_violations 0", "router_violations 2\nrouter_violation Short/M4 2", "", 1),
-    ("counts disagree", "final_layout_checks.txt", "router_violations 0", "router_violations 3\nrouter_violation Short/M4 2", "", 1),
-    ("unconstrained endpoint", "final_func_checks.txt", "unconstrained_endpoints 0", "unconstrained_endpoints 1\nunconstrained u_a.q/D", "", 1),
-    ("constraint that matches nothing", "final_shift_checks.txt", "unmatched_constraints 0",
+    ("hold miss in shift mode", "tsu", "final_shift_checks.txt", "slack hold fast 6.0", "slack hold fast -0.4", "", 1),
+    ("router violation", "tsu", "final_layout_checks.txt", "router_violations 0", "router_violations 2\nrouter_violation Short/M4 2", "", 1),
+    ("counts disagree", "tsu", "final_layout_checks.txt", "router_violations 0", "router_violations 3\nrouter_violation Short/M4 2", "", 1),
+    ("unconstrained endpoint", "tsu", "final_func_checks.txt", "unconstrained_endpoints 0", "unconstrained_endpoints 1\nunconstrained u_a.q/D", "", 1),
+    ("constraint that matches nothing", "tsu", "final_shift_checks.txt", "unmatched_constraints 0",
      "unmatched_constraints 1\nunmatched get_ports nosuch", "", 1),
-    ("illegal macro", "final_layout_checks.txt", "illegal_macros 0", "illegal_macros 1\nillegal_macro u_ram off the manufacturing grid", "", 1),
-    ("supply grid apart", "final_layout_checks.txt", "supply_grid VSS connected", "supply_grid VSS disconnected", "", 1),
-    ("unrouted net", "final_layout_checks.txt", "unrouted_nets 0", "unrouted_nets 1\nunrouted_net n_1", "", 1),
-    ("corner missing", "final_func_checks.txt", "slack hold fast 6.0\n", "", "", 1),
+    ("illegal macro", "tsu", "final_layout_checks.txt", "illegal_macros 0", "illegal_macros 1\nillegal_macro u_ram off the manufacturing grid", "", 1),
+    ("supply grid apart", "tsu", "final_layout_checks.txt", "supply_grid VSS connected", "supply_grid VSS disconnected", "", 1),
+    ("unrouted net", "tsu", "final_layout_checks.txt", "unrouted_nets 0", "unrouted_nets 1\nunrouted_net n_1", "", 1),
+    ("corner missing", "tsu", "final_func_checks.txt", "slack hold fast 6.0\n", "", "", 1),
+    ("setup miss under the other grade's row", "tsu", "final_func_checks.txt", "slack setup slow 12.0", "slack setup slow -3.5",
+     "tsu_1250:slack:setup/func/SS  closing at 800 ps\n", 1),
+    ("setup miss of the faster grade on its row", "tsu_1250", "final_func_checks.txt", "slack setup slow 12.0", "slack setup slow -3.5",
+     "tsu_1250:slack:setup/func/SS  closing at 800 ps\n", 0),
+    ("faster grade under the 1.11 GHz grade's row", "tsu_1250", "final_func_checks.txt", "slack setup slow 12.0", "slack setup slow -3.5",
+     "tsu:slack:setup/func/SS  closing in the next ECO\n", 1),
+    ("row for every grade", "tsu_1250", "final_func_checks.txt", "slack setup slow 12.0", "slack setup slow -3.5",
+     "tsu*:slack:setup/func/SS  closing in the next ECO\n", 0),
+    ("faster grade's own check row left alone", "tsu_1250", "final_func_checks.txt", "slack setup slow 12.0", "slack setup slow -3.5",
+     "tsu_1250.route_check  closing at 800 ps\n", 1),
 ]
 
 
 def run(case, folder):
-    name, target, old, new, pending, wanted = case
+    name, config, target, old, new, pending, wanted = case
     reports = folder / "reports"
     reports.mkdir()
     files = {"final_layout_checks.txt": LAYOUT}
@@ -65,7 +75,7 @@ def run(case, folder):
         (reports / file_name).write_text(text)
     (folder / "pending").write_text(pending)
     result = subprocess.run([sys.executable, str(CHECK), "--reports", str(reports), "--pending", str(folder / "pending"),
-                             "--design", "tsu"], capture_output=True, text=True)
+                             "--config", config], capture_output=True, text=True)
     last = (result.stdout.strip().splitlines() or [""])[-1]
     good = result.returncode == wanted
     print(f"{'ok  ' if good else 'BAD '} {name}: exit {result.returncode}; {last}")

@@ -50,7 +50,7 @@ SHELL = /bin/bash
 .SECONDARY:
 
 .PHONY: congestion all synth floorplan place cts global_route route eco final gds views route-check signoff release check ci clean FORCE \
-  constraints constraints-check stamp-check
+  constraints constraints-check layout-sums stamp-check
 
 all: place
 
@@ -253,6 +253,14 @@ constraints:
 
 constraints-check:
 	python3 constraints/generate.py --check
+
+# The grade's final DEF and abstract against the committed sums. Layout that moves needs a reason
+# and a new sign-off of the grade before its sums change.
+LAYOUT_SUMS = flow/$(GRADE)_layout.sha256
+
+layout-sums:
+	@test -f $(LAYOUT_SUMS) || { echo "layout-sums: no $(LAYOUT_SUMS) for grade $(GRADE)"; exit 1; }
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(LAYOUT_SUMS)
 
 # continuous integration: sources, bench and mutants, the flow as far as it goes, the floorplan and scan
 # check, and the early sign-off of the placed design

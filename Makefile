@@ -262,20 +262,27 @@ layout-sums:
 	@test -f $(LAYOUT_SUMS) || { echo "layout-sums: no $(LAYOUT_SUMS) for grade $(GRADE)"; exit 1; }
 	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(LAYOUT_SUMS)
 
-# continuous integration: sources, bench and mutants, the flow as far as it goes, the floorplan and scan
-# check, and the early sign-off of the placed design
+# continuous integration: constraints and stamps, sources, bench and mutants once, then both grades
+# through the final layout with their floorplan and routed checks. The 1.11 GHz grade adds the early
+# sign-off of its placed design, its layout sums and the equivalence proofs.
 ci:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci
+	$(MAKE) constraints-check
+	$(MAKE) stamp-check GRADE=tsu
+	$(MAKE) stamp-check GRADE=tsu_1250
+	signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci
+	signoff run signoff/tsu_1250.toml --only lock,design --out build/signoff/ci_tsu_1250
 	$(MAKE) check-selftest
 	tb/run.sh --lanes 1
 	tb/run.sh --lanes 3
-	$(MAKE) place check
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/detail_place.def --out build/signoff/early
-	$(MAKE) final route-check
-	$(MAKE) equiv NETLIST_TO_CHECK=$(FINAL)/$(DESIGN_NAME).v
-	$(MAKE) equiv-mutant
-	! $(MAKE) equiv-mutant-broken
-	python3 checks/gated_flops.py $(NETLIST)
+	$(MAKE) place check GRADE=tsu
+	signoff run signoff/tsu.toml --early build/tsu/detail_place.def --out build/signoff/early
+	$(MAKE) final views route-check GRADE=tsu
+	$(MAKE) layout-sums GRADE=tsu
+	$(MAKE) equiv NETLIST_TO_CHECK=build/tsu/final/tsu.v GRADE=tsu
+	$(MAKE) equiv-mutant GRADE=tsu
+	! $(MAKE) equiv-mutant-broken GRADE=tsu
+	python3 checks/gated_flops.py build/tsu/synth/tsu.v
+	$(MAKE) final check route-check GRADE=tsu_1250
 
 clean:
 	rm -rf $(BUILD)

@@ -11,3 +11,6 @@ SYNTH_VT_LIST = RVT LVT
 VT_LIST = RVT LVT SLVT
 export SC_LEF += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export GDS_FILES += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# Filler placement needs fill cells of every threshold in the rows, so SLVT gets its own.
+export FILL_CELLS = $(foreach kind,$(FILL_KINDS),$(kind)_ASAP7_75t_R $(kind)_ASAP7_75t_L $(kind)_ASAP7_75t_SL)

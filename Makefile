@@ -254,8 +254,9 @@ constraints:
 constraints-check:
 	python3 constraints/generate.py --check
 
-# The grade's final DEF and abstract against the committed sums. Layout that moves needs a reason
-# and a new sign-off of the grade before its sums change.
+# The grade's layout against its committed sums: the final DEF and abstract of grade tsu, and the
+# abstract of grade tsu_1250. Layout that moves needs a reason and a new sign-off of the grade before
+# its sums change.
 LAYOUT_SUMS = flow/$(GRADE)_layout.sha256
 
 layout-sums:
@@ -263,8 +264,8 @@ layout-sums:
 	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(LAYOUT_SUMS)
 
 # continuous integration: constraints and stamps, sources, bench and mutants once, then both grades
-# through the final layout with their floorplan and routed checks. The 1.11 GHz grade adds the early
-# sign-off of its placed design, its layout sums and the equivalence proofs.
+# through the final layout and views with their floorplan and routed checks and layout sums. The
+# 1.11 GHz grade adds the early sign-off of its placed design and the equivalence proofs.
 ci:
 	$(MAKE) constraints-check
 	$(MAKE) stamp-check GRADE=tsu
@@ -282,7 +283,8 @@ ci:
 	$(MAKE) equiv-mutant GRADE=tsu
 	! $(MAKE) equiv-mutant-broken GRADE=tsu
 	python3 checks/gated_flops.py build/tsu/synth/tsu.v
-	$(MAKE) final check route-check GRADE=tsu_1250
+	$(MAKE) final views check route-check GRADE=tsu_1250
+	$(MAKE) layout-sums GRADE=tsu_1250
 
 clean:
 	rm -rf $(BUILD)

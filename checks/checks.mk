@@ -170,6 +170,7 @@ check-selftest: $(CELL_FLAVOURS)
 	python3 checks/power.py breakdown tests/checks/power_split tests/checks/power_split/layout.v --csv $(CHECKS_SELFTEST)/power_split.csv --rst $(CHECKS_SELFTEST)/power_split.rst > $(CHECKS_SELFTEST)/power_split.log
 	$(call expect_failure,power breakdown of an unreadable instance table,python3 checks/power.py breakdown tests/checks/power_split_broken tests/checks/power_split/layout.v --csv $(CHECKS_SELFTEST)/power_broken.csv --rst $(CHECKS_SELFTEST)/power_broken.rst,unparsed line)
 	$(call expect_failure,power breakdown that misses part of the design,python3 checks/power.py breakdown tests/checks/power_split_short tests/checks/power_split/layout.v --csv $(CHECKS_SELFTEST)/power_short.csv --rst $(CHECKS_SELFTEST)/power_short.rst,add up to)
+	$(call expect_failure,power breakdown with a cell of an unknown threshold voltage,python3 checks/power.py breakdown tests/checks/power_split_flavour tests/checks/power_split_flavour/layout.v --csv $(CHECKS_SELFTEST)/power_flavour.csv --rst $(CHECKS_SELFTEST)/power_flavour.rst,of no threshold voltage)
 	$(call power_small,layout.spef,$(CHECKS_SELFTEST)/power_small.power) > $(CHECKS_SELFTEST)/power_small.log 2>&1 \
 	  || { tail -5 $(CHECKS_SELFTEST)/power_small.log; exit 1; }
 	$(call expect_failure,power with the wires of another layout,$(call power_small,other.spef,$(CHECKS_SELFTEST)/power_other.power),have no parasitics)

@@ -97,6 +97,8 @@ GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUF|INV|HB\d|CKINV|CKBUF)\w*_ASAP7_75t_\w+$")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 MACRO = re.compile(r"fakeram|fakeregfile")
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 SYNTHESIZED = re.compile(r"_\d+_$")
 
@@ -329,6 +331,8 @@ def breakdown(args):
     macros = {}
     counts = collections.Counter()
     headers = {}
+    leakage = collections.defaultdict(lambda: collections.Counter())
+    flavour_cells = collections.Counter()
     for run in RUNS:
         values = report(os.path.join(args.folder, f"{run}.power"))
         table = read_instances(os.path.join(args.folder, f"{run}.instances"))
@@ -348,6 +352,12 @@ def breakdown(args):
                 macros[(run, unit, name)] = figures
                 continue
             cells += figures[3]
+            flavour = FLAVOUR.search(master)
+            if flavour is None:
+                raise ValueError(f"{run}: {name} is {master}, of no threshold voltage that the report knows")
+            leakage[run][flavour.group(1)] += figures[2]
+            if run == RUNS[0]:
+                flavour_cells[flavour.group(1)] += 1
             if kind == "physical":
                 continue
             entry = total[(unit, kind)]
@@ -471,6 +481,14 @@ def breakdown(args):
     rows.append(["total"] + [milliwatts(value) for value in figures] + [f"{100 * figures[1] / stereo:.1f}" if stereo > 0 else "-",
                                                                         milliwatts(figures[1] - figures[0] / 2)])
     text.append(rst_table("Units in every run (mW)", ["unit"] + list(RUNS) + ["mono % of stereo", "mono - stereo / 2"], rows))
+    shown.append(text[-1])
+
+    rows = []
+    for run in RUNS:
+        total = sum(leakage[run].values())
+        rows.append([run] + [f"{leakage[run][flavour] * 1e6:.1f}" for flavour in FLAVOURS] + [f"{total * 1e6:.1f}"])
+    rows.append(["cells"] + [str(flavour_cells[flavour]) for flavour in FLAVOURS] + [str(sum(flavour_cells.values()))])
+    text.append(rst_table("Standard-cell leakage by threshold voltage, fill and decap included (uW)", ["run"] + list(FLAVOURS.values()) + ["total"], rows))
     shown.append(text[-1])
 
     rows = []

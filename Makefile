@@ -49,7 +49,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-.PHONY: congestion all synth floorplan place cts global_route route eco final gds views route-check signoff release check ci clean FORCE \
+.PHONY: kinds congestion all synth floorplan place cts global_route route eco final gds views route-check signoff release check ci clean FORCE \
   constraints constraints-check layout-sums stamp-check
 
 all: place
@@ -147,6 +147,19 @@ final: $(BUILD)/reports/final_func_checks.txt $(BUILD)/reports/final_shift_check
 	@head -3 $(BUILD)/reports/final_func_timing.txt
 
 gds: $(FINAL)/$(DESIGN_NAME).gds
+
+# worst setup and hold by kind of path, with the SLVT share and the hold buffers: placement and tree on
+# the placement estimate, the final layout on its extracted wires
+KIND_STAGES = detail_place cts final
+KIND_ENV_detail_place = CORNERS="slow fast"
+KIND_ENV_cts = CORNERS="slow fast" CLOCK_TREE_BUILT=1
+KIND_ENV_final = CORNERS="slow fast" CLOCK_TREE_BUILT=1 SPEF_FILE=$(FINAL)/$(DESIGN_NAME).spef
+
+kinds: $(foreach stage,$(KIND_STAGES),$(BUILD)/reports/$(stage)_kinds.txt)
+	@head -1 $(lastword $^)
+
+$(BUILD)/reports/%_kinds.txt: $(BUILD)/%.odb flow/report_kinds.tcl flow/open.tcl $(SDC_FILE)
+	$(call session_step,$*_kinds,flow/report_kinds.tcl,INPUT_DB=$< $(KIND_ENV_$*) SDC_FILE=$(SDC_FILE) KINDS_REPORT=$@)
 
 congestion: $(BUILD)/reports/congestion.rpt $(BUILD)/detail_place.def flow/congestion_map.py
 	python3 flow/congestion_map.py $(BUILD)/detail_place.def $< $(BUILD)/reports/congestion.png --log $(BUILD)/logs/congestion.log

@@ -61,8 +61,8 @@ proc kind_of {start end} {
     return "gate enable from valid"
   }
   if {[string first / $end] < 0} {
-    if {[string match u_plane_cache*u_macro/* $start]} {
-      return "plane read to east edge"
+    if {[string match plane_rsp_data* $end]} {
+      return "plane bus to east edge"
     }
     return "[side_of $end] output"
   }

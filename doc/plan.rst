@@ -493,7 +493,7 @@ Each port budget keeps the share of the period that it has in the 1.11 GHz grade
      - 773 ps
      - the read registers to the output register at the east edge
 
-With a clock tree like that of the 1.11 GHz grade, the enables of the lane and beat gates have about 800 - 27 - 200 = 573 ps less the gate's setup, against 674 ps at 901 ps.
+The clock gates are clocked ahead of their registers, so their enables lose part of the cycle to the tree. In the grade's final layout (run r17) the enables from valid keep 17.9 ps of setup slack and those from the rasterizer's and binner's readies 102 ps.
 
 Closure of the grade
 ~~~~~~~~~~~~~~~~~~~~

@@ -219,8 +219,29 @@ The GPU's faster bin takes the block's second speed grade, ``tsu_1250``, with ``
 
 The port rows give what the outside may take, as under Port timing. Each is the 1.11 GHz share of the period applied to 800 ps, so the neighbours of the faster grade must meet their side of the interface at 800 ps as well.
 
-The grade's clock tree is built for 800 ps, so its insertion delay can differ from the figures under Clock. The chip takes it from the grade's timing models, which include it in their arcs, and brings the clock early by that amount as for the 1.11 GHz grade. The grade's tree figures will be given here from its final layout of release 1.1.
+The grade's clock tree is built with the same settings, but its faster logic gives a shorter insertion delay. The chip takes it from the grade's timing models, which include it in their arcs, and brings the clock early by that amount as for the 1.11 GHz grade. On the grade's final layout (run r17, extracted wires) the insertion delay to the registers' clock pins is:
 
-The grade can use SLVT cells, so the chip's GDS merge, timing and LVS read ASAP7's SLVT library as well as the RVT and LVT ones. The faster clock and the SLVT cells both raise power, so the chip's supply and thermal budgets need the grade's figures and not those of the 1.11 GHz grade. The grade's targets are those of the 1.11 GHz grade: static IR drop at most 3% of the supply on each rail with the macro power above, idle at most 15% and mono at most 60% of stereo standard-cell power. The measured IR drop, the stereo, mono and idle power at 1.25 GHz and the leakage of each threshold voltage will be given here and in the power report from the grade's run for release 1.1.
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - least
+     - mean
+     - most
+     - spread
+   * - SS, 0.63 V, 100 C
+     - 285 ps
+     - 301 ps
+     - 323 ps
+     - 38 ps
+   * - FF
+     - 168 ps
+     - 181 ps
+     - 196 ps
+     - 28 ps
+
+At the 826 port registers the mean arrival is 304 ps at SS and 183 ps at FF, with 10.9 ps of skew.
+
+The grade can use SLVT cells, so the chip's GDS merge, timing and LVS read ASAP7's SLVT library as well as the RVT and LVT ones. The faster clock and the SLVT cells both raise power, so the chip's supply and thermal budgets need the grade's figures and not those of the 1.11 GHz grade. The grade's targets are those of the 1.11 GHz grade: static IR drop at most 3% of the supply on each rail with the macro power above, idle at most 15% and mono at most 60% of stereo standard-cell power. In run r17 the static IR drop is 1.32% on VDD and 1.14% on VSS. Standard cells take 58.9 mW in stereo, 31.6 mW in mono (53.7%) and 2.1 mW idle (3.6%) at TT, and with the macros' estimates the block takes 84.8, 46.7 and 3.4 mW. The power report gives the breakdown and the leakage of each threshold voltage.
 
 Scan is the same, 16 chains shifted at 100 MHz. The chain order follows the layout, so test patterns take the chain file of the grade that the chip places. ``make views GRADE=tsu_1250`` builds the same set of views, under the same file names, into ``build/tsu_1250/views``, with the timing models and constraints at 800 ps.

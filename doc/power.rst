@@ -3,7 +3,7 @@ Mayville-TSU power report
 
 Power is measured on the routed two-lane netlist with its extracted parasitics, at the typical corner (TT libraries, 0.7 V, 25 C), from the activity of three testbench runs simulated on that netlist. The targets compare standard-cell power only: idle at most 15% and mono at full primitive rate at most 60% of stereo full load. The SRAM macros are given apart. Their models are typical-only, so every macro figure here is an estimate.
 
-The figures below come from the release run r15 (layout of commit 68bf8f9), made by ``make check-power`` on the final layout. ``checks/power.py breakdown`` writes the same tables into ``build/checks/power/breakdown.rst`` and ``breakdown.csv``.
+The figures below come from the release run r15 (layout of commit 68bf8f9), made by ``make check-power`` on the final layout. ``checks/power.py breakdown`` writes the same tables into ``build/tsu/checks/power/breakdown.rst`` and ``breakdown.csv``.
 
 Runs
 ----
@@ -154,6 +154,102 @@ Changes that the breakdown called for
 -------------------------------------
 
 The first routed two-lane layout (run r08) measured mono at 55.3% and idle at 3.8%. Mono spent 2.7 mW beyond half of stereo outside the lanes, most of it in the plane cache, the dispatcher and the ingress. Four gating changes followed (commit 9ede8ca). The plane write queue's head select now holds the last written slot while the queue is empty, so the 512 macro data pins stop switching to a stale entry for each write (0.34 mW in mono). The dispatcher's TVC valid bits, the position buffer's written bits and the ingress wait rows are clocked only when a write changes them. On placed layouts with no clock tree, which compare the RTL alone, mono fell from 54.06% to 53.30% of stereo. The routed layouts also differ in their lane clock trees by about 1 mW, which is as large as the RTL's effect.
+
+Speed grade 1250
+----------------
+
+Speed grade 1250 is measured in the same way on its own routed netlist and parasitics, with the bench cases simulated at 800 ps and a window of 2,000 cycles at 800 ps (413.6 to 2,013.6 ns for stereo and mono, 121.6 to 1,721.6 ns for idle). The figures come from run r17 (``make check-power GRADE=tsu_1250``, tables in ``build/tsu_1250/checks/power/breakdown.rst``). The targets are those of the 1.11 GHz grade.
+
+Standard-cell power at 1.25 GHz in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock tree
+     - sequential
+     - combinational
+     - total
+     - of stereo
+     - target
+   * - stereo
+     - 13.573
+     - 25.914
+     - 19.369
+     - 58.856
+     - 100%
+     -
+   * - mono
+     - 7.351
+     - 13.575
+     - 10.670
+     - 31.596
+     - 53.68%
+     - at most 60%
+   * - idle
+     - 1.035
+     - 0.238
+     - 0.848
+     - 2.121
+     - 3.60%
+     - at most 15%
+
+Of the flip-flops, 99.72% (38,289 of 38,396) sit behind a clock gate, as in the 1.11 GHz grade, since both grades share one netlist. Stereo standard-cell power is 12.8% above the 1.11 GHz grade's 52.18 mW, close to the clock ratio of 901/800 (12.6%).
+
+With the macros' estimates the block takes 84.8 mW in stereo, 46.7 mW in mono and 3.4 mW idle at 1.25 GHz.
+
+.. list-table:: Power at 1.25 GHz, mW
+   :header-rows: 1
+
+   * - run
+     - standard cells
+     - SRAM macros, estimates
+     - total
+   * - stereo
+     - 58.856
+     - 25.899
+     - 84.755
+   * - mono
+     - 31.596
+     - 15.055
+     - 46.651
+   * - idle
+     - 2.121
+     - 1.289
+     - 3.410
+
+Leakage is small at the typical corner, and SLVT cells, 9.7% of the logic, carry most of it. The figures depend on each cell's state, so they differ a little between runs.
+
+.. list-table:: Standard-cell leakage at TT by threshold voltage, fill and decap cells included, uW
+   :header-rows: 1
+
+   * - run
+     - RVT
+     - LVT
+     - SLVT
+     - total
+   * - stereo
+     - 17.4
+     - 43.5
+     - 167.1
+     - 228.0
+   * - mono
+     - 18.6
+     - 52.8
+     - 188.8
+     - 260.2
+   * - idle
+     - 20.3
+     - 63.0
+     - 218.6
+     - 301.9
+   * - cells
+     - 231,644
+     - 61,672
+     - 28,108
+     - 321,424
+
+The SRAM macros' estimates scale with the clock like the standard cells: 2.664 mW for each TVC macro and 3.495 mW for each plane cache bank in stereo. The static IR drop of the grade is judged with the macros at 1.69 mW (256x128) and 0.90 mW (128x64), the 1.11 GHz figures scaled by 901/800.
 
 Limits of the measurement
 -------------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. A record of each run stands beside this table.
+Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16 and r17) are timed at 800 ps and the others at 901 ps. A record of each run stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +198,27 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 167,823
      - 27,344
      - :doc:`r15_release`
+   * - r16
+     - 22e873c, grade 1250 settings on make's command line
+     - 2
+     - speed grade 1250, first look: placement at 800 ps with SLVT, and the tree
+     - +12.9 (placement), -6.0 (tree)
+     - -6.0 (tree)
+     - +7.6 (tree)
+     - not routed
+     - not routed
+     - 169,658
+     - 27,355
+     - :doc:`r16_first_look`
+   * - r17
+     - e7eb694
+     - 2
+     - speed grade 1250, closure run: final layout, views, own checks and the sign-off without its RTL-only checks
+     - +8.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 169,937
+     - 27,407
+     - :doc:`r17_grade_1250`

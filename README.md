@@ -1,6 +1,6 @@
 # Mayville-TSU
 
-Mayville-TSU is the multi-view tile setup unit of a headset GPU. It takes shared vertex positions and primitive packets from the geometry front end, transforms each primitive for up to four views (two eyes, each with a foveal inset), culls it, and for every visible triangle-view writes barycentric, depth and 1/w plane equations into a 256-entry plane cache and sends a triangle descriptor to the binner. The rasterizer reads the plane cache by index with a fixed four-cycle latency. The block is one flat level, `tsu`, on ASAP7 with one clock `clk` at 901 ps (1.11 GHz), two view lanes (`LANES = 2`) and ten SRAM macros.
+Mayville-TSU is the multi-view tile setup unit of a headset GPU. It takes shared vertex positions and primitive packets from the geometry front end, transforms each primitive for up to four views (two eyes, each with a foveal inset), culls it, and for every visible triangle-view writes barycentric, depth and 1/w plane equations into a 256-entry plane cache and sends a triangle descriptor to the binner. The rasterizer reads the plane cache by index with a fixed four-cycle latency. The block is one flat level on ASAP7 with one clock `clk`, two view lanes (`LANES = 2`) and ten SRAM macros, in two speed grades with the same RTL, outline and pins: `tsu` at 901 ps (1.11 GHz) and `tsu_1250` at 800 ps (1.25 GHz).
 
 ![Final two-lane layout of tsu, standard cells coloured by unit](doc/layout.png)
 
@@ -10,7 +10,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and orderi
 
 ## Status
 
-Release 1.0.1 is commit 68bf8f9. The figures below come from its release run (r15): `make release` from a clean checkout of that commit, with the locked limits beside it and an empty build folder, which rebuilt the layout from synthesis to GDS, the views and the own checks' inputs, ran the whole sign-off under its release bars and ended in **SIGNOFF PASS** at level `tsu`, with the lock check judged and every own check passing (6,091 s in all: 7 minutes to the final layout and views, 21 for the power runs of the own checks, 72 in the sign-off command at six jobs, with at most 28 GB in the run's processes). `signoff/pending` is empty. Later commits change only the mutant's equivalence rule, CI, README, doc/ and runs/, and the layout picture. The block is flat, so its timing is the flat timing.
+### Grade tsu, 1.11 GHz
+
+Release 1.0.1 is commit 68bf8f9. The figures below come from its release run (r15): `make release` from a clean checkout of that commit, with the locked limits beside it and an empty build folder, which rebuilt the layout from synthesis to GDS, the views and the own checks' inputs, ran the whole sign-off under its release bars and ended in **SIGNOFF PASS** at level `tsu`, with the lock check judged and every own check passing (6,091 s in all: 7 minutes to the final layout and views, 21 for the power runs of the own checks, 72 in the sign-off command at six jobs, with at most 28 GB in the run's processes). The grade keeps the settings and scripts of that release. Its rebuilt final DEF and abstract equal those of r15 byte for byte, which CI checks against the sums in `flow/tsu_layout.sha256`, so the figures still hold. `signoff/pending` holds no row for either grade. The block is flat, so its timing is the flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,7 +35,28 @@ Release 1.0.1 is commit 68bf8f9. The figures below come from its release run (r1
 
 Closed: function (twelve bench runs at two lanes and short runs at one and three lanes, gate-level runs of the synthesized and final netlists, 99.75% of lines and 99.37% of branches, every mutant of the sample killed and 95% of the control mutants), the register-by-register comparison of the final netlist with the RTL with nothing listed as retimed, equivalence of the final netlist with the RTL without any assumption on X, timing in both modes at SS, TT and FF, electrical limits, clocks, placement, routing, the grid and IR drop, DRC and LVS as far as ASAP7's decks go, the project's faults (each planted bug fails the check that must catch it), and every own check (gated flip-flops, SLVT share, four-state reset, power, scan shift, routed reports). The hand-off views are built and read back by `make views`, and the abstract is byte for byte the abstract of release 1.0.
 
-Known limits: DRC is judged in the sign-off command's sampled windows, and ASAP7 LVS traces metal to the pins only. OpenSTA, which the sign-off command's timing uses, does not read ASAP7's full-adder arcs from the output pin CON; the router's timing, which closed the layout, includes them and read +14.2 ps at SS. The SRAM models are typical-only, so macro power and the IR drop that rests on it are estimates. The sign-off's RTL comparison leaves 3,688 of its 117,840 compare points, the multipliers' partial-product registers and the plane cache's two hold bits among them, to its random runs rather than to proof. One control mutant survives the sample: lane 1's last-slot bits without their reset. Every use of those bits is taken with the valid bits, which are reset, and `make equiv-mutant` proves the lane with that mutant equal to the committed lane from a reset of at least 15 cycles, with every input free, the setup and reciprocal units and the TVC macros compared at their pins (commit 966fd60, see run r15). The control score is therefore 95% and not 100%. The bench drives `rst_n` between clock edges only, so the later ready edge of an asynchronous release close to an edge is not simulated, and a ready output can still be sampled high for up to three edges after `rst_n` falls, before the internal reset acts. A transfer taken there is cleared by the reset, and the bench judges the outputs only from the third low edge on. The power figures come from zero-delay simulation, without glitch power.
+### Grade tsu_1250, 1.25 GHz
+
+The grade runs the RTL and synthesized netlist of the 1.11 GHz grade at 800 ps and is closed in the layout, with SLVT cells that the repair steps swap in where timing asks for them (runs r16 and r17). Its figures come from run r17 on commit e7eb694 (the same layout as every later commit): `make final views GRADE=tsu_1250`, the own checks under the release bars, and two sign-off runs on the same GDS and netlists, one with every check (28 passed; only the record failed, in a scratch configuration without rows) and one with `signoff/tsu_1250.toml`, which wrote the grade's rows in `runs/signoff.csv` and passed its 25 checks. The release run of the grade is still to come, so the grade is closed but not yet signed off under the release bars.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup at SS, 800 ps, 5% OCV, 27 ps uncertainty, sign-off's timer | slack at least 0 | +15.3 ps (func) | r17, sign-off |
+| setup at SS, router's timer (with the full adders' CON arcs) | slack at least 0 | +8.5 ps | r17, flow |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +7.6 ps (router's timer +6.7 ps) | r17, sign-off |
+| size | two lanes, locked planned size 164,000 cells | 155,096 synthesized, 169,937 in the final layout | r17, sign-off size |
+| outline | die at most 50,700 um2, the outline and pins of release 1.0 | die 279.23 x 181.44 um (50,664 um2), abstract equal to release 1.0's | r17, sign-off goals, CI |
+| starting utilization | 61% to 63% of the fixed core | 62.25% | r17, floorplan |
+| static IR drop per rail, macros at 1.69 and 0.90 mW | at most 3% | 1.32% VDD, 1.14% VSS | r17, sign-off |
+| SLVT cells | at most 32% | 9.69% | r17, own check |
+| gated flip-flops | at least 92% | 99.72% | r17, own check |
+| idle standard-cell power | at most 15% of stereo | 3.60% (2.12 of 58.86 mW at 1.25 GHz) | r17, own check |
+| mono standard-cell power | at most 60% of stereo | 53.68% (31.60 of 58.86 mW) | r17, own check |
+| lane rate, plane read latency | four cycles | 3.998, four cycles | r17, bench |
+| scan | 16 chains | 16 chains, shifted through | r17, own check |
+| hold buffers | none set | 4,451 (r15: 3,190, counted by instance name) | r17, `make kinds` |
+
+Known limits: DRC is judged in the sign-off command's sampled windows, and ASAP7 LVS traces metal to the pins only. OpenSTA, which the sign-off command's timing uses, does not read ASAP7's full-adder arcs from the output pin CON; the router's timing, which closed the layout, includes them and read +14.2 ps at SS in grade `tsu` and +8.5 ps in grade `tsu_1250`. The SRAM models are typical-only, so macro power and the IR drop that rests on it are estimates. The sign-off's RTL comparison leaves 3,688 of its 117,840 compare points, the multipliers' partial-product registers and the plane cache's two hold bits among them, to its random runs rather than to proof. One control mutant survives the sample: lane 1's last-slot bits without their reset. Every use of those bits is taken with the valid bits, which are reset, and `make equiv-mutant` proves the lane with that mutant equal to the committed lane from a reset of at least 15 cycles, with every input free, the setup and reciprocal units and the TVC macros compared at their pins (commit 966fd60, see run r15). The control score is therefore 95% and not 100%. The bench drives `rst_n` between clock edges only, so the later ready edge of an asynchronous release close to an edge is not simulated, and a ready output can still be sampled high for up to three edges after `rst_n` falls, before the internal reset acts. A transfer taken there is cleared by the reset, and the bench judges the outputs only from the third low edge on. The power figures come from zero-delay simulation, without glitch power.
 
 ## Building and testing
 
@@ -41,7 +64,9 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the own checks' failure tests, the bench at one and three lanes, synthesis and layout at full size through detailed routing and the final layout, the floorplan and scan check, the early sign-off of the placed layout, the check of the routed layout's reports against `signoff/pending`, the equivalence proof of the final netlist against the RTL, and the equivalence proof of the surviving control mutant (`make equiv-mutant`) with its bad input. `make signoff` rebuilds the final layout and the views from the committed files and runs the whole sign-off and the own checks. `make release` does the same under the sign-off's release bars, which add the faults that need a layout and allow nothing open, with the own checks' inputs built first and no open row taken for the own checks; a release is made with it from a clean checkout with the locked limits beside it. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/tsu/views/` and reads each back. `make congestion` draws the congestion map of the placed design. On the build machine `make ci` took 29 minutes from a clean clone with an empty HOME (commit 01817d4).
+It regenerates the constraints and compares them with the committed ones, checks that every stage's stamp holds the files that the stage reads, runs the sign-off command's lock, design, bench, mutant and coverage checks, the own checks' failure tests, the bench at one and three lanes, then for grade `tsu` synthesis and layout at full size through the final layout, the floorplan and scan check, the early sign-off of the placed layout, the check of the routed layout's reports against `signoff/pending`, the comparison of the final DEF and abstract with the sums of release run r15 (`make layout-sums`), the equivalence proof of the final netlist against the RTL and the equivalence proof of the surviving control mutant (`make equiv-mutant`) with its bad input, and for grade `tsu_1250` the layout through the final layout and views, the floorplan and scan check, its routed reports and its abstract against the same sum.
+
+Every layout and check target takes the grade: `GRADE=tsu` (the default) or `GRADE=tsu_1250`, which builds into `build/GRADE/` with the settings of `flow/settings.mk`, and for the faster grade those of `flow/tsu_1250.mk` on top. `make signoff GRADE=...` rebuilds the final layout and the views from the committed files and runs the whole sign-off (`signoff/GRADE.toml`) and the own checks. `make release GRADE=...` does the same under the sign-off's release bars, which add the faults that need a layout and allow nothing open, with the own checks' inputs built first and no open row taken for the own checks; a release is made with it from a clean checkout with the locked limits beside it. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/GRADE/views/` and reads each back. `make kinds` gives the worst setup and hold by kind of path at placement, tree and final layout, `make congestion` draws the congestion map of the placed design, and `make constraints` writes each grade's standalone SDC from the shared template and the table of periods and budgets in `constraints/grades.toml`. On the build machine `make ci` took 29 minutes from a clean clone with an empty HOME at commit 01817d4, before the second grade was added.
 
 The project needs these tools on the path:
 
@@ -56,7 +81,7 @@ The project needs these tools on the path:
 | `tb/` | top-level testbench and macro models |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases, unit testbenches and inputs of the own checks |
-| `constraints/` | SDC of the modes `func` and `shift` |
+| `constraints/` | template and budget table of the constraints, and the generated SDC of each grade and mode |
 | `flow/` | layout and view scripts and settings by stage |
 | `checks/` | the project's own checks of targets that the sign-off command does not measure |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |

@@ -39,6 +39,10 @@ Closed: function (twelve bench runs at two lanes and short runs at one and three
 
 The grade runs the RTL and synthesized netlist of the 1.11 GHz grade at 800 ps and is closed in the layout, with SLVT cells that the repair steps swap in where timing asks for them (runs r16 and r17). Its figures come from run r17 on commit e7eb694 (the same layout as every later commit): `make final views GRADE=tsu_1250`, the own checks under the release bars, and two sign-off runs on the same GDS and netlists, one with every check (28 passed; only the record failed, in a scratch configuration without rows) and one with `signoff/tsu_1250.toml`, which wrote the grade's rows in `runs/signoff.csv` and passed its 25 checks. The release run of the grade is still to come, so the grade is closed but not yet signed off under the release bars.
 
+![Final layout of tsu_1250, standard cells coloured by unit](doc/layout_tsu_1250.png)
+
+The picture is the grade's final layout of run r17, coloured as above. Placement follows the same lane bands as the 1.11 GHz grade.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | setup at SS, 800 ps, 5% OCV, 27 ps uncertainty, sign-off's timer | slack at least 0 | +15.3 ps (func) | r17, sign-off |

@@ -70,7 +70,7 @@ The test command, which continuous integration runs, is
 
 It regenerates the constraints and compares them with the committed ones, checks that every stage's stamp holds the files that the stage reads, runs the sign-off command's lock, design, bench, mutant and coverage checks, the own checks' failure tests, the bench at one and three lanes, then for grade `tsu` synthesis and layout at full size through the final layout, the floorplan and scan check, the early sign-off of the placed layout, the check of the routed layout's reports against `signoff/pending`, the comparison of the final DEF and abstract with the sums of release run r15 (`make layout-sums`), the equivalence proof of the final netlist against the RTL and the equivalence proof of the surviving control mutant (`make equiv-mutant`) with its bad input, and for grade `tsu_1250` the layout through the final layout and views, the floorplan and scan check, its routed reports and its abstract against the same sum.
 
-Every layout and check target takes the grade: `GRADE=tsu` (the default) or `GRADE=tsu_1250`, which builds into `build/GRADE/` with the settings of `flow/settings.mk`, and for the faster grade those of `flow/tsu_1250.mk` on top. `make signoff GRADE=...` rebuilds the final layout and the views from the committed files and runs the whole sign-off (`signoff/GRADE.toml`) and the own checks. `make release GRADE=...` does the same under the sign-off's release bars, which add the faults that need a layout and allow nothing open, with the own checks' inputs built first and no open row taken for the own checks; a release is made with it from a clean checkout with the locked limits beside it. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/GRADE/views/` and reads each back. `make kinds` gives the worst setup and hold by kind of path at placement, tree and final layout, `make congestion` draws the congestion map of the placed design, and `make constraints` writes each grade's standalone SDC from the shared template and the table of periods and budgets in `constraints/grades.toml`. On the build machine `make ci` took 29 minutes from a clean clone with an empty HOME at commit 01817d4, before the second grade was added.
+Every layout and check target takes the grade: `GRADE=tsu` (the default) or `GRADE=tsu_1250`, which builds into `build/GRADE/` with the settings of `flow/settings.mk`, and for the faster grade those of `flow/tsu_1250.mk` on top. `make signoff GRADE=...` rebuilds the final layout and the views from the committed files and runs the whole sign-off (`signoff/GRADE.toml`) and the own checks. `make release GRADE=...` does the same under the sign-off's release bars, which add the faults that need a layout and allow nothing open, with the own checks' inputs built first and no open row taken for the own checks; a release is made with it from a clean checkout with the locked limits beside it. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/GRADE/views/` and reads each back. `make kinds` gives the worst setup and hold by kind of path at placement, tree and final layout, `make congestion` draws the congestion map of the placed design, and `make constraints` writes each grade's standalone SDC from the shared template and the table of periods and budgets in `constraints/grades.toml`. On the build machine `make ci` took 44 minutes from a clean clone with an empty HOME at commit 2c6ade4, with both grades, while a release run of grade `tsu` ran beside it.
 
 The project needs these tools on the path:
 

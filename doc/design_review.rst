@@ -201,7 +201,7 @@ The plan of the 1.25 GHz grade was read by one reviewer against the requirements
      - high
      - One flow builds both grades, so a clock tree, sizing, hold margin or placement setting tuned for 800 ps would also rebuild the 1.11 GHz layout, whose margins are small (+14.2 ps setup in the router's timing, +5.8 ps hold). A stage whose stamp leaves out a sourced constraint file is not rerun when that file changes.
      - The 1.11 GHz grade keeps the settings and scripts of release 1.0.1, and every closure setting of the faster grade belongs to that grade alone. Each stage's stamp holds every file that the stage reads.
-     - ``make layout-sums`` in CI, which compares the 1.11 GHz grade's rebuilt final DEF and abstract with the committed sums of release run r15, and the stamps, which hold every file that a stage reads
+     - ``make layout-sums`` in CI, which compares the 1.11 GHz grade's rebuilt final DEF and abstract with the committed sums of release run r15, ``make stamp-check`` in CI, which fails when a stage's stamp leaves out a file that its scripts or constraints source, and release run r18, whose layout equals r15's byte for byte
    * - G2
      - high
      - The locked list of open items accepts any row, and the route check keys its rows by the design name, which both grades share. An open item of the faster grade would then hide the same item of the released grade.
@@ -211,14 +211,14 @@ The plan of the 1.25 GHz grade was read by one reviewer against the requirements
      - high
      - A miss of 800 ps after three attempts stays a pending row, yet release 1.1 called for ``make release`` of both grades, which allows no open row, so the work could never end.
      - Release 1.1 is ``make release`` of the 1.11 GHz grade, which must pass. The faster grade is released under the release bars if it closes. Otherwise ``make signoff`` of that grade from the same checkout ends in SIGNOFF OPEN with its rows, its views come from the best routed layout, and the README states that the grade is not signed off.
-     - the run of each grade for release 1.1 and its record in the run records
+     - release runs r18 (``make release``, SIGNOFF PASS at ``tsu``) and r19 (``make release GRADE=tsu_1250``, SIGNOFF PASS at ``tsu_1250``, since the grade closed)
    * - G4
      - high
      - A limit of 65% starting utilization relaxed the requirement's 62%, and the floorplan stage stops outside 61% to 63%. At 63% the standard cells of r15 can grow by only 1.6%, and a synthesis mapped for 800 ps grows far more.
      - Both grades hold 61% to 63%. The faster grade starts from a netlist within that bound and gains its speed from threshold-voltage swaps, which keep the footprint in ASAP7, and from limited sizing.
-     - floorplan stage of each run (61% to 63%), with the starting and final cell area in each run record
+     - floorplan stage of each run (61% to 63%), with the starting and final cell area in each run record: run r16 (synthesis at 800 ps stopped at 63.33%), r17 and r19 (62.25%, 23,008 to 27,407 um2 of standard cells)
    * - G5
      - medium
      - The project faults name the files of the 1.11 GHz build (synthesized netlist, final layout, chain file, power folder). The faster grade's faults would then be planted in the other grade's build, or fail on a clean build that holds only the faster grade's folder.
      - The faults take the netlist, the final layout and the checks' folder from each configuration's variables, and the fault scripts take their paths as arguments.
-     - faults check of each grade, on a build that holds only that grade
+     - faults check of each grade, on a build that holds only that grade: release runs r18 and r19, each from its own clean checkout, 5 of 5 faults caught

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16 and r17) are timed at 800 ps and the others at 901 ps. A record of each run stands beside this table.
+Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17 and r19) are timed at 800 ps and the others at 901 ps. A record of each run stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,27 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 169,937
      - 27,407
      - :doc:`r17_grade_1250`
+   * - r18
+     - 2c6ade4
+     - 2
+     - release 1.1, grade tsu: make release from a clean checkout with the lock, SIGNOFF PASS
+     - +14.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 167,823
+     - 27,344
+     - :doc:`r18_release_1_1`
+   * - r19
+     - 2c6ade4
+     - 2
+     - release 1.1, grade tsu_1250: make release GRADE=tsu_1250 from a clean checkout with the lock, SIGNOFF PASS
+     - +8.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 169,937
+     - 27,407
+     - :doc:`r18_release_1_1`

@@ -137,6 +137,6 @@ The sign-off command judged the layout twice. The first run used a scratch confi
 
 The router's timer reads 6.8 ps less setup than the sign-off's, as in the 1.11 GHz grade, because it times the full adders' arcs from CON. Both give slack of at least 0, so the grade is closed and the three-attempt rule was not needed. Other sign-off figures: static IR drop 1.32% on VDD and 1.14% on VSS, port register skew 10.9 ps at SS around a mean clock arrival of 304 ps, largest clock slew 30.3 ps at TT, power of the sign-off's workload at TT 91.2 mW (with its own macro figures), wirelength 0.977 m. The three faults that need no release bars were caught on this grade's build (lane gate open, plane read late, plane write first).
 
-The own checks passed under the release bars with ``GRADE=tsu_1250``: gated flip-flops 99.72%, SLVT share 9.69%, four-state reset, power (idle 3.60% and mono 53.68% of 58.86 mW stereo), scan shift through 16 chains and the routed reports. The views were built and read back, and the abstract equals that of release 1.0 (sha256 0106376f...).
+The own checks passed under the release bars with ``GRADE=tsu_1250``: gated flip-flops 99.72%, SLVT share 9.69%, four-state reset, power (idle 3.60% and mono 53.69% of 58.86 mW stereo), scan shift through 16 chains and the routed reports. The views were built and read back, and the abstract equals that of release 1.0 (sha256 0106376f...).
 
 Not run here: the release bars of the sign-off, which the release run gives.

@@ -12,52 +12,52 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and orderi
 
 ### Grade tsu, 1.11 GHz
 
-Release 1.0.1 is commit 68bf8f9. The figures below come from its release run (r15): `make release` from a clean checkout of that commit, with the locked limits beside it and an empty build folder, which rebuilt the layout from synthesis to GDS, the views and the own checks' inputs, ran the whole sign-off under its release bars and ended in **SIGNOFF PASS** at level `tsu`, with the lock check judged and every own check passing (6,091 s in all: 7 minutes to the final layout and views, 21 for the power runs of the own checks, 72 in the sign-off command at six jobs, with at most 28 GB in the run's processes). The grade keeps the settings and scripts of that release. Its rebuilt final DEF and abstract equal those of r15 byte for byte, which CI checks against the sums in `flow/tsu_layout.sha256`, so the figures still hold. `signoff/pending` holds no row for either grade. The block is flat, so its timing is the flat timing.
+Release 1.1 is commit 2c6ade4. The grade was released from a clean checkout of that commit by its release run (r18): `make release`, with the locked limits beside it and an empty build folder, rebuilt the layout from synthesis to GDS, the views and the own checks' inputs, ran the whole sign-off under its release bars and ended in **SIGNOFF PASS** at level `tsu`, with the lock check judged and every own check passing (6,051 s in all, at most 27 GB in the run's processes). The grade keeps the settings and scripts of release 1.0.1, and its final DEF and abstract equal those of release run r15 byte for byte (CI compares them with the sums in `flow/tsu_layout.sha256`), so every figure below equals that of r15. `signoff/pending` holds no row for either grade. Commits after 2c6ade4 change only the README, documents, run records, the picture of the faster grade and `tools/README.rst`. The block is flat, so its timing is the flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 901 ps, 5% OCV, 27 ps uncertainty | slack at least 0 | +24.0 ps (func), +5.05 ns (shift) | r15, sign-off |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +5.8 ps | r15, sign-off |
-| size | two lanes, locked planned size 164,000 cells | 155,096 synthesized, 167,823 in the final layout | r15, sign-off size |
-| SRAM macros | ten | ten | r15 |
-| outline | die at most 50,700 um2, the outline of release 1.0 | die 279.23 x 181.44 um (50,664 um2), core 274.91 x 177.12 um, pins as in release 1.0 | r15, sign-off goals, floorplan check |
-| starting utilization | 61% to 63% of the fixed core | 62.25% | r15, floorplan |
-| monitor keep-out | no cells, no routing below M5 | met | r15, floorplan check |
-| routing layers | signals M1 to M7, supply M8 and M9 | met, no overflow, no router violations | r15, sign-off routing |
-| static IR drop per rail | at most 3% | 1.17% VDD, 1.02% VSS | r15, sign-off |
-| SLVT cells | at most 32% | 0.0% | r15, own check |
-| gated flip-flops | at least 92%, no gate with a constant enable | 99.72% | r15, own check |
-| idle standard-cell power | at most 15% of stereo | 3.55% (1.85 of 52.18 mW) | r15, own check |
-| mono standard-cell power | at most 60% of stereo | 53.71% (28.03 of 52.18 mW) | r15, own check |
+| setup at SS, 901 ps, 5% OCV, 27 ps uncertainty | slack at least 0 | +24.0 ps (func), +5.05 ns (shift) | r18, sign-off |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +5.8 ps | r18, sign-off |
+| size | two lanes, locked planned size 164,000 cells | 155,096 synthesized, 167,823 in the final layout | r18, sign-off size |
+| SRAM macros | ten | ten | r18 |
+| outline | die at most 50,700 um2, the outline of release 1.0 | die 279.23 x 181.44 um (50,664 um2), core 274.91 x 177.12 um, pins as in release 1.0 | r18, sign-off goals, floorplan check |
+| starting utilization | 61% to 63% of the fixed core | 62.25% | r18, floorplan |
+| monitor keep-out | no cells, no routing below M5 | met | r18, floorplan check |
+| routing layers | signals M1 to M7, supply M8 and M9 | met, no overflow, no router violations | r18, sign-off routing |
+| static IR drop per rail | at most 3% | 1.17% VDD, 1.02% VSS | r18, sign-off |
+| SLVT cells | at most 32% | 0.0% | r18, own check |
+| gated flip-flops | at least 92%, no gate with a constant enable | 99.72% | r18, own check |
+| idle standard-cell power | at most 15% of stereo | 3.55% (1.85 of 52.18 mW) | r18, own check |
+| mono standard-cell power | at most 60% of stereo | 53.71% (28.03 of 52.18 mW) | r18, own check |
 | plane read latency | four cycles | four cycles in every bench run | bench |
-| lane rate | four cycles a triangle-view | 3.998 (busiest lane, stereo workload) | r15, bench |
-| scan | 16 chains | 16 chains of 2,399 and 2,400 flip-flops, shifted through | r15, own check |
+| lane rate | four cycles a triangle-view | 3.998 (busiest lane, stereo workload) | r18, bench |
+| scan | 16 chains | 16 chains of 2,399 and 2,400 flip-flops, shifted through | r18, own check |
 
 Closed: function (twelve bench runs at two lanes and short runs at one and three lanes, gate-level runs of the synthesized and final netlists, 99.75% of lines and 99.37% of branches, every mutant of the sample killed and 95% of the control mutants), the register-by-register comparison of the final netlist with the RTL with nothing listed as retimed, equivalence of the final netlist with the RTL without any assumption on X, timing in both modes at SS, TT and FF, electrical limits, clocks, placement, routing, the grid and IR drop, DRC and LVS as far as ASAP7's decks go, the project's faults (each planted bug fails the check that must catch it), and every own check (gated flip-flops, SLVT share, four-state reset, power, scan shift, routed reports). The hand-off views are built and read back by `make views`, and the abstract is byte for byte the abstract of release 1.0.
 
 ### Grade tsu_1250, 1.25 GHz
 
-The grade runs the RTL and synthesized netlist of the 1.11 GHz grade at 800 ps and is closed in the layout, with SLVT cells that the repair steps swap in where timing asks for them (runs r16 and r17). Its figures come from run r17 on commit e7eb694 (the same layout as every later commit): `make final views GRADE=tsu_1250`, the own checks under the release bars, and two sign-off runs on the same GDS and netlists, one with every check (28 passed; only the record failed, in a scratch configuration without rows) and one with `signoff/tsu_1250.toml`, which wrote the grade's rows in `runs/signoff.csv` and passed its 25 checks. The release run of the grade is still to come, so the grade is closed but not yet signed off under the release bars.
+The grade runs the RTL and synthesized netlist of the 1.11 GHz grade at 800 ps and is closed in the layout, with SLVT cells that the repair steps swap in where timing asks for them (first look r16, closure run r17). It was released with release 1.1 (commit 2c6ade4) by its own release run (r19): `make release GRADE=tsu_1250` from a clean checkout with the locked limits beside it and an empty build folder ended in **SIGNOFF PASS** at level `tsu_1250`, with every own check passing under the release bars and the five faults caught on the grade's own build (6,251 s in all, at most 29 GB). Its final layout is that of r17 byte for byte, and its abstract is that of release 1.0.
 
 ![Final layout of tsu_1250, standard cells coloured by unit](doc/layout_tsu_1250.png)
 
-The picture is the grade's final layout of run r17, coloured as above. Placement follows the same lane bands as the 1.11 GHz grade.
+The picture is the grade's final layout of runs r17 and r19, coloured as above. Placement follows the same lane bands as the 1.11 GHz grade.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 800 ps, 5% OCV, 27 ps uncertainty, sign-off's timer | slack at least 0 | +15.3 ps (func) | r17, sign-off |
+| setup at SS, 800 ps, 5% OCV, 27 ps uncertainty, sign-off's timer | slack at least 0 | +15.3 ps (func) | r19, sign-off |
 | setup at SS, router's timer (with the full adders' CON arcs) | slack at least 0 | +8.5 ps | r17, flow |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +7.6 ps (router's timer +6.7 ps) | r17, sign-off |
-| size | two lanes, locked planned size 164,000 cells | 155,096 synthesized, 169,937 in the final layout | r17, sign-off size |
-| outline | die at most 50,700 um2, the outline and pins of release 1.0 | die 279.23 x 181.44 um (50,664 um2), abstract equal to release 1.0's | r17, sign-off goals, CI |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +7.6 ps (router's timer +6.7 ps) | r19, sign-off |
+| size | two lanes, locked planned size 164,000 cells | 155,096 synthesized, 169,937 in the final layout | r19, sign-off size |
+| outline | die at most 50,700 um2, the outline and pins of release 1.0 | die 279.23 x 181.44 um (50,664 um2), abstract equal to release 1.0's | r19, sign-off goals, CI |
 | starting utilization | 61% to 63% of the fixed core | 62.25% | r17, floorplan |
-| static IR drop per rail, macros at 1.69 and 0.90 mW | at most 3% | 1.32% VDD, 1.14% VSS | r17, sign-off |
-| SLVT cells | at most 32% | 9.69% | r17, own check |
-| gated flip-flops | at least 92% | 99.72% | r17, own check |
-| idle standard-cell power | at most 15% of stereo | 3.60% (2.12 of 58.86 mW at 1.25 GHz) | r17, own check |
-| mono standard-cell power | at most 60% of stereo | 53.68% (31.60 of 58.86 mW) | r17, own check |
-| lane rate, plane read latency | four cycles | 3.998, four cycles | r17, bench |
-| scan | 16 chains | 16 chains, shifted through | r17, own check |
+| static IR drop per rail, macros at 1.69 and 0.90 mW | at most 3% | 1.32% VDD, 1.14% VSS | r19, sign-off |
+| SLVT cells | at most 32% | 9.69% | r19, own check |
+| gated flip-flops | at least 92% | 99.72% | r19, own check |
+| idle standard-cell power | at most 15% of stereo | 3.60% (2.12 of 58.86 mW at 1.25 GHz) | r19, own check |
+| mono standard-cell power | at most 60% of stereo | 53.69% (31.60 of 58.86 mW) | r19, own check |
+| lane rate, plane read latency | four cycles | 3.998, four cycles | r19, bench |
+| scan | 16 chains | 16 chains, shifted through | r19, own check |
 | hold buffers | none set | 4,451 (r15: 3,190, counted by instance name) | r17, `make kinds` |
 
 Known limits: DRC is judged in the sign-off command's sampled windows, and ASAP7 LVS traces metal to the pins only. OpenSTA, which the sign-off command's timing uses, does not read ASAP7's full-adder arcs from the output pin CON; the router's timing, which closed the layout, includes them and read +14.2 ps at SS in grade `tsu` and +8.5 ps in grade `tsu_1250`. The SRAM models are typical-only, so macro power and the IR drop that rests on it are estimates. The sign-off's RTL comparison leaves 3,688 of its 117,840 compare points, the multipliers' partial-product registers and the plane cache's two hold bits among them, to its random runs rather than to proof. One control mutant survives the sample: lane 1's last-slot bits without their reset. Every use of those bits is taken with the valid bits, which are reset, and `make equiv-mutant` proves the lane with that mutant equal to the committed lane from a reset of at least 15 cycles, with every input free, the setup and reciprocal units and the TVC macros compared at their pins (commit 966fd60, see run r15). The control score is therefore 95% and not 100%. The bench drives `rst_n` between clock edges only, so the later ready edge of an asynchronous release close to an edge is not simulated, and a ready output can still be sampled high for up to three edges after `rst_n` falls, before the internal reset acts. A transfer taken there is cleared by the reset, and the bench judges the outputs only from the third low edge on. The power figures come from zero-delay simulation, without glitch power.

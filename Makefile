@@ -81,7 +81,8 @@ SHIFT_COMMON = flow/open.tcl $(KIT_VIEWS) $(FAST_LIB_FILES) $(RCX_RULES) $(SHIFT
 REPORTS_COMMON = flow/report_timing.tcl flow/report_clock.tcl
 
 SYNTH_SETTINGS = DESIGN_NAME LANES SYNTH_BLACKBOXES SYNTH_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS SYNTH_EFFORT \
-  SYNTH_SDC_FILE
+  SYNTH_SDC_FILE NUM_CORES
+EQUIV_SETTINGS = $(filter-out NUM_CORES,$(SYNTH_SETTINGS)) LIB_FILES SCAN_OUTPUT EQUIV_THREADS
 LAYOUT_SETTINGS = DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS SET_RC_TCL SCAN_ENABLE
 FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) DIE_AREA CORE_AREA CORE_UTILIZATION_MIN CORE_UTILIZATION_MAX PLANE_CACHE_CHANNEL PLANE_CACHE_GAP PLANE_CACHE_STACK_GAP \
   TVC_ACROSS POSITION_MACROS CACHE_MACROS TVC_MACROS KEEPOUT_SIZE KEEPOUT_CENTER KEEPOUT_LAYERS KEEPOUT_CLEARANCE PIN_TABLE SCAN_CHAINS SCAN_ENABLE MAKE_TRACKS PLACE_SITE
@@ -97,8 +98,9 @@ ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 FINAL_SETTINGS = $(ROUTE_SETTINGS) FILL_CELLS TAP_CELL_NAME
 GDS_SETTINGS = KLAYOUT_TECH TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_ALLOW_EMPTY DESIGN_NAME
 
-$(eval $(call stamp,synth,$(RTL) $(SYNTH_SDC_FILE) $(SYNTH_SDC_SOURCED) $(SYNTH_SCRIPT) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-  $(SYNTH_LIB_FILES) $(ADDITIONAL_LIBS),$(SYNTH_SETTINGS)))
+SYNTH_INPUTS = $(RTL) $(SYNTH_SDC_FILE) $(SYNTH_SDC_SOURCED) $(SYNTH_SCRIPT) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SYNTH_LIB_FILES) $(ADDITIONAL_LIBS)
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
+$(eval $(call stamp,equiv,$(SYNTH_INPUTS) $(EQUIV_LIBS),$(EQUIV_SETTINGS)))
 $(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(PIN_TABLE) $(MAKE_TRACKS) $(LAYOUT_COMMON),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stamp,taps,$(BUILD)/floorplan.odb flow/taps.tcl $(LAYOUT_COMMON),$(TAP_SETTINGS)))
 $(eval $(call stamp,pdn,$(BUILD)/taps.odb flow/pdn.tcl $(LAYOUT_COMMON),$(PDN_SETTINGS)))
@@ -248,17 +250,21 @@ check: $(BUILD)/detail_place.def $(BUILD)/cts.def $(BUILD)/scan_chains.txt $(BUI
 	python3 flow/check_floorplan.py $(CHECK_INPUTS)
 	python3 flow/test_check_floorplan.py $(CHECK_INPUTS)
 
-# Every file that a stage's scripts and constraints source, every setting that they read and every
-# file that a setting names must be in the stage's stamp. The rest of the environment is the run's own.
+# Every file that a stage's recipe names or its scripts and constraints source, every setting that
+# they read and every file that a setting names must be in the stage's stamp. A make variable in the
+# recipe may also be a path in the build folder, whose files are the flow's own products. The rest of
+# the environment is the run's own, and so are the programs (PYTHON_EXE), like the router itself.
 STAGE_RUN_VARIABLES = INPUT_DB OUTPUT_DB OUTPUT_DEF REPORTS_DIR CORNERS CLOCK_TREE_BUILT FINAL_DIR CHAINS_FILE NETLIST SDC_FILE \
-  SPEF_FILE MODE REPORT_STEM VIEW_LIBERTY VIEW_LEF VIEW_SDC PORT_TIMING
+  SPEF_FILE MODE REPORT_STEM VIEW_LIBERTY VIEW_LEF VIEW_SDC PORT_TIMING PYTHON_EXE
+STAMP_CHECK_ARGUMENTS = --database $(BUILD)/make_database.txt --build $(BUILD) --run-variables $(STAGE_RUN_VARIABLES)
 
 stamp-check:
 	@mkdir -p $(BUILD)
 	@printf '%s\n' $(foreach stage,$(STAMPS),'stage $(stage)' $(foreach file,$(STAMP_INPUTS_$(stage)),'input $(file)') \
 	  $(foreach name,$(STAMP_SETTINGS_$(stage)),'setting $(name) $($(name))')) > $(BUILD)/stamps.txt
-	python3 flow/stamp_check.py $(BUILD)/stamps.txt --build $(BUILD) --run-variables $(STAGE_RUN_VARIABLES)
-	python3 flow/test_stamp_check.py $(BUILD)/stamps.txt --build $(BUILD) --run-variables $(STAGE_RUN_VARIABLES)
+	@$(MAKE) --no-print-directory -pqr GRADE=$(GRADE) BUILD=$(BUILD) FORCE > $(BUILD)/make_database.txt
+	python3 flow/stamp_check.py $(BUILD)/stamps.txt $(STAMP_CHECK_ARGUMENTS)
+	python3 flow/test_stamp_check.py $(BUILD)/stamps.txt $(STAMP_CHECK_ARGUMENTS)
 
 # SDC of each grade and mode, written from the templates and the grades' table
 constraints:

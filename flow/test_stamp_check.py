@@ -12,6 +12,11 @@ CASES = [
     ("setting left out", "cts", "setting HOLD_MARGIN", "reads HOLD_MARGIN"),
     ("file of a setting left out", "floorplan", "input {PIN_TABLE}", "names flow/pins.csv"),
     ("file that the constraints source left out", "final_func", "input /opt/signoff/sdc.tcl", "sources /opt/signoff/sdc.tcl"),
+    ("synthesis script left out", "synth", "input tools/synth.tcl", "names tools/synth.tcl"),
+    ("setting of the synthesis recipe left out", "synth", "setting NUM_CORES", "reads $(NUM_CORES)"),
+    ("python step left out", "feed_points", "input flow/feed_points.py", "names flow/feed_points.py"),
+    ("setting of a python step left out", "feed_points", "setting BUMP_PITCH", "reads $(BUMP_PITCH)"),
+    ("setting of the equivalence reference left out", "equiv", "setting SCAN_OUTPUT", "reads $(SCAN_OUTPUT)"),
 ]
 
 
@@ -42,15 +47,29 @@ def main():
             failed += 1
             continue
         kept = [line for number, line in enumerate(lines) if number != numbers[0]]
-        with tempfile.NamedTemporaryFile("w", suffix=".txt") as bad:
-            bad.write("\n".join(kept) + "\n")
-            bad.flush()
-            result = subprocess.run([sys.executable, str(CHECK), bad.name] + rest, capture_output=True, text=True)
-        good = result.returncode == 1 and text in result.stdout
-        failed += not good
-        shown = next((line for line in result.stdout.splitlines() if text in line), result.stdout.strip().splitlines()[-1:])
-        print(f"{'ok  ' if good else 'FAIL'} {name}: exit {result.returncode}; {shown}")
+        failed += not run_case(name, [str(listing)] + rest, listing, kept, text)
+
+    # make's database cut before its rules
+    if "--database" not in rest[:-1]:
+        print("FAIL database cut short: no --database among the arguments")
+        return 1
+    database = pathlib.Path(rest[rest.index("--database") + 1])
+    kept = database.read_text().split("\n# Files\n")[0].splitlines()
+    failed += not run_case("database cut short", [str(listing)] + rest, database, kept, "no section '# Files'")
     return 1 if failed else 0
+
+
+def run_case(name, arguments, original, kept, text):
+    """Runs the check with the original file replaced by the kept lines, which it must refuse with the text."""
+    with tempfile.NamedTemporaryFile("w", suffix=".txt") as bad:
+        bad.write("\n".join(kept) + "\n")
+        bad.flush()
+        arguments = [bad.name if argument == str(original) else argument for argument in arguments]
+        result = subprocess.run([sys.executable, str(CHECK)] + arguments, capture_output=True, text=True)
+    good = result.returncode == 1 and text in result.stdout
+    shown = next((line for line in result.stdout.splitlines() if text in line), result.stdout.strip().splitlines()[-1:])
+    print(f"{'ok  ' if good else 'FAIL'} {name}: exit {result.returncode}; {shown}")
+    return good
 
 
 if __name__ == "__main__":

@@ -15,7 +15,7 @@ EQUIV_LIBS = $(realpath $(LIB_FILES) $(ADDITIONAL_LIBS))
 .PHONY: equiv
 
 # reference without the scan outputs
-$(EQUIV_DIR)/reference/ref.v: $(BUILD)/stamps/synth.sha
+$(EQUIV_DIR)/reference/ref.v: $(BUILD)/stamps/equiv.sha
 	@mkdir -p $(@D)
 	@echo "equiv: gatesyn ref"
 	@gatesyn ref --top $(DESIGN_NAME) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
@@ -26,7 +26,7 @@ $(EQUIV_DIR)/reference/ref.v: $(BUILD)/stamps/synth.sha
 # The synthesis script is run again with -stages added to its synthesize call, because the stages
 # guide the search. They are trusted for nothing, and the same inputs give the same netlist, so a
 # netlist that differs from the flow's only means a slower or open search.
-$(EQUIV_DIR)/synth/stages/ladder.txt: $(BUILD)/stamps/synth.sha | $(EQUIV_DIR)/reference/ref.v
+$(EQUIV_DIR)/synth/stages/ladder.txt: $(BUILD)/stamps/equiv.sha | $(EQUIV_DIR)/reference/ref.v
 	@rm -rf $(EQUIV_DIR)/synth
 	@mkdir -p $(EQUIV_DIR)/synth
 	@echo "equiv: gatesyn $(SYNTH_SCRIPT) -stages"

@@ -157,6 +157,8 @@ check-selftest: $(CELL_FLAVOURS)
 	python3 checks/gated_flops.py tests/checks/gated.v
 	$(call expect_failure,gated flops below the limit,python3 checks/gated_flops.py tests/checks/ungated.v,is below)
 	$(call expect_failure,gated flops behind a gate tied open,python3 checks/gated_flops.py tests/checks/gated_tied.v,ENA tied to 1)
+	python3 checks/gated_flops.py --min-pct 80 tests/checks/gated_spare.v
+	$(call expect_failure,gated flops with a memory behind a gate tied open,python3 checks/gated_flops.py tests/checks/gated_macro_tied.v,memory_gate: ENA tied to 1)
 	$(call expect_failure,gated flops without flip-flops,python3 checks/gated_flops.py tests/checks/no_flops.v,no flip-flops)
 	$(call expect_failure,gated flops on an unreadable netlist,python3 checks/gated_flops.py tests/checks/broken.v,bad connection list)
 	$(call expect_failure,gated flops on a missing netlist,python3 checks/gated_flops.py $(CHECKS_SELFTEST)/none.v,no such file)

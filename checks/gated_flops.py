@@ -30,7 +30,7 @@ def trace(design, drivers, net):
         if driver is None:
             port = design.port_nets.get(net)
             return ("port " + port) if port else "no driver"
-        cell, pins = driver
+        cell, _, pins = driver
         if GATE.match(cell):
             return "gate"
         if BUFFER.match(cell) and pins.get("A"):
@@ -38,6 +38,24 @@ def trace(design, drivers, net):
             continue
         return "cell " + cell
     return "loop"
+
+
+def clocks_anything(design, loads, pins):
+    """whether a gate's clock reaches a pin of a cell other than a buffer or inverter"""
+    nets = [design.find(number) for number in pins.get("GCLK", [])]
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net in design.port_nets_out:
+            return True
+        if net in seen:
+            continue
+        seen.add(net)
+        for cell, pin, outputs in loads.get(net, []):
+            if not BUFFER.match(cell) or pin != "A":
+                return True
+            nets.extend(design.find(number) for number in outputs)
+    return False
 
 
 def constant(design, drivers, constants, net):
@@ -51,7 +69,7 @@ def constant(design, drivers, constants, net):
         driver = drivers.get(net)
         if driver is None:
             return None
-        cell, pins = driver
+        cell, _, pins = driver
         tie = TIE.match(cell)
         if tie:
             return (tie.group(1) == "HI") ^ inverted
@@ -81,15 +99,22 @@ def main():
         if direction != "output":
             design.port_nets[design.find(number)] = name
 
+    design.port_nets_out = {design.find(number) for direction, number in design.ports.values() if direction != "input"}
+
     drivers = {}
+    loads = collections.defaultdict(list)
     for cell, path, pins, _ in design.leaves:
+        outputs = [number for pin, nets in pins.items() if is_output(cell, pin) for number in nets]
         for pin, nets in pins.items():
-            if is_output(cell, pin):
-                for number in nets:
-                    drivers[design.find(number)] = (cell, pins)
+            for number in nets:
+                if is_output(cell, pin):
+                    drivers[design.find(number)] = (cell, path, pins)
+                else:
+                    loads[design.find(number)].append((cell, pin, outputs))
 
     # A gate whose enable is tied, or whose test enable is tied high, keeps every flip-flop
-    # behind it counted as gated although its clock runs always or never.
+    # behind it counted as gated although its clock runs always or never. A gate whose clock
+    # reaches nothing (a spare) is left alone.
     constants = {}
     for (prefix, value), number in design.names.items():
         if prefix == "const" and value in ("0", "1"):
@@ -100,8 +125,12 @@ def main():
         return constant(design, drivers, constants, design.find(nets[0])) if len(nets) == 1 else None
 
     tied = []
+    idle = 0
     for cell, path, pins, _ in design.leaves:
         if not GATE.match(cell):
+            continue
+        if not clocks_anything(design, loads, pins):
+            idle += 1
             continue
         enable = pin_value(pins, "ENA")
         if enable is not None:
@@ -134,6 +163,7 @@ def main():
     percent = 100.0 * gated / flops
     print(f"flops {flops} gated {gated} ungated {flops - gated}")
     print(f"gated_flops_pct {percent:.2f}")
+    print(f"clock gates {sum(1 for leaf in design.leaves if GATE.match(leaf[0]))}, {idle} of them clocking nothing")
     if groups:
         print(f"ungated flops by instance (top {args.list})")
         for group, count in groups.most_common(args.list):

@@ -220,7 +220,7 @@ endif
 endif
 
 # the whole sign-off of the final layout, then the project's own checks against signoff/pending
-OWN_CHECKS = check-gated check-slvt check-fourstate check-power check-scan route-check
+OWN_CHECKS = check-gated check-slvt check-fourstate check-power check-scan check-spares route-check
 
 signoff: final views
 	signoff run signoff/$(GRADE).toml -j 6 --out build/signoff/$(GRADE)
@@ -235,20 +235,29 @@ release: final views $(CHECKS)/power/breakdown.csv $(CHECK_CHAINS)
 
 # the settings that the floorplan check reads, with the grade's values
 CHECK_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION_MIN CORE_UTILIZATION_MAX KEEPOUT_SIZE KEEPOUT_CENTER KEEPOUT_LAYERS SCAN_CHAINS \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_TABLE POSITION_MACROS CACHE_MACROS TVC_MACROS SCAN_SYNC_FIRST
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_TABLE POSITION_MACROS CACHE_MACROS TVC_MACROS SCAN_SYNC_FIRST \
+  SPARE_CELLS SPARE_PITCH SPARE_REACH MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_CELL_NAME FILL_CELLS
 
 $(BUILD)/check_settings.mk: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(foreach name,$(CHECK_SETTINGS),'$(name) = $($(name))') > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-CHECK_INPUTS = --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place.def --chains $(BUILD)/scan_chains.txt \
-  --scan-layout $(BUILD)/cts.def \
+CHECK_INPUTS = --floorplan $(BUILD)/floorplan.def --spares $(BUILD)/spares.def --placed $(BUILD)/detail_place.def \
+  --chains $(BUILD)/scan_chains.txt --scan-layout $(BUILD)/cts.def \
   --settings $(BUILD)/check_settings.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-check: $(BUILD)/detail_place.def $(BUILD)/cts.def $(BUILD)/scan_chains.txt $(BUILD)/check_settings.mk
+check: $(BUILD)/spares.def $(BUILD)/detail_place.def $(BUILD)/cts.def $(BUILD)/scan_chains.txt $(BUILD)/check_settings.mk
 	python3 flow/check_floorplan.py $(CHECK_INPUTS)
 	python3 flow/test_check_floorplan.py $(CHECK_INPUTS)
+
+# the spare cells of the final layout against the spares stage, which the final layout is never remade for
+.PHONY: check-spares
+$(eval $(call check_input,spares,$(BUILD)/floorplan.def $(BUILD)/spares.def $(FINAL)/$(DESIGN_NAME).def))
+
+check-spares: $(CHECKS)/inputs/spares.sha $(BUILD)/check_settings.mk
+	python3 flow/check_floorplan.py --spares-only --floorplan $(BUILD)/floorplan.def --spares $(BUILD)/spares.def \
+	  --placed $(FINAL)/$(DESIGN_NAME).def --settings $(BUILD)/check_settings.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # Every file that a stage's recipe names or its scripts and constraints source, every setting that
 # they read and every file that a setting names must be in the stage's stamp. A make variable in the

@@ -11,6 +11,7 @@ KEYS = {
     "check-fourstate": "four_state",
     "check-power": "power",
     "check-scan": "scan_shift",
+    "check-spares": "spare_cells",
     "route-check": "route_check",
 }
 

@@ -6,7 +6,7 @@ import sys
 import tempfile
 
 CHECK = pathlib.Path(__file__).with_name("own_checks.py")
-TARGETS = ["check-slvt", "check-power"]
+TARGETS = ["check-slvt", "check-power", "check-spares"]
 
 # Stands in for make: fails for each TARGET:GRADE in $FAIL.
 MAKE = """#!/bin/sh
@@ -35,6 +35,8 @@ CASES = [
     ("row without a configuration", "tsu", "", "slvt_share  an old row\n", False, 1),
     ("row of an unknown check", "tsu", "", "tsu.slvt  a misspelt row\n", False, 1),
     ("rows of the sign-off left alone", "tsu", "", "tsu_1250:slack:setup/func/SS  closing\n", False, 0),
+    ("spare cells on the pending list", "tsu", "check-spares:tsu", "tsu.spare_cells  clusters still being spread\n", False, 0),
+    ("spare cells failing with no row", "tsu", "check-spares:tsu", "", False, 1),
 ]
 
 

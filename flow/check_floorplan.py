@@ -4,6 +4,8 @@ import fnmatch
 import re
 import sys
 
+import numpy
+
 UTILIZATION_RANGE = (61.0, 63.0)
 PIN_TOLERANCE = 0.001
 KEEPOUT_SIZE = 20.0
@@ -33,7 +35,11 @@ SETTINGS_WANTED = {
     "KEEPOUT_CENTER": "0.40 0.55",
     "KEEPOUT_LAYERS": "M1 M2 M3 M4",
     "SCAN_CHAINS": "16",
+    "SPARE_REACH": "30",
 }
+SPARE_PITCH_MAX = 30.0
+SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)$")
+ROW_SAMPLE = 0.5
 
 
 class CheckError(Exception):
@@ -220,7 +226,7 @@ def read_def(path, lef_vias):
                 corners = [(float(x), float(y)) for x, y in points(words)]
                 design["die"] = (corners[0][0], corners[0][1], corners[1][0], corners[1][1])
             elif head == "ROW":
-                design["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
+                design["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11]), words[5]))
             elif head == "END":
                 design["ended"] = True
         elif section == "VIAS":
@@ -412,7 +418,7 @@ def read_net(design, words):
 
 def core_of(design):
     box = None
-    for x, y, count, step in design["rows"]:
+    for x, y, count, step, _ in design["rows"]:
         box = merge(box, (x, y, x + count * step, y))
     if box is None:
         raise CheckError("no rows")
@@ -442,7 +448,7 @@ def check_utilization(report, floorplan, masters, scale):
     utilization = 100.0 * area / core_area
     report.check(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
                  f"starting utilization {utilization:.2f}%, outside {UTILIZATION_RANGE[0]}% to {UTILIZATION_RANGE[1]}%")
-    return utilization
+    return utilization, core_area
 
 
 def check_outline(report, floorplan, scale):
@@ -499,11 +505,15 @@ def component_box(component, masters, scale):
     return (x, y, x + width, y + height)
 
 
-def check_keepout(report, placed, core, masters, scale):
+def keepout_box(core):
     width, height = core[2] - core[0], core[3] - core[1]
     center = (core[0] + KEEPOUT_CENTER[0] * width, core[1] + KEEPOUT_CENTER[1] * height)
     half = KEEPOUT_SIZE / 2
-    keepout = (center[0] - half, center[1] - half, center[0] + half, center[1] + half)
+    return (center[0] - half, center[1] - half, center[0] + half, center[1] + half)
+
+
+def check_keepout(report, placed, core, masters, scale):
+    keepout = keepout_box(core)
     placement = [box for kind, box in placed["blockages"] if kind == "PLACEMENT"]
     report.check(any(covers(tuple(v / scale for v in box), keepout) for box in placement),
                  "no placement blockage covers the monitor keep-out")
@@ -716,43 +726,285 @@ def check_chains(report, placed, chains_path, settings, masters):
     return lengths
 
 
+# spare cells
+
+def spare_roles(settings):
+    roles = {}
+    for pair in settings["SPARE_CELLS"].split():
+        role, _, master = pair.partition(":")
+        if not role or not master:
+            raise CheckError(f"setting SPARE_CELLS: unparsed entry {pair}")
+        roles[role] = master
+    if not roles:
+        raise CheckError("setting SPARE_CELLS names no cells")
+    return roles
+
+
+def spares_of(design):
+    return {unescape(name): component for name, component in design["components"].items()
+            if SPARE_NAME.match(unescape(name))}
+
+
+def is_block(component, masters):
+    return masters.get(component["master"], {}).get("block", False)
+
+
+def check_spare_settings(report, settings):
+    pitch = float(settings["SPARE_PITCH"])
+    report.check(0 < pitch <= SPARE_PITCH_MAX, f"setting SPARE_PITCH is {pitch} um, at most {SPARE_PITCH_MAX} um planned")
+    return pitch, float(settings["SPARE_REACH"])
+
+
+def check_spare_stage(report, spares, settings, masters, core, utilization, core_area):
+    """clusters as the spares stage left them: mix, status, site and the starting utilization with them"""
+    scale = spares["dbu"]
+    roles = spare_roles(settings)
+    clusters = {}
+    for name, component in spares_of(spares).items():
+        index, role = SPARE_NAME.match(name).groups()
+        if report.check(role in roles, f"spare {name} has a role that SPARE_CELLS does not name"):
+            clusters.setdefault(int(index), {})[role] = component
+    if not report.check(clusters, "the spares stage DEF holds no spare cells"):
+        return clusters, utilization
+    report.check(sorted(clusters) == list(range(len(clusters))), "spare clusters are not numbered 0 to N-1")
+
+    # rows by their y, macros with their halo, and the cells placed before the spares
+    rows = {}
+    for x, y, count, step, orient in spares["rows"]:
+        rows.setdefault(y, []).append((x, x + count * step, step, orient))
+    halo_x, halo_y = float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"])
+    halos = []
+    others = {}
+    for name, component in spares["components"].items():
+        if component["at"] is None or SPARE_NAME.match(unescape(name)):
+            continue
+        box = component_box(component, masters, scale)
+        if is_block(component, masters):
+            halos.append((box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
+        else:
+            others.setdefault(component["at"][1], []).append(box)
+    keepout = keepout_box(core)
+
+    area = 0.0
+    problems = {"incomplete": [], "unfixed": [], "scattered": [], "off rows": [], "keep-out": [], "halo": [], "overlap": []}
+    for index, members in sorted(clusters.items()):
+        cluster = f"spare_{index:02d}"
+        missing = sorted(set(roles) - set(members))
+        other = sorted(role for role, component in members.items() if component["master"] != roles[role])
+        if missing or other:
+            problems["incomplete"].append(f"{cluster} (missing: {' '.join(missing) or 'none'}, other cell: {' '.join(other) or 'none'})")
+        unfixed = sorted(role for role, component in members.items() if component["status"] != "FIXED")
+        if unfixed:
+            problems["unfixed"].append(f"{cluster}_{unfixed[0]}")
+        for component in members.values():
+            size = masters.get(component["master"], {}).get("size")
+            if size is None:
+                raise CheckError(f"spares: no LEF size for {component['master']}")
+            area += size[0] * size[1]
+        if any(component["at"] is None for component in members.values()):
+            continue
+
+        # one row, each cell against the next
+        placed = sorted(members.items(), key=lambda item: item[1]["at"][0])
+        boxes = [component_box(component, masters, scale) for _, component in placed]
+        if (len({component["at"][1] for _, component in placed}) != 1
+                or any(abs(left[2] - right[0]) > 0.5 / scale for left, right in zip(boxes, boxes[1:]))):
+            problems["scattered"].append(cluster)
+        for (role, component), box in zip(placed, boxes):
+            x, y = component["at"]
+            width = masters[component["master"]]["size"][0] * scale
+            on_row = any(x0 <= x and x + width <= x1 + 0.5 and (x - x0) % step < 0.5 and orient == component["orient"]
+                         for x0, x1, step, orient in rows.get(y, []))
+            if not on_row:
+                problems["off rows"].append(f"{cluster}_{role}")
+            if overlaps(box, keepout):
+                problems["keep-out"].append(f"{cluster}_{role}")
+            if any(overlaps(box, halo) for halo in halos):
+                problems["halo"].append(f"{cluster}_{role}")
+            if any(overlaps(box, other) for other in others.get(y, [])):
+                problems["overlap"].append(f"{cluster}_{role}")
+
+    messages = {
+        "incomplete": "spare clusters without the mix of SPARE_CELLS",
+        "unfixed": "spare clusters with cells that are not FIXED",
+        "scattered": "spare clusters not abutted in one row",
+        "off rows": "spare cells off the rows, their sites or their orientation",
+        "keep-out": "spare cells inside the monitor keep-out",
+        "halo": "spare cells inside a macro halo",
+        "overlap": "spare cells on top of another cell",
+    }
+    for kind, found in problems.items():
+        report.check(not found, f"{len(found)} {messages[kind]}, first {found[0] if found else ''}")
+
+    with_spares = utilization + 100.0 * area / core_area
+    low, high = float(settings["CORE_UTILIZATION_MIN"]), float(settings["CORE_UTILIZATION_MAX"])
+    report.check(low <= with_spares <= high, f"starting utilization with the spares {with_spares:.2f}%, outside {low}% to {high}%")
+    return clusters, with_spares
+
+
+def cluster_centres(clusters, masters, scale):
+    centres = []
+    for members in clusters.values():
+        box = None
+        for component in members.values():
+            if component["at"] is not None:
+                box = merge(box, component_box(component, masters, scale))
+        if box is not None:
+            centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    if not centres:
+        raise CheckError("no placed spare clusters")
+    return numpy.array(centres)
+
+
+def nearest(points, centres):
+    distance = numpy.empty(len(points))
+    for start in range(0, len(points), 4096):
+        chunk = points[start:start + 4096]
+        distance[start:start + 4096] = numpy.hypot(chunk[:, :1] - centres[:, 0], chunk[:, 1:] - centres[:, 1]).min(axis=1)
+    return distance
+
+
+def row_reach(spares, centres, masters, site_height):
+    """farthest free row point from a cluster centre, sampled along the middle of every row"""
+    scale = spares["dbu"]
+    blocked = [tuple(value / scale for value in box) for kind, box in spares["blockages"] if kind == "PLACEMENT"]
+    blocked += [component_box(component, masters, scale) for component in spares["components"].values()
+                if component["at"] is not None and is_block(component, masters)]
+    samples = []
+    for x, y, count, step, _ in spares["rows"]:
+        x0, x1, middle = x / scale, (x + count * step) / scale, y / scale + site_height / 2
+        xs = numpy.append(numpy.arange(x0, x1, ROW_SAMPLE), x1)
+        free = numpy.ones(len(xs), bool)
+        for box in blocked:
+            if box[1] < middle < box[3]:
+                free &= (xs <= box[0]) | (xs >= box[2])
+        samples.append(numpy.column_stack((xs[free], numpy.full(int(free.sum()), middle))))
+    points = numpy.concatenate(samples) if samples else numpy.empty((0, 2))
+    if not len(points):
+        raise CheckError("spares: no free row points")
+    distance = nearest(points, centres)
+    worst = int(distance.argmax())
+    return float(distance[worst]), tuple(points[worst]), len(points)
+
+
+def cell_reach(design, centres, masters, settings, reach):
+    """farthest standard cell centre from a cluster centre, fill, taps and spares aside"""
+    scale = design["dbu"]
+    aside = set(settings["FILL_CELLS"].split()) | {settings["TAP_CELL_NAME"]}
+    names = []
+    points = []
+    for name, component in design["components"].items():
+        if (component["at"] is None or component["master"] in aside or is_block(component, masters)
+                or SPARE_NAME.match(unescape(name))):
+            continue
+        if component["master"] not in masters:
+            raise CheckError(f"no LEF size for {component['master']}")
+        box = component_box(component, masters, scale)
+        names.append(name)
+        points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    if not points:
+        raise CheckError("no placed standard cells")
+    distance = nearest(numpy.array(points), centres)
+    worst = int(distance.argmax())
+    return float(distance[worst]), unescape(names[worst]), len(points), int((distance > reach).sum())
+
+
+def check_unchanged(report, label, spares, later):
+    before, after = spares_of(spares), spares_of(later)
+    missing = sorted(set(before) - set(after))
+    extra = sorted(set(after) - set(before))
+
+    def where(design, component):
+        at = component["at"]
+        return None if at is None else (round(at[0] / design["dbu"], 4), round(at[1] / design["dbu"], 4))
+
+    changed = []
+    for name in sorted(set(before) & set(after)):
+        old, new = before[name], after[name]
+        now = (new["master"], where(later, new), new["orient"], new["status"])
+        if (old["master"], where(spares, old), old["orient"], old["status"]) != now:
+            changed.append(f"{name} is {now[0]} {now[3]} at {now[1]} {now[2]}, the spares stage left "
+                           f"{old['master']} {old['status']} at {where(spares, old)} {old['orient']}")
+    report.check(not missing, f"{label}: {len(missing)} spare cells missing, first {missing[0] if missing else ''}")
+    report.check(not extra, f"{label}: {len(extra)} spare cells that the spares stage did not place, first {extra[0] if extra else ''}")
+    report.check(not changed, f"{label}: {len(changed)} spare cells changed, first {changed[0] if changed else ''}")
+    return len(before) - len(missing) - len(changed)
+
+
 def main():
     parser = argparse.ArgumentParser(description="holds the placed design to the floorplan and scan plan")
     parser.add_argument("--floorplan", required=True, help="DEF of the starting floorplan")
+    parser.add_argument("--spares", required=True, help="DEF of the spares stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
-    parser.add_argument("--chains", required=True, help="scan chain definitions")
+    parser.add_argument("--chains", help="scan chain definitions")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="check the spare cells alone, in a layout given as the placed design")
     parser.add_argument("--scan-layout", help="DEF whose scan chains the definitions describe (the placed design unless given)")
     parser.add_argument("--settings", required=True, help="flow settings (make syntax)")
     parser.add_argument("--lef", required=True, nargs="+", help="technology, cell and macro LEF files")
     arguments = parser.parse_args()
+    if not arguments.spares_only and not arguments.chains:
+        parser.error("--chains is needed unless --spares-only")
 
     report = Report()
+    notes = []
     try:
         settings = read_settings(arguments.settings)
         masters, vias, site_height = read_lefs(arguments.lef)
         floorplan = read_def(arguments.floorplan, {})
+        spares = read_def(arguments.spares, vias)
         placed = read_def(arguments.placed, vias)
         scale = placed["dbu"]
         floorplan["row_height"] = site_height
         check_settings(report, settings)
-        utilization = check_utilization(report, floorplan, masters, floorplan["dbu"])
+        utilization, core_area = check_utilization(report, floorplan, masters, floorplan["dbu"])
         check_outline(report, floorplan, floorplan["dbu"])
         core_rows = core_of(floorplan)
         core = (core_rows[0] / scale, core_rows[1] / scale, core_rows[2] / scale, core_rows[3] / scale + site_height)
-        check_keepout(report, placed, core, masters, scale)
-        check_pins(report, placed, scale)
-        check_pin_table(report, placed, read_pin_table(settings["PIN_TABLE"]), scale)
-        check_macros(report, placed, settings, core, masters, scale)
-        check_supply(report, placed)
-        scan_layout = read_def(arguments.scan_layout, vias) if arguments.scan_layout else placed
-        lengths = check_chains(report, scan_layout, arguments.chains, settings, masters)
+        if not arguments.spares_only:
+            check_keepout(report, placed, core, masters, scale)
+            check_pins(report, placed, scale)
+            check_pin_table(report, placed, read_pin_table(settings["PIN_TABLE"]), scale)
+            check_macros(report, placed, settings, core, masters, scale)
+            check_supply(report, placed)
+            scan_layout = read_def(arguments.scan_layout, vias) if arguments.scan_layout else placed
+            lengths = check_chains(report, scan_layout, arguments.chains, settings, masters)
+
+        # spare cells: the stage's own DEF, their reach and later layouts against it
+        pitch, reach = check_spare_settings(report, settings)
+        clusters, with_spares = check_spare_stage(report, spares, settings, masters, core, utilization, core_area)
+        notes.append(f"{len(clusters)} spare clusters of {len(spare_roles(settings))} cells, pitch at most {pitch:g} um, "
+                     f"starting utilization {utilization:.2f}% without spares and {with_spares:.2f}% with them")
+        centres = cluster_centres(clusters, masters, spares["dbu"]) if clusters else None
+        if centres is not None:
+            distance, point, count = row_reach(spares, centres, masters, site_height)
+            report.check(distance <= reach, f"a free row point at ({point[0]:.2f}, {point[1]:.2f}) is {distance:.2f} um "
+                         f"from the nearest spare cluster centre, more than {reach:g} um")
+            notes.append(f"reach {distance:.2f} um from {count} free row points (row middles every {ROW_SAMPLE} um) "
+                         f"to spare cluster centres, at most {reach:g} um")
+            distance, cell, count, beyond = cell_reach(placed, centres, masters, settings, reach)
+            report.check(beyond == 0, f"{beyond} placed cells more than {reach:g} um from a spare cluster centre, "
+                         f"the farthest {cell} at {distance:.2f} um")
+            notes.append(f"reach {distance:.2f} um from {count} placed cell centres ({arguments.placed}, fill, taps and "
+                         f"spares aside) to spare cluster centres, at most {reach:g} um")
+        later = [(arguments.placed, placed)]
+        if not arguments.spares_only and arguments.scan_layout:
+            later.append((arguments.scan_layout, scan_layout))
+        for path, design in later:
+            same = check_unchanged(report, path, spares, design)
+            notes.append(f"{same} spare cells in {path} as the spares stage placed them")
     except (OSError, CheckError, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1
+    for note in notes:
+        print(f"check_floorplan: {note}")
     for failure in report.failures:
         print(f"check_floorplan: FAIL: {failure}")
     if report.failures:
         return 1
+    if arguments.spares_only:
+        print("check_floorplan: pass: spare cells")
+        return 0
     print(f"check_floorplan: pass: utilization {utilization:.2f}%, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
           f"{len(lengths)} chains of {min(lengths)} to {max(lengths)}")
     return 0

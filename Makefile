@@ -89,6 +89,8 @@ FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) DIE_AREA CORE_AREA CORE_UTILIZATION_MIN 
 TAP_SETTINGS = $(LAYOUT_SETTINGS) TAP_CELL_NAME TAPCELL_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 PDN_SETTINGS = $(LAYOUT_SETTINGS)
 SCAN_SETTINGS = $(LAYOUT_SETTINGS) SCAN_FLOP_MAP SCAN_ENABLE SCAN_CHAINS SCAN_SYNC_FIRST
+SPARE_SETTINGS = $(LAYOUT_SETTINGS) SPARE_CELLS SPARE_PITCH SPARE_CLOCK_PORT SCAN_ENABLE SCAN_FLOP_MAP CACHE_MACROS MACRO_ROWS_HALO_X TAP_CELL_NAME \
+  CORE_UTILIZATION_MIN CORE_UTILIZATION_MAX
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_DENSITY GPL_SEED WEST_UNITS EAST_UNITS KEEP_PORT_BUFFERS POSITION_MACROS CACHE_MACROS PLANE_CACHE_CHANNEL MACRO_ROWS_HALO_X MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_CORES
 TIMING_SETTINGS = $(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN NUM_CORES
@@ -105,7 +107,8 @@ $(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(PIN_TABLE) $(MAKE_
 $(eval $(call stamp,taps,$(BUILD)/floorplan.odb flow/taps.tcl $(LAYOUT_COMMON),$(TAP_SETTINGS)))
 $(eval $(call stamp,pdn,$(BUILD)/taps.odb flow/pdn.tcl $(LAYOUT_COMMON),$(PDN_SETTINGS)))
 $(eval $(call stamp,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl $(LAYOUT_COMMON),$(SCAN_SETTINGS)))
-$(eval $(call stamp,global_place,$(BUILD)/scan_swap.odb flow/global_place.tcl $(LAYOUT_COMMON),$(PLACE_SETTINGS)))
+$(eval $(call stamp,spares,$(BUILD)/scan_swap.odb flow/spares.tcl $(LAYOUT_COMMON),$(SPARE_SETTINGS)))
+$(eval $(call stamp,global_place,$(BUILD)/spares.odb flow/global_place.tcl $(LAYOUT_COMMON),$(PLACE_SETTINGS)))
 $(eval $(call stamp,scan_stitch,$(BUILD)/global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON),$(SCAN_SETTINGS)))
 $(eval $(call stamp,detail_place,$(BUILD)/scan_stitch.odb flow/detail_place.tcl flow/report_timing.tcl $(LAYOUT_COMMON),$(PLACE_SETTINGS)))
 $(eval $(call stamp,cts,$(BUILD)/detail_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_chains.tcl $(REPORTS_COMMON) $(CORNER_COMMON),$(CTS_SETTINGS)))
@@ -125,7 +128,7 @@ $(eval $(call stamp,views_shift_sdc,$(BUILD)/final.odb $(FINAL)/$(DESIGN_NAME).s
 $(eval $(call stamp,chains,$(BUILD)/final.odb flow/write_chains.tcl flow/scan_chains.tcl,SCAN_CHAINS))
 
 synth: $(NETLIST) $(BUILD)/synth/units.txt
-floorplan: $(BUILD)/scan_swap.def
+floorplan: $(BUILD)/spares.def
 place: $(BUILD)/detail_place.def
 	@head -3 $(BUILD)/reports/detail_place_timing.txt
 

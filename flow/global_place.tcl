@@ -11,7 +11,7 @@ proc cell_area {inst} {
 set lanes {}
 set area [dict create west 0.0 east 0.0 lanes 0.0]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
   set name [$inst getName]
   if {[regexp {^g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
     dict lappend lanes $lane $inst

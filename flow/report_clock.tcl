@@ -122,7 +122,9 @@ set distances {}
 set ahead {}
 foreach inst [$block getInsts] {
   if {![gate_cell $inst]} continue
-  set sinks [sinks_below [[$inst findITerm GCLK] getNet]]
+  set clocked [[$inst findITerm GCLK] getNet]
+  if {$clocked eq "NULL"} continue
+  set sinks [sinks_below $clocked]
   if {![llength $sinks]} continue
   lassign [center $inst] x y
   set sum_x 0.0

@@ -68,6 +68,14 @@ export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 export SCAN_ENABLE = scan_en
 export SCAN_SYNC_FIRST = *u_rst_sync.meta*
 
+# spare cells, a cluster at every grid point of at most the pitch, fixed before placement
+export SPARE_CELLS = flop0:SDFHx1_ASAP7_75t_R nand:NAND2x1_ASAP7_75t_R nor:NOR2x1_ASAP7_75t_R ao:AO22x1_ASAP7_75t_R \
+  inv0:INVx1_ASAP7_75t_R tie:TIELOx1_ASAP7_75t_R inv1:INVx1_ASAP7_75t_R buf:BUFx2_ASAP7_75t_R oa:OA22x2_ASAP7_75t_R \
+  xor:XOR2x1_ASAP7_75t_R gate:ICGx1_ASAP7_75t_R flop1:SDFHx1_ASAP7_75t_R
+export SPARE_PITCH = 30
+export SPARE_REACH = 30
+export SPARE_CLOCK_PORT = clk
+
 # placement
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -40,8 +40,11 @@ $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn.sha
 $(BUILD)/scan_swap.odb: $(BUILD)/stamps/scan_swap.sha
 	$(call layout_step,scan_swap,INPUT_DB=$(BUILD)/pdn.odb)
 
+$(BUILD)/spares.odb: $(BUILD)/stamps/spares.sha
+	$(call layout_step,spares,INPUT_DB=$(BUILD)/scan_swap.odb)
+
 $(BUILD)/global_place.odb: $(BUILD)/stamps/global_place.sha
-	$(call layout_step,global_place,INPUT_DB=$(BUILD)/scan_swap.odb)
+	$(call layout_step,global_place,INPUT_DB=$(BUILD)/spares.odb)
 
 $(BUILD)/scan_stitch.odb: $(BUILD)/stamps/scan_stitch.sha
 	$(call layout_step,scan_stitch,INPUT_DB=$(BUILD)/global_place.odb)

@@ -23,6 +23,7 @@ COLORS = {
     "u_tri_out": (255, 255, 255),
     "other": (90, 90, 90),
     "macro": (60, 60, 70),
+    "spare": (0, 255, 0),
 }
 MACRO_SIZES = {"fakeram_256x128": (16.72, 84.0), "fakeregfile_128x64": (8.36, 33.6)}
 
@@ -68,15 +69,29 @@ def main():
     image = numpy.zeros((height, width, 3), numpy.uint8)
 
     components = design[design.index("\nCOMPONENTS"):design.index("END COMPONENTS")]
+    clusters = {}
     for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", components, re.M):
         name, master, x, y = match.group(1), match.group(2), int(match.group(3)) / dbu, int(match.group(4)) / dbu
         if master in MACRO_SIZES:
             size_x, size_y = MACRO_SIZES[master]
             image[height - int((y + size_y) * scale):height - int(y * scale), int(x * scale):int((x + size_x) * scale)] = COLORS["macro"]
+        elif re.match(r"spare_\d+_", name):
+            cluster = clusters.setdefault(name.split("_")[1], [x, y, x, y])
+            cluster[:] = [min(cluster[0], x), min(cluster[1], y), max(cluster[2], x), max(cluster[3], y)]
         elif not master.startswith("TAPCELL"):
             column, row = int(x * scale), height - 1 - int(y * scale)
             if 0 <= column < width and 0 <= row < height:
                 image[row, column] = COLORS[unit_of(name)]
+
+    # each spare cluster as a ring a few microns wider than the cluster
+    for x0, y0, x1, y1 in clusters.values():
+        left, right = int((x0 - 2) * scale), int((x1 + 2) * scale)
+        top, bottom = height - int((y1 + 3) * scale), height - int((y0 - 2) * scale)
+        left, top = max(left, 0), max(top, 0)
+        right, bottom = min(right, width - 1), min(bottom, height - 1)
+        for edge in (image[top:top + 2, left:right + 1], image[bottom - 1:bottom + 1, left:right + 1],
+                     image[top:bottom + 1, left:left + 2], image[top:bottom + 1, right - 1:right + 1]):
+            edge[:] = COLORS["spare"]
     write_png(arguments.png_file, image)
 
 

@@ -294,6 +294,36 @@ layout-sums:
 	@test -f $(LAYOUT_SUMS) || { echo "layout-sums: no $(LAYOUT_SUMS) for grade $(GRADE)"; exit 1; }
 	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(LAYOUT_SUMS)
 
+# Metal-only ECO: a fix script in eco/ connects spare cells in a copy of the grade's routed layout,
+# and only the nets whose pins changed are routed again. The base is a released layout, so it is
+# copied as it stands and never rebuilt from here.
+ECO_SCRIPT ?= eco/rehearsal.tcl
+ECO_BASE ?= $(BUILD)/final.odb
+ECO_BUILD ?= build/eco/$(GRADE)
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_INPUTS = $(ECO_BUILD)/base.odb flow/metal_eco.tcl $(ECO_SCRIPT) flow/report_timing.tcl $(CORNER_COMMON)
+METAL_ECO_SETTINGS = $(TIMING_SETTINGS) FILL_CELLS TAP_CELL_NAME SCAN_ENABLE ECO_SCRIPT
+
+$(ECO_BUILD)/base.odb: FORCE
+	@test -f $(ECO_BASE) || { echo "metal eco: no routed base $(ECO_BASE)"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(ECO_BASE) $@ || cp $(ECO_BASE) $@
+
+$(ECO_BUILD)/stamps/metal_eco.sha: FORCE $(ECO_INPUTS)
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_INPUTS) | cut -c1-64; printf '%s\n' $(foreach name,$(METAL_ECO_SETTINGS),'$(name)=$($(name))'); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+include tools/eco.mk
+
+.PHONY: metal-eco eco-rehearsal
+
+metal-eco: $(ECO_FINAL)/$(DESIGN_NAME).gds
+	@cat $(ECO_BUILD)/reports/metal_eco.txt
+
+eco-rehearsal:
+	$(MAKE) metal-eco GRADE=$(GRADE) ECO_SCRIPT=eco/rehearsal.tcl
+
 # continuous integration: constraints and stamps, sources, bench and mutants once, then both grades
 # through the final layout and views with their floorplan and routed checks and layout sums. The
 # 1.11 GHz grade adds the early sign-off of its placed design and the equivalence proofs.

@@ -89,7 +89,7 @@ FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) DIE_AREA CORE_AREA CORE_UTILIZATION_MIN 
 TAP_SETTINGS = $(LAYOUT_SETTINGS) TAP_CELL_NAME TAPCELL_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 PDN_SETTINGS = $(LAYOUT_SETTINGS)
 SCAN_SETTINGS = $(LAYOUT_SETTINGS) SCAN_FLOP_MAP SCAN_ENABLE SCAN_CHAINS SCAN_SYNC_FIRST
-SPARE_SETTINGS = $(LAYOUT_SETTINGS) SPARE_CELLS SPARE_PITCH SPARE_CLOCK_PORT SCAN_ENABLE SCAN_FLOP_MAP CACHE_MACROS MACRO_ROWS_HALO_X TAP_CELL_NAME \
+SPARE_SETTINGS = $(LAYOUT_SETTINGS) SPARE_CELLS SPARE_PITCH SPARE_REACH SPARE_CLOCK_PORT SCAN_ENABLE SCAN_FLOP_MAP CACHE_MACROS MACRO_ROWS_HALO_X TAP_CELL_NAME \
   CORE_UTILIZATION_MIN CORE_UTILIZATION_MAX
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_DENSITY GPL_SEED WEST_UNITS EAST_UNITS KEEP_PORT_BUFFERS POSITION_MACROS CACHE_MACROS PLANE_CACHE_CHANNEL MACRO_ROWS_HALO_X MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_CORES
 TIMING_SETTINGS = $(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -285,9 +285,8 @@ constraints:
 constraints-check:
 	python3 constraints/generate.py --check
 
-# The grade's layout against its committed sums: the final DEF and abstract of grade tsu, and the
-# abstract of grade tsu_1250. Layout that moves needs a reason and a new sign-off of the grade before
-# its sums change.
+# The grade's layout against its committed sums, its final DEF and abstract. Layout that moves needs
+# a reason and a new sign-off of the grade before its sums change.
 LAYOUT_SUMS = flow/$(GRADE)_layout.sha256
 
 layout-sums:
@@ -325,7 +324,7 @@ eco-rehearsal:
 	$(MAKE) metal-eco GRADE=$(GRADE) ECO_SCRIPT=eco/rehearsal.tcl
 
 # continuous integration: constraints and stamps, sources, bench and mutants once, then both grades
-# through the final layout and views with their floorplan and routed checks and layout sums. The
+# through the final layout and views with their floorplan, spare-cell and routed checks and layout sums. The
 # 1.11 GHz grade adds the early sign-off of its placed design and the equivalence proofs.
 ci:
 	$(MAKE) constraints-check
@@ -338,13 +337,13 @@ ci:
 	tb/run.sh --lanes 3
 	$(MAKE) place check GRADE=tsu
 	signoff run signoff/tsu.toml --early build/tsu/detail_place.def --out build/signoff/early
-	$(MAKE) final views route-check GRADE=tsu
+	$(MAKE) final views route-check check-spares GRADE=tsu
 	$(MAKE) layout-sums GRADE=tsu
 	$(MAKE) equiv NETLIST_TO_CHECK=build/tsu/final/tsu.v GRADE=tsu
 	$(MAKE) equiv-mutant GRADE=tsu
 	! $(MAKE) equiv-mutant-broken GRADE=tsu
 	python3 checks/gated_flops.py build/tsu/synth/tsu.v
-	$(MAKE) final views check route-check GRADE=tsu_1250
+	$(MAKE) final views check route-check check-spares GRADE=tsu_1250
 	$(MAKE) layout-sums GRADE=tsu_1250
 
 clean:

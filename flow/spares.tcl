@@ -141,8 +141,9 @@ set enable [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
 # Every other input is tied low through the cluster's own tie cell and every output stays open.
 set index 0
 set farthest 0.0
-foreach centre $centres {
-  lassign $centre x y
+set placed {}
+proc add_cluster {x y} {
+  global block dbu cluster row_of clock enable index farthest placed
   set found [nearest $x $y]
   if {![llength $found]} {
     error "spares: no free row for a cluster near ([expr {$x / $dbu}], [expr {$y / $dbu}])"
@@ -150,28 +151,28 @@ foreach centre $centres {
   lassign $found distance row_name start
   set farthest [expr {max($farthest, $distance / $dbu)}]
   set row [dict get $row_of $row_name]
-  set row_y [[$row getBBox] yMin]
+  set row_box [$row getBBox]
 
   set prefix [format "spare_%02d" $index]
   set low [odb::dbNet_create $block ${prefix}_low]
   set members {}
-  set tie_found 0
+  set left $start
   foreach {role master} $cluster {
     set inst [odb::dbInst_create $block $master ${prefix}_$role]
     $inst setOrient [$row getOrient]
-    $inst setLocation $start $row_y
+    $inst setLocation $start [$row_box yMin]
     $inst setPlacementStatus FIRM
     incr start [$master getWidth]
     lappend members $inst
     if {[string match TIELO* [$master getName]]} {
       [$inst findITerm L] connect $low
-      set tie_found 1
     }
   }
-  if {!$tie_found} {
+  if {![llength [$low getITerms]]} {
     error "spares: the cluster has no TIELO cell"
   }
-  take $row_name [lindex [[lindex $members 0] getBBox] 0] [[[lindex $members end] getBBox] xMax]
+  take $row_name $left $start
+  lappend placed [list [expr {($left + $start) / 2}] [expr {([$row_box yMin] + [$row_box yMax]) / 2}]]
 
   foreach inst $members {
     set flop [expr {[$inst findITerm SI] ne "NULL"}]
@@ -197,11 +198,46 @@ foreach centre $centres {
   incr index
 }
 
+foreach centre $centres {
+  add_cluster {*}$centre
+}
+set on_grid $index
+
+# Rows that the grid leaves beyond the reach (the strips above and below the plane cache) get a
+# cluster at their farthest point, until every row site is within the reach.
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+set step [expr {round($dbu)}]
+proc farthest_site {} {
+  global block placed step
+  set worst {0 0 0}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+      set near inf
+      foreach centre $placed {
+        set near [expr {min($near, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+      }
+      if {$near > [lindex $worst 0]} {
+        set worst [list $near $x $y]
+      }
+    }
+  }
+  return $worst
+}
+while {1} {
+  lassign [farthest_site] distance x y
+  if {$distance <= $reach} break
+  add_cluster $x $y
+}
+set row_reach [expr {$distance / $dbu}]
+
 global_connect
 
 set after [utilization]
-puts [format "spares: %d clusters of %d cells, %.1f um wide, pitch at most %s um" \
-  $index [expr {[llength $cluster] / 2}] [expr {double($cluster_width) / $dbu}] $::env(SPARE_PITCH)]
+puts [format "spares: %d clusters of %d cells, %.1f um wide, %d on the grid of pitch at most %s um" \
+  $index [expr {[llength $cluster] / 2}] [expr {double($cluster_width) / $dbu}] $on_grid $::env(SPARE_PITCH)]
+puts [format "spares: every row site within %.1f um of a cluster centre" $row_reach]
 puts [format "spares: largest move from the grid %.1f um" $farthest]
 puts [format "spares: starting utilization %.2f%% without spares, %.2f%% with them" $before $after]
 if {$after < $::env(CORE_UTILIZATION_MIN) || $after > $::env(CORE_UTILIZATION_MAX)} {

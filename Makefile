@@ -324,8 +324,8 @@ eco-rehearsal:
 	$(MAKE) metal-eco GRADE=$(GRADE) ECO_SCRIPT=eco/rehearsal.tcl
 
 # continuous integration: constraints and stamps, sources, bench and mutants once, then both grades
-# through the final layout and views with their floorplan, spare-cell and routed checks and layout sums. The
-# 1.11 GHz grade adds the early sign-off of its placed design and the equivalence proofs.
+# through the final layout and views with the early sign-off of their placed designs, their floorplan,
+# spare-cell and routed checks and layout sums. The 1.11 GHz grade adds the equivalence proofs.
 ci:
 	$(MAKE) constraints-check
 	$(MAKE) stamp-check GRADE=tsu
@@ -343,7 +343,9 @@ ci:
 	$(MAKE) equiv-mutant GRADE=tsu
 	! $(MAKE) equiv-mutant-broken GRADE=tsu
 	python3 checks/gated_flops.py build/tsu/synth/tsu.v
-	$(MAKE) final views check route-check check-spares GRADE=tsu_1250
+	$(MAKE) place check GRADE=tsu_1250
+	signoff run signoff/tsu_1250.toml --early build/tsu_1250/detail_place.def --out build/signoff/early_tsu_1250
+	$(MAKE) final views route-check check-spares GRADE=tsu_1250
 	$(MAKE) layout-sums GRADE=tsu_1250
 
 clean:

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17 and r19) are timed at 800 ps and the others at 901 ps. A record of each run stands beside this table.
+Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19 and r21) are timed at 800 ps and the others at 901 ps, and r22 gives both grades. A record of each run stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +246,39 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 169,937
      - 27,407
      - :doc:`r18_release_1_1`
+   * - r20
+     - 618e771
+     - 2
+     - spare-cell base, grade tsu: 55 fixed clusters, final layout, views and own checks
+     - +19.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 169,823
+     - 27,532
+     - :doc:`r20_spare_base`
+   * - r21
+     - 618e771
+     - 2
+     - spare-cell base, grade tsu_1250: 55 fixed clusters, final layout, views and own checks
+     - +9.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 170,732
+     - 27,477
+     - :doc:`r20_spare_base`
+   * - r22
+     - bc573b0
+     - 2
+     - rehearsal of a metal-only ECO on both grades' routed bases: one spare buffer each, frozen and routing checks
+     - +19.9, +9.5
+     - 0
+     - +8.1, +8.2
+     - 0
+     - 0
+     - 169,823, 170,732
+     - 27,532, 27,477
+     - :doc:`r22_rehearsal`

@@ -1,7 +1,7 @@
 r22: rehearsal of a metal-only ECO on both grades
 =================================================
 
-Both grades now carry 54 spare clusters, and a later fix is made on the released layout with these cells alone. The ECO stage (``make eco-rehearsal GRADE=...``, commit bc573b0) copies the grade's routed base to ``build/eco/GRADE``, runs the fix script in the router, and routes again only the nets whose pins changed. It stops if any cell is added, removed, moved, resized or turned, and it leaves fill in place. It writes the DEF, the netlist without fill and taps, the SPEF and the GDS, with a report of the edit in ``build/eco/GRADE/reports/metal_eco.txt``. Detailed routing cures antennas with metal bridges only, since the router's other cure adds cells.
+Both grades now carry 55 spare clusters, and a later fix is made on the released layout with these cells alone. The ECO stage (``make eco-rehearsal GRADE=...``, commit bc573b0) copies the grade's routed base to ``build/eco/GRADE``, runs the fix script in the router, and routes again only the nets whose pins changed. It stops if any cell is added, removed, moved, resized or turned, and it leaves fill in place. It writes the DEF, the netlist without fill and taps, the SPEF and the GDS, with a report of the edit in ``build/eco/GRADE/reports/metal_eco.txt``. Detailed routing cures antennas with metal bridges only, since the router's other cure adds cells.
 
 The rehearsal fix puts one spare buffer into a two-pin signal net beside its cluster, with at least 150 ps of setup and 30 ps of hold slack at the load and on no clock, scan enable or reset tree. It takes the buffer's input off the cluster's tie net and clears its don't-touch. The script chooses the net with the shortest detour through a free buffer. Both bases are the final layouts of runs r20 and r21 on the spare-cell base, whose final DEFs match the committed layout sums of commit 618e771.
 

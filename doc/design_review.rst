@@ -222,3 +222,43 @@ The plan of the 1.25 GHz grade was read by one reviewer against the requirements
      - The project faults name the files of the 1.11 GHz build (synthesized netlist, final layout, chain file, power folder). The faster grade's faults would then be planted in the other grade's build, or fail on a clean build that holds only the faster grade's folder.
      - The faults take the netlist, the final layout and the checks' folder from each configuration's variables, and the fault scripts take their paths as arguments.
      - faults check of each grade, on a build that holds only that grade: release runs r18 and r19, each from its own clean checkout, 5 of 5 faults caught
+
+Spare cells
+-----------
+
+The plan for spare cells in both grades (release 1.2, a spare-cell base for metal-only fixes, with the rehearsal of such a fix under a ``[frozen]`` table) was read by one reviewer against the requirements, both grades' limits, the released project and the sign-off command's help. The cell names and floorplan figures were checked against the kit's libraries and the committed floorplan. No requirement was eased. The rows below are the findings of the design review of the plan, section Spare cells, and the plan takes the fix of each. The reviewer also found that the rehearsal's ``[frozen]`` table must start from the base's final DEF, which the sign-off can read, and that a fix's full sign-off run includes the lock, which needs a locked limits file of the configuration's name. The fix configurations are therefore named after their grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - E1
+     - high
+     - Spare flip-flops with their clock pins tied are unclocked registers, which the sign-off's constraint check reports in both modes and in CI's early run. Outside the chains they fail the scan check, and inside a chain with a tied clock they cannot shift.
+     - Spare flip-flops are scan flip-flops clocked by the tree as free leaves, with D tied low, in the 16 chains. They are FIXED but not don't-touch, because a don't-touch flip-flop stops the clock tree builder, and they count as not gated.
+     - the sign-off's constraint check in the release runs r23 and r24, CI's early sign-off run on the placed design of each grade, now on ``tsu_1250`` too (passed on r21's placed design: constrained 19 of 19, SDC, exceptions and placement), and the scan shift check through all 16 chains of both grades (runs r20 and r21)
+   * - E2
+     - high
+     - Spares inserted at the floorplan come before the scan swap, which stops on any flip-flop outside its map and re-creates mapped ones as new unplaced instances. Global placement then moves them, and the grid is lost.
+     - The spare stage runs after the scan swap and before global placement, and it inserts scan flip-flops directly.
+     - the spare-distance figure and the check that no spare changed, on the placed, tree and final layouts (floorplan check and ``make check-spares``, runs r20 and r21)
+   * - E3
+     - high
+     - The mix asked for a register bit with asynchronous reset and for a MUX2. The block resets synchronously, and ASAP7's only flip-flop with a reset pin has no scan twin, is on the don't-use list and would take the raw reset past its synchronizer. ASAP7 has no MUX2.
+     - A spare register bit is a scan flip-flop whose reset term a spare gate makes on D. A select is built from AO22 and an inverter.
+     - the spare mix table in the specification, section Spare cells, and the rehearsal's frozen and logic checks (run r22, whose frozen check passed on both grades and whose logic checks are still to run)
+   * - E4
+     - medium
+     - A spare clock gate with tied inputs makes the gated flip-flop check report a constant enable and fail, so neither grade's release could pass.
+     - The check judges a constant enable only on a gate whose clock reaches a flip-flop, a memory clock pin or an output port. Its tied-enable bad input and the ``lane_gate_open`` fault still fail.
+     - the gated flip-flop check on both grades' final netlists (99.44%, runs r20 and r21), its bad inputs (a tied gate, and a tied gate in front of a memory) and the faults check's ``lane_gate_open`` fault in the release runs r23 and r24
+   * - E5
+     - medium
+     - A 40 um grid cannot keep every cell within 30 um of a cluster. The plane cache and its halos take about 40 um of width, and west-edge cells end about 33 um from the nearest cluster.
+     - The pitch is at most 30 um, with a column in the east channel, and the reach is checked on the floorplan.
+     - the distance figure in the floorplan check and the closure runs r20 and r21 (23.76 um over the free rows, 23.87 um over the placed cells). The first build of r20 found the rows above the plane cache at 32 um, and the stage now covers them with one more cluster.

@@ -245,3 +245,16 @@ At the 826 port registers the mean arrival is 304 ps at SS and 183 ps at FF, wit
 The grade can use SLVT cells, so the chip's GDS merge, timing and LVS read ASAP7's SLVT library as well as the RVT and LVT ones. The faster clock and the SLVT cells both raise power, so the chip's supply and thermal budgets need the grade's figures and not those of the 1.11 GHz grade. The grade's targets are those of the 1.11 GHz grade: static IR drop at most 3% of the supply on each rail with the macro power above, idle at most 15% and mono at most 60% of stereo standard-cell power. In run r17 the static IR drop is 1.32% on VDD and 1.14% on VSS. Standard cells take 58.9 mW in stereo, 31.6 mW in mono (53.7%) and 2.1 mW idle (3.6%) at TT, and with the macros' estimates the block takes 84.8, 46.7 and 3.4 mW. The power report gives the breakdown and the leakage of each threshold voltage.
 
 Scan is the same, 16 chains shifted at 100 MHz. The chain order follows the layout, so test patterns take the chain file of the grade that the chip places. ``make views GRADE=tsu_1250`` builds the same set of views, under the same file names, into ``build/tsu_1250/views``, with the timing models and constraints at 800 ps.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.2 both grades carry spare cells, so that a functional fix found after the base masks are made can be done in metal alone. The 55 clusters of 12 cells stand on a grid of at most 30 um over the standard cells west of the plane cache, with a column in the channel east of it and one cluster above it, and every standard cell lies within 30 um of a cluster. The cells are named ``spare_NN_ROLE``, with NN from 00 to 54, and the specification gives the mix under Spare cells.
+
+Spare outputs are open, and every spare input is tied low to the cluster's tie net ``spare_NN_low``. The 110 spare flip-flops are the exception. They are leaves of the block's clock tree with D tied low, SE on ``scan_en``, and SI and QN in the scan chains. A chip-level test therefore sees 38,506 scan stages in the 16 chains (2,406 or 2,407 a chain), 110 of them spares, which capture 0 in functional mode. The chain file of each grade lists them as ordinary stages.
+
+The abstract still equals that of release 1.0 byte for byte (sha256 0106376f...), so the chip's integration needs no change.
+
+A metal-only fix keeps every cell in its place, fill included. It may change M1 to M7 and the vias between them. V7, M8, V8 and M9, which carry only the supply straps, stay as they are, together with the pins, the pin order and the outline.
+
+A fix is a script in ``eco/`` that connects spare cells on a copy of the grade's routed base. ``make metal-eco GRADE=tsu ECO_SCRIPT=eco/NAME.tcl`` runs the fix ``eco/NAME.tcl`` on grade ``tsu``, routes again only the nets whose pins changed, and writes the DEF, netlist, SPEF and GDS into ``build/eco/GRADE/final``. The fix is signed off with its grade's configuration, ``eco/tsu.toml`` or ``eco/tsu_1250.toml``, which holds the grade's locked limits and a ``[frozen]`` table. That table starts from the base's final DEF and keeps the base layers, pins, pin order and outline. The rehearsal of a fix on both grades is run r22.

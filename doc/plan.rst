@@ -504,6 +504,200 @@ Every closure setting of the grade is set for that grade alone: the threshold vo
 
 The RTL stays frozen for both grades. An RTL change needs a path from a report that threshold voltage, sizing, placement and the clock tree cannot close, shown stage by stage, and after it both grades are rebuilt and signed off.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries a designed population of spare cells, so that a functional fix found after the base masks are made can be done in metal alone. Release 1.2 is the spare-cell base from which every later fix starts. Both grades carry the same spares, and the figures below were measured on the closure runs of that base, run r20 for grade ``tsu`` and run r21 for grade ``tsu_1250``.
+
+Cluster
+~~~~~~~
+
+The spares come in clusters of 12 RVT cells abutted left to right in one row, 6.75 um wide and 1.82 um2 in area. The setting ``SPARE_CELLS`` gives the order, and each cell is named ``spare_NN_ROLE`` after its cluster's number and its role.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+     - use
+   * - ``flop0``
+     - SDFHx1
+     - a new or changed register bit
+   * - ``nand``
+     - NAND2x1
+     - a changed control term
+   * - ``nor``
+     - NOR2x1
+     - a changed control term
+   * - ``ao``
+     - AO22x1
+     - an AND-OR term, or a select with an inverter
+   * - ``inv0``
+     - INVx1
+     - inversion
+   * - ``tie``
+     - TIELOx1
+     - the low level for every tied input of the cluster
+   * - ``inv1``
+     - INVx1
+     - inversion
+   * - ``buf``
+     - BUFx2
+     - buffering, or a hold delay
+   * - ``oa``
+     - OA22x2
+     - an OR-AND term
+   * - ``xor``
+     - XOR2x1
+     - a changed control term
+   * - ``gate``
+     - ICGx1
+     - clock gate of a new register bit
+   * - ``flop1``
+     - SDFHx1
+     - a new or changed register bit
+
+NAND, NOR, AND-OR, OR-AND and XOR gates cover a changed control term. OA22x2 is the smallest OA22 in the library outside the xp-sized cells, which are on the don't-use list. ASAP7 has no MUX2, so a select is built from the AO22 and an inverter. The two inverters and the buffer give inversion and buffering, and the buffer can also serve as a hold delay.
+
+A new or changed register bit is a scan flip-flop SDFHx1 behind a clock gate of the block's own kind (ICGx1, as synthesis infers it). Its reset term is made by a spare gate on D, because the block's registers reset synchronously and ASAP7's only flip-flop with a reset pin, DFFASRHQN, has no scan twin and is on the don't-use list. Each cluster holds two scan flip-flops and one clock gate for such bits.
+
+Placement of the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every placed standard cell must lie within 30 um of a cluster, measured from the cell's centre to the cluster's centre. The clusters stand on an even grid with a pitch of at most ``SPARE_PITCH`` (30 um) in each field of free rows:
+
+- The standard-cell field west of the plane cache takes 8 columns at 28.4 um and 6 rows at 29.5 um, 48 clusters over both lanes, the ingress, the position buffer, the configuration and the dispatcher.
+- The channel east of the plane cache takes one column of 6 clusters at x about 273 um.
+- One more cluster stands above the plane cache.
+
+The grid alone left the rows above the plane cache about 31 to 32 um from a cluster, and the first build of run r20 showed 62 to 79 placed cells there at 32.2 to 32.4 um. The spare stage therefore adds a cluster at the farthest row site until every row site lies within ``SPARE_REACH`` (30 um), which puts one cluster above the plane cache. The block holds 55 clusters and 660 spare cells in all.
+
+Each grid point moves to the nearest free stretch of a row that holds a whole cluster. A cluster never lands in the monitor keep-out, whose rows are cut, or in a macro halo, where the rows stop. The largest move is 9.0 um, beside the keep-out.
+
+.. list-table:: Largest distance from a cell centre to the nearest cluster centre
+   :header-rows: 1
+
+   * - measured over
+     - ``tsu`` (r20)
+     - ``tsu_1250`` (r21)
+   * - every free row point, sampled every 0.5 um
+     - 23.76 um
+     - 23.76 um
+   * - placed cells
+     - 23.87 um
+     - 23.70 um
+   * - cells of the final layout
+     - 23.87 um
+     - 23.66 um
+
+The clusters take 55 x 1.82 = 100 um2, 0.21 points of the fixed core (48,693 um2). The starting utilization is 62.25% without the spares and 62.46% with them, within the bound of 61% to 63%. The spare stage prints both figures and stops outside the bound, and the floorplan check prints both.
+
+Connections
+~~~~~~~~~~~
+
+Every spare input is tied low through the cluster's own TIELOx1, on the net ``spare_NN_low`` (22 inputs a cluster), and every spare output is left open with no net. The spare clock gates have CLK, ENA and SE tied low and clock nothing.
+
+The spare flip-flops are clocked by the tree as free leaves on ``clk``. A flip-flop whose clock pin is tied would be an unclocked register, which fails the sign-off's constraint check in both modes and in CI's early run. Their D is tied low, SE is on ``scan_en``, and SI and QN are stitched into the scan chains. The 110 spare flip-flops raise the free clock pins from 107 to 217, and the 16 chains hold 2,406 or 2,407 flip-flops each (38,506 in all, 110 of them spares). The scan shift simulation passes through them.
+
+.. list-table:: Clock tree and scan on the final layouts
+   :header-rows: 1
+
+   * - figure
+     - ``tsu`` (r20)
+     - ``tsu_1250`` (r21)
+   * - free clock pins
+     - 217
+     - 217
+   * - mean insertion delay at SS
+     - 292.7 ps
+     - 309.0 ps
+   * - spread over the register clock pins at SS (flow's clock report)
+     - 36.8 ps
+     - 30.5 ps
+   * - scan flip-flops, of which spares
+     - 38,506, 110
+     - 38,506, 110
+
+Spares in the flow
+~~~~~~~~~~~~~~~~~~
+
+The flow stage ``spares`` runs after the scan swap and before global placement, and it inserts scan flip-flops directly. It cannot run at the floorplan, because the scan swap stops on a flip-flop outside its map and re-creates mapped ones as new unplaced instances. Every spare is FIXED. The gates and tie cells are also don't-touch, but the flip-flops are not, because a don't-touch flip-flop stops the clock tree builder. Global placement leaves the spares out of the cell area by which it sizes the lane bands.
+
+No repair, resizing, threshold-voltage swap or filler step moves, resizes, swaps or removes a spare. The floorplan check compares every spare on the placed and tree layouts with the spares stage's DEF (master, place, orientation and FIXED status), and ``make check-spares`` does the same on the final layout.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A metal-only fix keeps the same cells in the same places, fill included, which the sign-off checks as ``base_layers`` in a ``[frozen]`` table. The fix may change M1 to M7 and the vias between them, because signal routing on M2 to M7 reaches the cells' M1 pins through V1. V7, M8, V8 and M9 carry only the supply straps and stay as they are.
+
+A fix is a script in ``eco/`` that connects spare cells, and it is applied to a copy of the released base. ``make metal-eco GRADE=... ECO_SCRIPT=eco/NAME.tcl`` copies the grade's routed database (``build/GRADE/final.odb``) to ``build/eco/GRADE/base.odb``. The ECO stage runs the fix script on it, stops if any cell is added, removed, moved, resized or turned, routes again only the nets whose pins changed, and writes the DEF, netlist, SPEF and GDS. The fix is signed off with its own configuration, named after its grade (``eco/tsu.toml`` or ``eco/tsu_1250.toml``). It includes the grade's locked limits, so the fix is held to the same limits as the base, and its ``[frozen]`` table starts from the base's final DEF and keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``. The rehearsal of such a fix, one spare buffer taken on each grade with ``make eco-rehearsal``, is run r22.
+
+Checks
+~~~~~~
+
+The sign-off needs no allowance for the spares. A partial run of the sign-off on r20's layout (grade ``tsu``) passed its structure check, which lists only the reserved packet bits because the open spare outputs have no net. It passed the equivalence check, which compares in functional mode (``scan_en`` = 0), where the spare flip-flops feed nothing observable, and the crossings check. The RTL check, the gate-level bench and the timing checks are judged in the release runs.
+
+.. list-table:: Own checks on the spare-cell base
+   :header-rows: 1
+
+   * - check
+     - how the spares are treated
+     - result
+   * - gated flip-flops
+     - spare flip-flops count as not gated, and a tied enable is judged only on a gate whose clock reaches a flip-flop, a memory clock pin or an output port
+     - 99.44% on both final netlists (38,289 of 38,506)
+   * - SLVT share
+     - spares count as ordinary cells
+     - 0.00% (``tsu``), 9.87% (``tsu_1250``)
+   * - four-state reset
+     - spare flip-flops have no reset and D tied low, and their outputs reach only scan inputs and ``scan_out``, which the check does not watch
+     - passed in all six runs
+   * - power
+     - spare flip-flops are free-running flip-flops, and spare gates draw only leakage
+     - the 660 spares draw 0.154 mW in every mode at TT (grade ``tsu``)
+   * - scan shift
+     - spare flip-flops are ordinary stages
+     - passed through all 16 chains of both grades
+   * - route check
+     - spares are fixed legal cells with routed tie nets
+     - passed on both grades
+
+The gated share was 99.72% before the spares, and the synthesized netlist, which holds no spares, stays at 99.72%. The target is at least 92%. The 55 spare gates clock nothing and pass, while the check's tied-enable bad input and the ``lane_gate_open`` fault still fail. Of the spares' 0.154 mW, 0.09 uW is leakage (the power check's figures by instance). Idle power rises from 3.55% of stereo in release 1.1 (run r15) to 4.19% of stereo (51.64 mW), and mono stands at 54.30%.
+
+Cost
+~~~~
+
+Against release 1.1 (run r15 for grade ``tsu`` and run r17 for grade ``tsu_1250``), the spares add 100 um2 of cells, and no grade lost slack.
+
+.. list-table:: Final layouts in the router's timer
+   :header-rows: 1
+
+   * - figure
+     - ``tsu`` r15
+     - ``tsu`` r20
+     - ``tsu_1250`` r17
+     - ``tsu_1250`` r21
+   * - standard-cell area
+     - 27,344 um2
+     - 27,532 um2
+     - 27,407 um2
+     - 27,477 um2
+   * - setup slack at SS
+     - +14.2 ps
+     - +19.9 ps
+     - +8.5 ps
+     - +9.5 ps
+   * - hold slack at FF
+     - +8.1 ps
+     - +8.1 ps
+     - +6.7 ps
+     - +8.2 ps
+   * - hold buffers
+     - 3,190
+     - 3,726
+     - 4,451
+     - 3,770
+
 RTL changes after the freeze
 ----------------------------
 

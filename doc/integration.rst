@@ -129,7 +129,7 @@ A request offered in cycle n returns its 512-bit entry on ``plane_rsp_data`` in 
 Scan
 ----
 
-The block has full scan in 16 chains of SDFH flip-flops, shifted in mode ``shift`` at 100 MHz with ``scan_en`` high. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the chains hold 2,399 or 2,400 flip-flops. The SDFH cell has only an inverted output, so every stage inverts and the chain's data comes out inverted or not by the parity of the stages, which the chain file gives stage by stage. While ``scan_en`` is high the clock gates pass the clock. In mode ``shift`` it is timed like the other north inputs, at 45% of the 10 ns period. In mode ``func`` the chip must hold it low, and it is held there by case analysis, so the timing models give it no arcs. The SRAM macros are not in the chains.
+The block has full scan in 16 chains of SDFH flip-flops, shifted in mode ``shift`` at 100 MHz with ``scan_en`` high. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the chains hold 2,406 or 2,407 flip-flops, 110 of them spare flip-flops (see "Spare cells and metal-only fixes" below). The SDFH cell has only an inverted output, so every stage inverts and the chain's data comes out inverted or not by the parity of the stages, which the chain file gives stage by stage. While ``scan_en`` is high the clock gates pass the clock. In mode ``shift`` it is timed like the other north inputs, at 45% of the 10 ns period. In mode ``func`` the chip must hold it low, and it is held there by case analysis, so the timing models give it no arcs. The SRAM macros are not in the chains.
 
 Views
 -----

@@ -186,7 +186,7 @@ Release 1.0 was read against its own sign-off and records once it had landed. Ea
 Speed grade 1250
 ----------------
 
-The plan of the 1.25 GHz grade was read by one reviewer against the requirements, the grade's limits and the released project. The timing budgets were recomputed at 800 ps and hold: 413 ps at the west ports, 373 ps after the east inputs and 333 ps before the east outputs are left to the block after uncertainty, and the plane read's SRAM access of 240 ps with its derate fits the cycle. No requirement was eased. The plan takes the fix of each finding below.
+The design review of the plan, section Speed grade 1250, checked the plan of the 1.25 GHz grade against the requirements, the grade's limits and the released project. The timing budgets were recomputed at 800 ps and hold: 413 ps at the west ports, 373 ps after the east inputs and 333 ps before the east outputs are left to the block after uncertainty, and the plane read's SRAM access of 240 ps with its derate fits the cycle. No requirement was eased. The plan takes the fix of each finding below.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ The plan of the 1.25 GHz grade was read by one reviewer against the requirements
 Spare cells
 -----------
 
-The plan for spare cells in both grades (release 1.2, a spare-cell base for metal-only fixes, with the rehearsal of such a fix under a ``[frozen]`` table) was read by one reviewer against the requirements, both grades' limits, the released project and the sign-off command's help. The cell names and floorplan figures were checked against the kit's libraries and the committed floorplan. No requirement was eased. The rows below are the findings of the design review of the plan, section Spare cells, and the plan takes the fix of each. The reviewer also found that the rehearsal's ``[frozen]`` table must start from the base's final DEF, which the sign-off can read, and that a fix's full sign-off run includes the lock, which needs a locked limits file of the configuration's name. The fix configurations are therefore named after their grades.
+The design review of the plan, section Spare cells, checked the plan for spare cells in both grades (release 1.2, a spare-cell base for metal-only fixes, with the rehearsal of such a fix under a ``[frozen]`` table) against the requirements, both grades' limits, the released project and the sign-off command's help, and the cell names and floorplan figures against the kit's libraries and the committed floorplan. No requirement was eased. The rows below are its findings, and the plan takes the fix of each. The review also found that the rehearsal's ``[frozen]`` table must start from the base's final DEF, which the sign-off can read, and that a fix's full sign-off run includes the lock, which needs a locked limits file of the configuration's name. The fix configurations are therefore named after their grades.
 
 .. list-table::
    :header-rows: 1

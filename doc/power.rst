@@ -251,6 +251,38 @@ Leakage is small at the typical corner, and SLVT cells, 9.7% of the logic, carry
 
 The SRAM macros' estimates scale with the clock like the standard cells: 2.664 mW for each TVC macro and 3.495 mW for each plane cache bank in stereo. The static IR drop of the grade is judged with the macros at 1.69 mW (256x128) and 0.90 mW (128x64), the 1.11 GHz figures scaled by 901/800.
 
+Spare-cell base
+---------------
+
+From release 1.2 both grades carry 55 clusters of spare cells (specification, section "Spare cells"). The 110 spare flip-flops are free leaves of the clock tree, so their clock pins draw power in every mode, while the spare gates and tie cells draw only leakage. The figures below come from the own power check of the release runs r23 and r24 on their final layouts, by the same method as above. The tables above keep the figures of releases 1.0.1 and 1.1.
+
+.. list-table:: Standard-cell power of the spare-cell base at TT, mW
+   :header-rows: 1
+
+   * - grade
+     - stereo
+     - mono
+     - idle
+     - mono of stereo
+     - idle of stereo
+     - the 660 spares
+   * - ``tsu`` at 1.11 GHz (r23)
+     - 51.64
+     - 28.04
+     - 2.16
+     - 54.30%
+     - 4.19%
+     - 0.154
+   * - ``tsu_1250`` at 1.25 GHz (r24)
+     - 59.39
+     - 32.29
+     - 2.46
+     - 54.36%
+     - 4.14%
+     - 0.174
+
+The spares' own power is the same in the three runs, and their leakage is 0.09 uW of it. Idle rises from 3.55% to 4.19% of stereo in grade ``tsu`` and from 3.60% to 4.14% in grade ``tsu_1250``. About half of the rise is the spare flip-flops' own clock pins, and the rest lies in the tree and hold buffers of a layout that differs throughout, which was not broken down further.
+
 Limits of the measurement
 -------------------------
 

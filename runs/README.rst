@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19 and r21) are timed at 800 ps and the others at 901 ps, and r22 gives both grades. A record of each run stands beside this table.
+Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19, r21 and r24) are timed at 800 ps and the others at 901 ps, and r22 gives both grades. A record of each run stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +273,7 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
    * - r22
      - bc573b0
      - 2
-     - rehearsal of a metal-only ECO on both grades' routed bases: one spare buffer each, frozen and routing checks
+     - rehearsal of a metal-only ECO on both grades' routed bases: one spare buffer each, sign-off of frozen, timing, routing, logic, DRC and LVS
      - +19.9, +9.5
      - 0
      - +8.1, +8.2
@@ -282,3 +282,27 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 169,823, 170,732
      - 27,532, 27,477
      - :doc:`r22_rehearsal`
+   * - r23
+     - dd49064
+     - 2
+     - release 1.2, grade tsu: make release from a clean checkout with the lock, SIGNOFF PASS
+     - +19.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 169,823
+     - 27,532
+     - :doc:`r23_release_1_2`
+   * - r24
+     - dd49064
+     - 2
+     - release 1.2, grade tsu_1250: make release GRADE=tsu_1250 from a clean checkout with the lock, SIGNOFF PASS
+     - +9.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 170,732
+     - 27,477
+     - :doc:`r23_release_1_2`

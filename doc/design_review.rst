@@ -251,7 +251,7 @@ The design review of the plan, section Spare cells, checked the plan for spare c
      - high
      - The mix asked for a register bit with asynchronous reset and for a MUX2. The block resets synchronously, and ASAP7's only flip-flop with a reset pin has no scan twin, is on the don't-use list and would take the raw reset past its synchronizer. ASAP7 has no MUX2.
      - A spare register bit is a scan flip-flop whose reset term a spare gate makes on D. A select is built from AO22 and an inverter.
-     - the spare mix table in the specification, section Spare cells, and the rehearsal's frozen and logic checks (run r22, whose frozen check passed on both grades and whose logic checks are still to run)
+     - the spare mix table in the specification, section Spare cells, and the rehearsal's frozen and logic checks (run r22: frozen, equiv, rtl, structure and crossings passed on both grades)
    * - E4
      - medium
      - A spare clock gate with tied inputs makes the gated flip-flop check report a constant enable and fail, so neither grade's release could pass.

@@ -97,4 +97,59 @@ The sign-off command ran only its frozen and routing checks on each grade (``sig
 
 The frozen check holds the layers that it lists unchanged, so ``layers`` names those above the routing, V7 to M9, which carry only the supply straps. A first try on a scratch base listed M1 to M7, the layers that a fix may change, and the check then failed on every rerouted via. The ECO stage took 43 s on grade tsu and 47 s on grade tsu_1250, and the GDS merge 67 s and 94 s. Each quick sign-off took 22 minutes at two jobs, almost all of it in the routing check, and the two ran side by side, at about 15 GB each when sampled once.
 
-Not yet run: timing, logic (equiv, rtl and the rest), DRC, LVS and the other checks of the full sign-off on the rehearsal's layouts. Those runs are left until memory is free of the release runs.
+Full sign-off of the rehearsal
+------------------------------
+
+The rehearsal's layouts were then judged by the frozen, timing, routing, logic, DRC and LVS checks in one run for each grade, with its own output folder:
+
+::
+
+   signoff run eco/GRADE.toml --only frozen,timing,routing,logic,drc,lvs -j 3 --out build/signoff/eco_full_GRADE
+
+Grade tsu passed every check that the run asked for:
+
+::
+
+   PASS  frozen       8 of 8 items passed, 388 s
+   PASS  equiv        6 of 6 items passed, 433 s
+   PASS  lvs          7 of 7 items passed, 549 s
+   PASS  slack        36 of 36 items passed, 1102 s
+   PASS  routing      6 of 6 items passed, 1596 s
+   PASS  drc          3 of 3 items passed, 3108 s
+   PASS  rtl          7 of 7 items passed, 4067 s
+   SIGNOFF PARTIAL tsu (not signed off): 17 passed; not run: lock, design, bench, coverage, mutants, gatesim, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+Grade tsu_1250 passed the same 17 checks:
+
+::
+
+   PASS  frozen       8 of 8 items passed, 366 s
+   PASS  equiv        6 of 6 items passed, 434 s
+   PASS  lvs          7 of 7 items passed, 549 s
+   PASS  slack        36 of 36 items passed, 1042 s
+   PASS  routing      6 of 6 items passed, 1599 s
+   PASS  drc          3 of 3 items passed, 3248 s
+   PASS  rtl          7 of 7 items passed, 3807 s
+   SIGNOFF PARTIAL tsu_1250 (not signed off): 17 passed; not run: lock, design, bench, coverage, mutants, gatesim, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+.. list-table:: Sign-off's timer on the rehearsal's layouts
+   :header-rows: 1
+
+   * - figure
+     - tsu
+     - tsu_1250
+   * - setup at SS, func
+     - +27.8 ps
+     - +15.9 ps
+   * - hold at FF
+     - +4.2 ps
+     - +4.0 ps
+   * - setup at SS, shift
+     - +5.09 ns
+     - +5.09 ns
+
+The slack equals that of the base in the sign-off's timer (release runs r23 and r24), since the buffered net had hundreds of picoseconds to spare and no other wire moved. The logic checks proved the patched netlist equal to the base's synthesized netlist (equiv) and to the RTL (rtl, with 3,397 and 3,395 of 117,426 compare points left to the random runs), with the spare buffer taken as a buffer.
+
+The full runs shared the machine with the release runs. The first two tries on grade tsu were stopped by their own guard when available memory fell under 5 GB during r23's heaviest checks, and the first try on grade tsu_1250 was ended by the kernel's out-of-memory killer during r24's, which took the rehearsal's process as its score was set to make it go first. Each was run again from the start once the release run had passed those checks, and only the complete runs are given here. The complete runs took 4,070 s (tsu) and 3,835 s (tsu_1250) at three jobs.
+
+Not run here: the function, layout (placement, grid, power, IR drop), project checks and the lock, which a later fix's whole run adds; the rehearsal is not a release.

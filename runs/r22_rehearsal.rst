@@ -148,7 +148,7 @@ Grade tsu_1250 passed the same 17 checks:
      - +5.09 ns
      - +5.09 ns
 
-The slack equals that of the base in the sign-off's timer (release runs r23 and r24), since the buffered net had hundreds of picoseconds to spare and no other wire moved. The logic checks proved the patched netlist equal to the base's synthesized netlist (equiv) and to the RTL (rtl, with 3,397 and 3,395 of 117,426 compare points left to the random runs), with the spare buffer taken as a buffer.
+The slack equals that of the base in the sign-off's timer (release runs r23 and r24), since the buffered net had hundreds of picoseconds to spare and only the three changed nets were routed again. The logic checks proved the patched netlist equal to the base's synthesized netlist (equiv) and to the RTL (rtl, with 3,397 and 3,395 of 117,426 compare points left to the random runs), with the spare buffer taken as a buffer.
 
 The full runs shared the machine with the release runs. The first two tries on grade tsu were stopped by their own guard when available memory fell under 5 GB during r23's heaviest checks, and the first try on grade tsu_1250 was ended by the kernel's out-of-memory killer during r24's, which took the rehearsal's process as its score was set to make it go first. Each was run again from the start once the release run had passed those checks, and only the complete runs are given here. The complete runs took 4,070 s (tsu) and 3,835 s (tsu_1250) at three jobs.
 

@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and orderi
 
 ## Status
 
-Release 1.2 is commit dd49064, the spare-cell base from which later fixes start. Both grades carry 55 clusters of spare cells for metal-only fixes (specification, section "Spare cells"), and each grade was released from a clean checkout of that commit by its own release run: `make release`, with the locked limits beside it and an empty build folder, rebuilt the layout from synthesis to GDS, the views and the own checks' inputs, ran the whole sign-off under its release bars and the own checks, and ended in **SIGNOFF PASS** with every own check passing (r23 for grade `tsu`, r24 for grade `tsu_1250`, one after the other). `signoff/pending` holds no row for either grade. Both final DEFs equal those of the closure runs r20 and r21 byte for byte, and CI compares both grades' final DEF and abstract with the sums in `flow/tsu_layout.sha256` and `flow/tsu_1250_layout.sha256`. The abstract of both grades is that of release 1.0 byte for byte (sha256 0106376f...), so the spares need no change at the chip's level. Commits after dd49064 change only the README, documents and run records. The block is flat, so its timing is the flat timing.
+Release 1.2 is commit dd49064, the spare-cell base from which later fixes start. Both grades carry 55 clusters of spare cells for metal-only fixes (specification, section "Spare cells"), and each grade was released from a clean checkout of that commit by its own release run: `make release`, with the locked limits beside it and an empty build folder, rebuilt the layout from synthesis to GDS, the views and the own checks' inputs, ran the whole sign-off under its release bars and the own checks, and ended in **SIGNOFF PASS** with every own check passing (r23 for grade `tsu`, r24 for grade `tsu_1250`, one after the other). `signoff/pending` holds no row for either grade. Both final DEFs equal those of the closure runs r20 and r21 byte for byte, and CI compares both grades' final DEF and abstract with the sums in `flow/tsu_layout.sha256` and `flow/tsu_1250_layout.sha256`. The abstract of both grades is that of release 1.0 byte for byte (sha256 0106376f...), so the spares need no change at the chip's level. Commits after dd49064 change only the README, documents, run records and `tools/README.rst`. The block is flat, so its timing is the flat timing.
 
 Earlier releases stay buildable from their own commits with `make release`: release 1.0 is commit 2889b99, release 1.0.1 commit 68bf8f9 and release 1.1 commit 2c6ade4, none of them with spare cells.
 

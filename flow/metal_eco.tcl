@@ -34,6 +34,12 @@ proc eco_watch {name} {
   dict set ::watched $name [list [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 
+# pins that the fix makes, timed after it alone
+set watched_new {}
+proc eco_watch_new {name} {
+  lappend ::watched_new $name
+}
+
 proc pins_of {net} {
   set pins [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]
   return [lsort [concat $pins [lmap port [$net getBTerms] {$port getName}]]]
@@ -202,6 +208,10 @@ dict for {name entry} $watched {
   set pin [get_pins $name]
   tell [format "watched %s setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" $name $setup_before \
     [get_property $pin slack_max] $hold_before [get_property $pin slack_min]]
+}
+foreach name $watched_new {
+  set pin [get_pins $name]
+  tell [format "new %s setup %.1f ps, hold %.1f ps" $name [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 close $report
 

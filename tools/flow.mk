@@ -16,6 +16,8 @@ define layout_step
 	echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/$(1).log
 endef
 
+# the stages of a layout built from its RTL; a late change takes its final layout from a routed base
+ifeq ($(CHANGE),)
 $(NETLIST): $(BUILD)/stamps/synth.sha
 	@mkdir -p $(BUILD)/logs $(@D)
 	@echo "synth: gatesyn $(SYNTH_SCRIPT)"
@@ -66,6 +68,7 @@ $(BUILD)/eco.odb: $(BUILD)/stamps/eco.sha
 
 $(BUILD)/final.odb: $(BUILD)/stamps/final.sha
 	$(call layout_step,final,INPUT_DB=$(BUILD)/eco.odb CORNERS="slow fast" CLOCK_TREE_BUILT=1 FINAL_DIR=$(FINAL))
+endif
 
 # sessions that time or describe the final layout and write no database
 # $(1) name, $(2) script, $(3) environment

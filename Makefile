@@ -10,7 +10,27 @@ endif
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is none of $(GRADES))
 endif
+
+# A late change of a released grade (CHANGE=view_drop) is built in build/eco/GRADE from a copy of
+# the grade's routed base and the sources patched by eco-source, and signed off under eco/GRADE.toml.
+CHANGES = view_drop
+ifneq ($(CHANGE),)
+ifeq ($(filter $(CHANGE),$(CHANGES)),)
+$(error CHANGE=$(CHANGE) is none of $(CHANGES))
+endif
+BUILD ?= build/eco/$(GRADE)
+BASE_BUILD = build/$(GRADE)
+SIGNOFF_CONFIG = eco/$(GRADE).toml
+SIGNOFF_OUT = build/signoff/eco_$(GRADE)
+CHECK_RTL = $(patsubst rtl/%,build/eco/src/rtl/%,rtl/tsu_pkg.sv $(filter-out rtl/tsu_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+CHECK_BENCH = build/eco/src/tb/tsu_tb.sv
+CHECK_BENCH_ARGS = +cases=build/eco/src/tests/cases
+else
 BUILD ?= build/$(GRADE)
+BASE_BUILD = $(BUILD)
+SIGNOFF_CONFIG = signoff/$(GRADE).toml
+SIGNOFF_OUT = build/signoff/$(GRADE)
+endif
 
 include flow/settings.mk
 ifeq ($(GRADE),tsu_1250)
@@ -217,24 +237,28 @@ route-check: $(BUILD)/reports/final_func_checks.txt $(BUILD)/reports/final_shift
 # The sign-off configuration of each grade reads the grade's default build folder, so a build
 # elsewhere is refused rather than judged against another layout.
 ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
-ifneq ($(BUILD),build/$(GRADE))
-$(error signoff/$(GRADE).toml reads build/$(GRADE), not $(BUILD))
+ifneq ($(BUILD),$(if $(CHANGE),build/eco/$(GRADE),build/$(GRADE)))
+$(error $(SIGNOFF_CONFIG) reads another build folder than $(BUILD))
 endif
 endif
 
 # the whole sign-off of the final layout, then the project's own checks against signoff/pending
 OWN_CHECKS = check-gated check-slvt check-fourstate check-power check-scan check-spares route-check
+OWN_CHECK_SETTINGS = $(if $(CHANGE),--set CHANGE=$(CHANGE))
 
-signoff: final views
-	signoff run signoff/$(GRADE).toml -j 6 --out build/signoff/$(GRADE)
-	python3 checks/own_checks.py --config $(GRADE) --pending signoff/pending $(OWN_CHECKS)
+# a change first builds its base and its patched sources
+CHANGE_INPUTS = $(if $(CHANGE),change-base eco-source $(NETLIST))
+
+signoff: $(CHANGE_INPUTS) final views
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(SIGNOFF_OUT)
+	python3 checks/own_checks.py --config $(GRADE) $(OWN_CHECK_SETTINGS) --pending signoff/pending $(OWN_CHECKS)
 
 # The release: every sign-off check under the release bars, then the own checks, with nothing
 # open. The release faults plant bugs in the chain file and the power reports, so both are built
 # before the sign-off starts.
-release: final views $(CHECKS)/power/breakdown.csv $(CHECK_CHAINS)
-	signoff run signoff/$(GRADE).toml --release -j 6 --out build/signoff/$(GRADE)
-	python3 checks/own_checks.py --config $(GRADE) --release --pending signoff/pending $(OWN_CHECKS)
+release: $(CHANGE_INPUTS) final views $(CHECKS)/power/breakdown.csv $(CHECK_CHAINS)
+	signoff run $(SIGNOFF_CONFIG) --release -j 6 --out $(SIGNOFF_OUT)
+	python3 checks/own_checks.py --config $(GRADE) $(OWN_CHECK_SETTINGS) --release --pending signoff/pending $(OWN_CHECKS)
 
 # the settings that the floorplan check reads, with the grade's values
 CHECK_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION_MIN CORE_UTILIZATION_MAX KEEPOUT_SIZE KEEPOUT_CENTER KEEPOUT_LAYERS SCAN_CHAINS \
@@ -256,11 +280,24 @@ check: $(BUILD)/spares.def $(BUILD)/detail_place.def $(BUILD)/cts.def $(BUILD)/s
 
 # the spare cells of the final layout against the spares stage, which the final layout is never remade for
 .PHONY: check-spares
-$(eval $(call check_input,spares,$(BUILD)/floorplan.def $(BUILD)/spares.def $(FINAL)/$(DESIGN_NAME).def))
+$(eval $(call check_input,spares,$(BASE_BUILD)/floorplan.def $(BASE_BUILD)/spares.def $(FINAL)/$(DESIGN_NAME).def))
 
 check-spares: $(CHECKS)/inputs/spares.sha $(BUILD)/check_settings.mk
-	python3 flow/check_floorplan.py --spares-only --floorplan $(BUILD)/floorplan.def --spares $(BUILD)/spares.def \
-	  --placed $(FINAL)/$(DESIGN_NAME).def --settings $(BUILD)/check_settings.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	python3 flow/check_floorplan.py --spares-only --floorplan $(BASE_BUILD)/floorplan.def --spares $(BASE_BUILD)/spares.def \
+	  --placed $(FINAL)/$(DESIGN_NAME).def --settings $(BUILD)/check_settings.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  $(if $(CHANGE),--taken $(BUILD)/reports/$(CHANGE)_map.txt)
+ifneq ($(CHANGE),)
+	@# bad input: the last spare taken left out of the list
+	@mkdir -p $(CHECKS)/spares
+	@head -n -1 $(BUILD)/reports/$(CHANGE)_map.txt > $(CHECKS)/spares/taken_short.txt
+	@if python3 flow/check_floorplan.py --spares-only --floorplan $(BASE_BUILD)/floorplan.def --spares $(BASE_BUILD)/spares.def \
+	  --placed $(FINAL)/$(DESIGN_NAME).def --settings $(BUILD)/check_settings.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --taken $(CHECKS)/spares/taken_short.txt > $(CHECKS)/spares/taken_short.log 2>&1; then \
+	  echo "check-spares: a list without $$(tail -1 $(BUILD)/reports/$(CHANGE)_map.txt | cut -d' ' -f2) passed"; exit 1; fi
+	@grep -q "neither tied nor open" $(CHECKS)/spares/taken_short.log \
+	  || { echo "check-spares: the short list failed for another reason"; tail -3 $(CHECKS)/spares/taken_short.log; exit 1; }
+	@echo "check-spares: the list without its last spare fails: $$(grep -o 'first .*' $(CHECKS)/spares/taken_short.log)"
+endif
 
 # Every file that a stage's recipe names or its scripts and constraints source, every setting that
 # they read and every file that a setting names must be in the stage's stamp. A make variable in the
@@ -287,23 +324,61 @@ constraints-check:
 
 # The grade's layout against its committed sums, its final DEF and abstract. Layout that moves needs
 # a reason and a new sign-off of the grade before its sums change.
-LAYOUT_SUMS = flow/$(GRADE)_layout.sha256
+LAYOUT_SUMS = $(if $(CHANGE),eco/$(GRADE)_layout.sha256,flow/$(GRADE)_layout.sha256)
 
 layout-sums:
 	@test -f $(LAYOUT_SUMS) || { echo "layout-sums: no $(LAYOUT_SUMS) for grade $(GRADE)"; exit 1; }
 	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(LAYOUT_SUMS)
 
-# Metal-only ECO: a fix script in eco/ connects spare cells in a copy of the grade's routed layout,
-# and only the nets whose pins changed are routed again. The base is a released layout, so it is
-# copied as it stands and never rebuilt from here.
-ECO_SCRIPT ?= eco/rehearsal.tcl
-ECO_BASE ?= $(BUILD)/final.odb
-ECO_BUILD ?= build/eco/$(GRADE)
+# View drop of release 1.3 as a patch of the release's sources. eco-source applies it to copies of
+# rtl, model, tb and tests in the build folder, checks that the patched generator gives every
+# committed case again, and writes design files that point into the copy. Only changed files are
+# written. eco-patch-check allows the patch to add lines to the bench and new cases, nothing more.
+ECO_PATCH = eco/view_drop.patch
+ECO_SOURCE ?= build/eco/src
+ECO_TREES = rtl model tb tests
+ECO_BAD_PATCHES = tests/checks/eco_patch_changes_bench.patch tests/checks/eco_patch_changes_case.patch
+
+.PHONY: eco-source eco-patch-check
+
+eco-source:
+	@stage=$$(mktemp -d) && trap 'rm -rf "$$stage"' EXIT && \
+	cp -r $(ECO_TREES) "$$stage" && \
+	if ! applied=$$(cd "$$stage" && patch -p1 --fuzz=0 --batch --no-backup-if-mismatch < "$(CURDIR)/$(ECO_PATCH)" 2>&1) || \
+	  grep -q '^Hunk' <<< "$$applied"; then \
+	  echo "$$applied"; echo "eco-source: $(ECO_PATCH) does not apply cleanly"; exit 1; \
+	fi && \
+	(cd "$$stage" && PYTHONDONTWRITEBYTECODE=1 python3 -m model.gen_cases --out "$$stage/cases" > /dev/null) && \
+	if ! diff -r "$$stage/tests/cases" "$$stage/cases" > "$$stage/cases.diff"; then \
+	  head -20 "$$stage/cases.diff"; echo "eco-source: the patched generator does not give tests/cases again"; exit 1; \
+	fi && \
+	mkdir -p $(ECO_SOURCE) && \
+	rsync -rc --delete $(addprefix "$$stage"/,$(ECO_TREES)) $(ECO_SOURCE)/ && \
+	python3 eco/patched_design.py --source $(ECO_SOURCE) design.json design_tsu_1250.json
+
+eco-patch-check:
+	python3 eco/check_patch.py $(ECO_PATCH)
+	@for patch in $(ECO_BAD_PATCHES); do \
+	  if python3 eco/check_patch.py $$patch; then echo "eco-patch-check: $$patch passed the check"; exit 1; fi; \
+	done
+
+
+# Metal-only change: a script in eco/ connects spare cells in a copy of the grade's routed base, and
+# only the nets whose pins changed are routed again. The base is a released layout, so it is copied
+# as it stands and built only from its own committed sources.
+ECO_SCRIPT = eco/$(CHANGE).tcl
+ECO_BASE = $(BASE_BUILD)/final.odb
+ECO_BUILD = build/eco/$(GRADE)
 ECO_FINAL = $(ECO_BUILD)/final
 ECO_INPUTS = $(ECO_BUILD)/base.odb flow/metal_eco.tcl $(ECO_SCRIPT) flow/report_timing.tcl $(CORNER_COMMON)
 METAL_ECO_SETTINGS = $(TIMING_SETTINGS) FILL_CELLS TAP_CELL_NAME SCAN_ENABLE ECO_SCRIPT
 
-$(ECO_BUILD)/base.odb: FORCE
+.PHONY: change-base metal-eco
+
+change-base:
+	$(MAKE) --no-print-directory final GRADE=$(GRADE) CHANGE=
+
+$(ECO_BUILD)/base.odb: $(if $(CHANGE),change-base) FORCE
 	@test -f $(ECO_BASE) || { echo "metal eco: no routed base $(ECO_BASE)"; exit 1; }
 	@mkdir -p $(@D)
 	@cmp -s $(ECO_BASE) $@ || cp $(ECO_BASE) $@
@@ -313,19 +388,36 @@ $(ECO_BUILD)/stamps/metal_eco.sha: FORCE $(ECO_INPUTS)
 	@{ sha256sum $(ECO_INPUTS) | cut -c1-64; printf '%s\n' $(foreach name,$(METAL_ECO_SETTINGS),'$(name)=$($(name))'); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-include tools/eco.mk
-
-.PHONY: metal-eco eco-rehearsal
-
-metal-eco: $(ECO_FINAL)/$(DESIGN_NAME).gds
+metal-eco:
+	@test -n "$(CHANGE)" || { echo "metal-eco: name the change, CHANGE=$(CHANGES)"; exit 1; }
+	$(MAKE) --no-print-directory final GRADE=$(GRADE) CHANGE=$(CHANGE)
 	@cat $(ECO_BUILD)/reports/metal_eco.txt
 
-eco-rehearsal:
-	$(MAKE) metal-eco GRADE=$(GRADE) ECO_SCRIPT=eco/rehearsal.tcl
+include tools/eco.mk
+
+# the same change in the base's synthesized netlist, with the layout's spares by name, so that the
+# change's equivalence compares two netlists of one mapping
+ifneq ($(CHANGE),)
+$(NETLIST): $(BASE_BUILD)/synth/$(DESIGN_NAME).v $(ECO_BUILD)/final.odb eco/$(CHANGE)_netlist.py
+	@mkdir -p $(@D)
+	python3 eco/$(CHANGE)_netlist.py $< --map $(ECO_BUILD)/reports/$(CHANGE)_map.txt --scan-flop-map "$(SCAN_FLOP_MAP)" -o $@
+endif
+
+# the change's layout by unit, with the spares that it took marked
+ifneq ($(CHANGE),)
+$(FINAL)/$(CHANGE).png: $(FINAL)/$(DESIGN_NAME).def $(ECO_BUILD)/final.odb flow/unit_map.py
+	python3 flow/unit_map.py $< $@ --taken $(BUILD)/reports/$(CHANGE)_map.txt
+
+final: $(FINAL)/$(CHANGE).png
+endif
+
+include tools/eco_equiv.mk
 
 # continuous integration: constraints and stamps, sources, bench and mutants once, then both grades
 # through the final layout and views with the early sign-off of their placed designs, their floorplan,
-# spare-cell and routed checks and layout sums. The 1.11 GHz grade adds the equivalence proofs.
+# spare-cell and routed checks and layout sums. The 1.11 GHz grade adds the equivalence proofs and
+# the view drop change: its patch and patched sources, and its layout on the routed base with the
+# frozen figures, spare checks, equivalence with the patched RTL and layout sums.
 ci:
 	$(MAKE) constraints-check
 	$(MAKE) stamp-check GRADE=tsu
@@ -343,6 +435,13 @@ ci:
 	$(MAKE) equiv-mutant GRADE=tsu
 	! $(MAKE) equiv-mutant-broken GRADE=tsu
 	python3 checks/gated_flops.py build/tsu/synth/tsu.v
+	$(MAKE) eco-patch-check
+	$(MAKE) eco-source
+	signoff run eco/tsu.toml --only design,bench -j 4 --out build/signoff/ci_eco
+	$(MAKE) final check-spares route-check CHANGE=view_drop GRADE=tsu
+	signoff run eco/tsu.toml --only frozen --out build/signoff/ci_eco_frozen
+	$(MAKE) equiv-eco CHANGE=view_drop GRADE=tsu
+	$(MAKE) layout-sums CHANGE=view_drop GRADE=tsu
 	$(MAKE) place check GRADE=tsu_1250
 	signoff run signoff/tsu_1250.toml --early build/tsu_1250/detail_place.def --out build/signoff/early_tsu_1250
 	$(MAKE) final views route-check check-spares GRADE=tsu_1250

@@ -14,7 +14,9 @@ CHECK_PERIOD_NS ?= 0.901
 CHECK_POWER_SKIP ?= 500
 CHECK_POWER_CYCLES ?= 2000
 
-CHECK_RTL = rtl/tsu_pkg.sv $(filter-out rtl/tsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_RTL ?= rtl/tsu_pkg.sv $(filter-out rtl/tsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_BENCH ?= tb/tsu_tb.sv
+CHECK_BENCH_ARGS ?=
 MACRO_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 CELL_FLAVOURS = $(CHECKS)/cells/flavours.v
@@ -87,11 +89,11 @@ check-fourstate: $(CELL_FLAVOURS) $(CHECKS)/inputs/netlist.sha $(CHECKS)/layout/
 # power of the idle and mono runs against stereo full load, standard cells only
 CHECKS_POWER = $(CHECKS)/power
 CHECKS_POWER_RUNS = workload mono idle
-CHECKS_POWER_SOURCES = $(CHECKS)/layout/tsu.v $(MACRO_MODELS) tb/tsu_tb.sv
+CHECKS_POWER_SOURCES = $(CHECKS)/layout/tsu.v $(MACRO_MODELS) $(CHECK_BENCH)
 
-$(CHECKS_POWER)/%.log: $(CHECKS)/layout/tsu.v $(CELL_FLAVOURS) tb/tsu_tb.sv
+$(CHECKS_POWER)/%.log: $(CHECKS)/layout/tsu.v $(CELL_FLAVOURS) $(CHECK_BENCH)
 	@mkdir -p $(@D)
-	$(call sim_bench,$(CHECKS_POWER_SOURCES),tsu_tb,+test=$* +period_ns=$(CHECK_PERIOD_NS),$@.new) \
+	$(call sim_bench,$(CHECKS_POWER_SOURCES),tsu_tb,+test=$* $(CHECK_BENCH_ARGS) +period_ns=$(CHECK_PERIOD_NS),$@.new) \
 	  || { grep -v warning $@.new | tail -20; exit 1; }
 	mv $@.new $@
 
@@ -100,7 +102,7 @@ $(CHECKS_POWER)/%.window: $(CHECKS_POWER)/%.log checks/power.py
 	mv $@.new $@
 
 $(CHECKS_POWER)/%.saif: $(CHECKS_POWER)/%.window
-	$(call sim_activity,$(CHECKS_POWER_SOURCES),tsu_tb,+test=$* +period_ns=$(CHECK_PERIOD_NS),$(CHECKS_POWER)/$*.activity.log,$@.new,tsu_tb.dut,$<) \
+	$(call sim_activity,$(CHECKS_POWER_SOURCES),tsu_tb,+test=$* $(CHECK_BENCH_ARGS) +period_ns=$(CHECK_PERIOD_NS),$(CHECKS_POWER)/$*.activity.log,$@.new,tsu_tb.dut,$<) \
 	  || { grep -v warning $(CHECKS_POWER)/$*.activity.log | tail -20; exit 1; }
 	mv $@.new $@
 

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--pending", required=True)
     parser.add_argument("--make", default="make")
     parser.add_argument("--release", action="store_true", help="a release: an open row fails too")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE", help="a make variable for every check")
     parser.add_argument("targets", nargs="+")
     args = parser.parse_args()
 
@@ -61,7 +62,7 @@ def main():
             return 1
         key = f"{args.config}.{KEYS[target]}"
         row = next((row for row in sorted(listed) if fnmatch.fnmatchcase(key, row)), None)
-        result = subprocess.run([args.make, "--no-print-directory", target, f"GRADE={args.config}"])
+        result = subprocess.run([args.make, "--no-print-directory", target, f"GRADE={args.config}", *args.set])
         if result.returncode == 0:
             verdict = "PASS"
         elif row and not args.release:

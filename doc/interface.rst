@@ -224,11 +224,42 @@ A primitive with an empty view mask produces nothing, but keeps its place in the
      - bits 12:0 first pixel row, bits 28:16 row after the last
    * - 0x60
      - setup control
-     - bits 1:0 tile size code (tile side 8 << code pixels), bits 5:4 cull mode
+     - see the setup control table
 
-Writes to other addresses, and to addresses 0x40 + 8v + 6 and + 7, are ignored. Cull mode 0 culls nothing by orientation, 1 culls triangles of negative area, 2 culls triangles of positive area and 3 culls both.
+Writes to other addresses, and to addresses 0x40 + 8v + 6 and + 7, are ignored.
 
-Configuration packets are applied in order with primitives. A packet is applied once every triangle-view issued before it has left the lanes, and primitives behind it wait until it is applied. Consecutive configuration packets are applied one a cycle. A write to a matrix or viewport register of view v invalidates every TVC entry of view v, so later primitives fetch their positions again.
+.. list-table:: Setup control register (0x60)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - ``tile_code``
+     - tile size code, tile side 8 << code pixels
+   * - 3:2
+     - ignored
+     -
+   * - 5:4
+     - ``cull_mode``
+     - orientation cull
+   * - 7:6
+     - ignored
+     -
+   * - 11:8
+     - ``view_drop``
+     - bit v set: view v of every later primitive is dropped
+   * - 31:12
+     - ignored
+     -
+
+Cull mode 0 culls nothing by orientation, 1 culls triangles of negative area, 2 culls triangles of positive area and 3 culls both.
+
+A dropped view is treated as a view outside the primitive's view mask. It takes no plane entry, sends no descriptor and leaves the TVC entries of the view as they are. A primitive whose views are all dropped produces nothing and keeps its place in the order, as a primitive with an empty view mask does. A ``view_drop`` of zero drops no view.
+
+Releases up to 1.2 ignore bits 11:8 of the setup control register. Release 1.3 applies them. Because zero drops nothing, a sender that leaves the bits at zero sees the same behavior from both.
+
+Configuration packets are applied in order with primitives. A packet is applied once every triangle-view issued before it has left the lanes, and primitives behind it wait until it is applied. Consecutive configuration packets are applied one a cycle. Like the rest of the setup control register, the drop field takes effect in configuration order. A primitive is dispatched under the ``view_drop`` of the last write ahead of it in the packet stream, and never under a write behind it. A write to a matrix or viewport register of view v invalidates every TVC entry of view v, so later primitives fetch their positions again.
 
 Triangle setup
 --------------

@@ -931,6 +931,63 @@ def check_unchanged(report, label, spares, later):
     return len(before) - len(missing) - len(changed)
 
 
+def read_taken(path):
+    taken = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 3:
+                raise CheckError(f"{path}:{number}: unparsed line '{line.strip()}'")
+            role, name, master = words
+            if name in taken:
+                raise CheckError(f"{path}:{number}: {name} taken twice")
+            taken[name] = (role, master)
+    if not taken:
+        raise CheckError(f"{path} lists no spare cell")
+    return taken
+
+
+def check_spare_use(report, placed, masters, taken):
+    """spares left free keep every input on their cluster's tie net and their outputs open; taken ones are in use"""
+    pins = {}
+    for net, connections in placed["nets"].items():
+        for instance, pin in connections:
+            if instance != "PIN":
+                pins.setdefault(unescape(instance), {})[pin] = net
+    spares = spares_of(placed)
+    unknown = sorted(set(taken) - set(spares))
+    report.check(not unknown, f"{len(unknown)} taken spares are no spare cells, first {unknown[0] if unknown else ''}")
+    loose = []
+    idle = []
+    for name, component in sorted(spares.items()):
+        cluster, role = SPARE_NAME.match(name).groups()
+        if role == "tie":
+            continue
+        tie = f"spare_{cluster}_low"
+        directions = masters.get(component["master"], {}).get("pins", {})
+        connected = pins.get(name, {})
+        flop = component["master"].startswith("SDF")
+        if name in taken:
+            used = connected.get("D") != tie if flop else any(
+                connected.get(pin) not in (None, tie) for pin, direction in directions.items() if direction == "OUTPUT")
+            if not used or taken[name][1] != component["master"]:
+                idle.append(f"{name} ({taken[name][0]})")
+            continue
+        for pin, direction in directions.items():
+            net = connected.get(pin)
+            if flop and pin in ("CLK", "SE", "SI", "QN"):
+                continue
+            if direction == "INPUT" and net != tie:
+                loose.append(f"{name}/{pin} on {net}")
+            elif direction == "OUTPUT" and net is not None:
+                loose.append(f"{name}/{pin} drives {net}")
+    report.check(not loose, f"{len(loose)} pins of spares not taken are neither tied nor open, first {loose[0] if loose else ''}")
+    report.check(not idle, f"{len(idle)} taken spares are not in use or not of their listed master, first {idle[0] if idle else ''}")
+    return len(spares) - sum(1 for name in spares if SPARE_NAME.match(name).group(2) == "tie") - len(taken)
+
+
 def main():
     parser = argparse.ArgumentParser(description="holds the placed design to the floorplan and scan plan")
     parser.add_argument("--floorplan", required=True, help="DEF of the starting floorplan")
@@ -940,6 +997,7 @@ def main():
     parser.add_argument("--spares-only", action="store_true",
                         help="check the spare cells alone, in a layout given as the placed design")
     parser.add_argument("--scan-layout", help="DEF whose scan chains the definitions describe (the placed design unless given)")
+    parser.add_argument("--taken", help="spares that a change took, a line each: ROLE INSTANCE MASTER")
     parser.add_argument("--settings", required=True, help="flow settings (make syntax)")
     parser.add_argument("--lef", required=True, nargs="+", help="technology, cell and macro LEF files")
     arguments = parser.parse_args()
@@ -993,6 +1051,11 @@ def main():
         for path, design in later:
             same = check_unchanged(report, path, spares, design)
             notes.append(f"{same} spare cells in {path} as the spares stage placed them")
+        if arguments.spares_only:
+            taken = read_taken(arguments.taken) if arguments.taken else {}
+            free = check_spare_use(report, placed, masters, taken)
+            notes.append(f"{free} spare cells free with inputs tied and outputs open, {len(taken)} taken: "
+                         + (", ".join(f"{name} ({role})" for name, (role, _) in sorted(taken.items())) or "none"))
     except (OSError, CheckError, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1

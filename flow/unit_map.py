@@ -24,6 +24,7 @@ COLORS = {
     "other": (90, 90, 90),
     "macro": (60, 60, 70),
     "spare": (0, 255, 0),
+    "taken": (255, 0, 0),
 }
 MACRO_SIZES = {"fakeram_256x128": (16.72, 84.0), "fakeregfile_128x64": (8.36, 33.6)}
 
@@ -54,7 +55,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per micron")
+    parser.add_argument("--taken", help="spares that a change took, a line each: ROLE INSTANCE MASTER")
     arguments = parser.parse_args()
+    taken = set()
+    if arguments.taken:
+        with open(arguments.taken) as text:
+            taken = {line.split()[1] for line in text if line.strip()}
+        if not taken:
+            sys.exit(f"unit_map.py: {arguments.taken} lists no spare")
 
     with open(arguments.def_file) as text:
         design = text.read()
@@ -70,12 +78,15 @@ def main():
 
     components = design[design.index("\nCOMPONENTS"):design.index("END COMPONENTS")]
     clusters = {}
+    marks = []
     for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", components, re.M):
         name, master, x, y = match.group(1), match.group(2), int(match.group(3)) / dbu, int(match.group(4)) / dbu
         if master in MACRO_SIZES:
             size_x, size_y = MACRO_SIZES[master]
             image[height - int((y + size_y) * scale):height - int(y * scale), int(x * scale):int((x + size_x) * scale)] = COLORS["macro"]
         elif re.match(r"spare_\d+_", name):
+            if name in taken:
+                marks.append((x, y))
             cluster = clusters.setdefault(name.split("_")[1], [x, y, x, y])
             cluster[:] = [min(cluster[0], x), min(cluster[1], y), max(cluster[2], x), max(cluster[3], y)]
         elif not master.startswith("TAPCELL"):
@@ -92,6 +103,15 @@ def main():
         for edge in (image[top:top + 2, left:right + 1], image[bottom - 1:bottom + 1, left:right + 1],
                      image[top:bottom + 1, left:left + 2], image[top:bottom + 1, right - 1:right + 1]):
             edge[:] = COLORS["spare"]
+
+    # each spare that a change took as a filled square
+    for x, y in marks:
+        left, right = max(int((x - 1) * scale), 0), min(int((x + 2) * scale), width - 1)
+        top, bottom = max(height - int((y + 2.5) * scale), 0), min(height - int((y - 1) * scale), height - 1)
+        image[top:bottom + 1, left:right + 1] = COLORS["taken"]
+    found = len(marks)
+    if found != len(taken):
+        sys.exit(f"unit_map.py: {len(taken) - found} of the taken spares are not in {arguments.def_file}")
     write_png(arguments.png_file, image)
 
 

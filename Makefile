@@ -243,7 +243,7 @@ endif
 endif
 
 # the whole sign-off of the final layout, then the project's own checks against signoff/pending
-OWN_CHECKS = check-gated check-slvt check-fourstate check-power check-scan check-spares route-check
+OWN_CHECKS = check-gated check-slvt check-fourstate check-power check-scan check-spares route-check $(if $(CHANGE),equiv-eco)
 OWN_CHECK_SETTINGS = $(if $(CHANGE),--set CHANGE=$(CHANGE))
 
 # a change first builds its base and its patched sources
@@ -259,6 +259,19 @@ signoff: $(CHANGE_INPUTS) final views
 release: $(CHANGE_INPUTS) final views $(CHECKS)/power/breakdown.csv $(CHECK_CHAINS)
 	signoff run $(SIGNOFF_CONFIG) --release -j 6 --out $(SIGNOFF_OUT)
 	python3 checks/own_checks.py --config $(GRADE) $(OWN_CHECK_SETTINGS) --release --pending signoff/pending $(OWN_CHECKS)
+ifneq ($(CHANGE),)
+	$(MAKE) --no-print-directory released-bench GRADE=$(GRADE) CHANGE=$(CHANGE)
+endif
+
+# The released bench and design description, unchanged, on the change's synthesized and final
+# netlists at gate level. No released case writes the change's bits, so every run must still pass.
+.PHONY: released-bench
+released-bench: $(CHANGE_INPUTS) final
+	@test -n "$(CHANGE)" || { echo "released-bench: name the change, CHANGE=$(CHANGES)"; exit 1; }
+	signoff run eco/released_bench_$(GRADE).toml --only gatesim -j 6 --out build/signoff/released_bench_$(GRADE) \
+	  | tee $(BUILD)/reports/released_bench.txt
+	@grep -q '^PASS  gatesim' $(BUILD)/reports/released_bench.txt \
+	  || { echo "released-bench: gatesim did not pass"; exit 1; }
 
 # the settings that the floorplan check reads, with the grade's values
 CHECK_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION_MIN CORE_UTILIZATION_MAX KEEPOUT_SIZE KEEPOUT_CENTER KEEPOUT_LAYERS SCAN_CHAINS \
@@ -370,7 +383,7 @@ ECO_SCRIPT = eco/$(CHANGE).tcl
 ECO_BASE = $(BASE_BUILD)/final.odb
 ECO_BUILD = build/eco/$(GRADE)
 ECO_FINAL = $(ECO_BUILD)/final
-ECO_INPUTS = $(ECO_BUILD)/base.odb flow/metal_eco.tcl $(ECO_SCRIPT) flow/report_timing.tcl $(CORNER_COMMON)
+ECO_INPUTS = $(ECO_BUILD)/base.odb flow/metal_eco.tcl $(ECO_SCRIPT) flow/report_timing.tcl flow/layout_checks.tcl $(CORNER_COMMON)
 METAL_ECO_SETTINGS = $(TIMING_SETTINGS) FILL_CELLS TAP_CELL_NAME SCAN_ENABLE ECO_SCRIPT
 
 .PHONY: change-base metal-eco

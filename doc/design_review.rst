@@ -262,3 +262,43 @@ The design review of the plan, section Spare cells, checked the plan for spare c
      - A 40 um grid cannot keep every cell within 30 um of a cluster. The plane cache and its halos take about 40 um of width, and west-edge cells end about 33 um from the nearest cluster.
      - The pitch is at most 30 um, with a column in the east channel, and the reach is checked on the floorplan.
      - the distance figure in the floorplan check and the closure runs r20 and r21 (23.76 um over the free rows, 23.87 um over the placed cells). The first build of r20 found the rows above the plane cache at 32 um, and the stage now covers them with one more cluster.
+
+View drop
+---------
+
+The view drop of release 1.3 (specification, section Late change: view drop) is a metal-only change of release 1.2, built from a patch of the released sources and signed off under the change's own configurations. The rows below give the cases that fail without their fix, and the specification takes the fix of each. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - V1
+     - medium
+     - A drop case run as a thirteenth bench run fails the sign-off's design check, which allows at most 12 runs, so the change could not be released.
+     - The drop case joins the config run by added lines, and the twelve runs, their lines and the committed cases stay as they are.
+     - the design and bench checks of ``eco/tsu.toml`` (CI, 12 runs), and ``make eco-patch-check``, whose two bad patches (a changed bench line and a changed committed case) fail
+   * - V2
+     - medium
+     - The patched RTL loads the four drop bits through the control gate, while the layout holds them by feedback in spare flip-flops clocked on every cycle. A proof that takes library clock gates as cells leaves the reference's bits unclocked on the first idle cycle, and fails there.
+     - The project's proof of the changed netlists against the patched RTL takes library clock gates as enables.
+     - ``make equiv-eco`` in CI on grade ``tsu`` and in the release runs of both grades (r26 and r27)
+   * - V3
+     - high
+     - A fresh synthesis of the patched RTL maps the multipliers otherwise than the base's synthesis, and the equivalence of the changed final netlist with it stays undecided, which fails.
+     - ``files.synth`` is the base's synthesized netlist with the change made in it by ``eco/view_drop_netlist.py``, with the layout's spares by name, so that the check compares two netlists of one mapping.
+     - ``equiv`` and ``rtl`` of ``eco/tsu.toml`` and ``eco/tsu_1250.toml``, and ``make equiv-eco``, whose first proof takes the netlist-level change against the patched RTL
+   * - V4
+     - high
+     - Four AO22 pins and an inverter added to the control gate's enable slow it at the gate, and could make the gate enables from valid negative.
+     - One spare buffer beside the enable's driver is the only new pin on the enable, and each bit's inverter, select, clear and flip-flop stand in one cluster near it. The gate's enable had 295.6 ps (``tsu``) and 287.0 ps (``tsu_1250``) before the change, and the worst path through that net is now the drop flip-flops' at +106.4 and +80.4 ps.
+     - setup in both timers on both changed layouts, router's timer in run r25, sign-off's timer in the release runs r26 and r27
+   * - V5
+     - high
+     - A select whose hold input takes QN as though it were Q, behind the inverting NOR2, loads the complement of the bit on every idle cycle, so a drop bit toggles while no setup control write comes.
+     - The select takes QN with the inverted value, AO22(not enable, QN, enable, not value), so the NOR2 gives Q back while the enable is low and the value and not reset while it is high.
+     - the released bench at gate level on each changed netlist (``eco/released_bench_tsu.toml`` and ``eco/released_bench_tsu_1250.toml``) and the four-state reset check

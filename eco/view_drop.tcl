@@ -1,7 +1,7 @@
 # View drop, setup control bits 11:8, in spare cells of the routed base. Four spare flip-flops near
 # the configuration unit hold the bits by feedback, since spare flip-flops are clocked on every
 # cycle: D = enable ? (value and not reset) : Q, with the control gate's enable as the select. At the
-# dispatcher an OA22 on the D pin of each fetched view bit removes the dropped view.
+# dispatcher an OA22 on the mask input of each fetched view bit removes the dropped view.
 
 # slack that a net of the value bit's buffer tree must keep before it takes another load
 set value_min_setup 60.0

@@ -221,3 +221,5 @@ source flow/report_timing.tcl
 if {$wiring_faults || $violations} {
   error "metal eco: $wiring_faults wiring faults and $violations router violations left"
 }
+
+source flow/layout_checks.tcl

@@ -153,3 +153,7 @@ The slack equals that of the base in the sign-off's timer (release runs r23 and 
 The full runs shared the machine with the release runs. The first two tries on grade tsu were stopped by their own guard when available memory fell under 5 GB during r23's heaviest checks, and the first try on grade tsu_1250 was ended by the kernel's out-of-memory killer during r24's, which took the rehearsal's process as its score was set to make it go first. Each was run again from the start once the release run had passed those checks, and only the complete runs are given here. The complete runs took 4,070 s (tsu) and 3,835 s (tsu_1250) at three jobs.
 
 Not run here: the function, layout (placement, grid, power, IR drop), project checks and the lock, which a later fix's whole run adds; the rehearsal is not a release.
+
+The rehearsal was retired with release 1.3. Its script (``eco/rehearsal.tcl``), its configurations
+(``eco/tsu.toml`` and ``eco/tsu_1250.toml``, names that the view drop change now takes) and the
+``make eco-rehearsal`` target stand at commit 6e60769.

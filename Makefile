@@ -428,9 +428,12 @@ include tools/eco_equiv.mk
 
 # continuous integration: constraints and stamps, sources, bench and mutants once, then both grades
 # through the final layout and views with the early sign-off of their placed designs, their floorplan,
-# spare-cell and routed checks and layout sums. The 1.11 GHz grade adds the equivalence proofs and
-# the view drop change: its patch and patched sources, and its layout on the routed base with the
-# frozen figures, spare checks, equivalence with the patched RTL and layout sums.
+# spare-cell and routed checks and layout sums. The 1.11 GHz grade adds the equivalence proofs. The
+# view drop change on the 1.11 GHz grade's routed base runs beside the 1.25 GHz grade: its patch and
+# patched sources, its layout with the frozen figures, spare checks, equivalence with the patched RTL
+# and layout sums.
+.PHONY: ci-tsu-1250 ci-view-drop
+
 ci:
 	$(MAKE) constraints-check
 	$(MAKE) stamp-check GRADE=tsu
@@ -448,6 +451,15 @@ ci:
 	$(MAKE) equiv-mutant GRADE=tsu
 	! $(MAKE) equiv-mutant-broken GRADE=tsu
 	python3 checks/gated_flops.py build/tsu/synth/tsu.v
+	$(MAKE) -j 2 --output-sync=recurse ci-tsu-1250 ci-view-drop
+
+ci-tsu-1250:
+	$(MAKE) place check GRADE=tsu_1250
+	signoff run signoff/tsu_1250.toml --early build/tsu_1250/detail_place.def --out build/signoff/early_tsu_1250
+	$(MAKE) final views route-check check-spares GRADE=tsu_1250
+	$(MAKE) layout-sums GRADE=tsu_1250
+
+ci-view-drop:
 	$(MAKE) eco-patch-check
 	$(MAKE) eco-source
 	signoff run eco/tsu.toml --only design,bench -j 4 --out build/signoff/ci_eco
@@ -455,10 +467,6 @@ ci:
 	signoff run eco/tsu.toml --only frozen --out build/signoff/ci_eco_frozen
 	$(MAKE) equiv-eco CHANGE=view_drop GRADE=tsu
 	$(MAKE) layout-sums CHANGE=view_drop GRADE=tsu
-	$(MAKE) place check GRADE=tsu_1250
-	signoff run signoff/tsu_1250.toml --early build/tsu_1250/detail_place.def --out build/signoff/early_tsu_1250
-	$(MAKE) final views route-check check-spares GRADE=tsu_1250
-	$(MAKE) layout-sums GRADE=tsu_1250
 
 clean:
 	rm -rf $(BUILD)

@@ -32,3 +32,14 @@ build = "sh tests/faults/mono_power_high.sh $checks/power"
 command = "python3 checks/power.py judge $checks/power"
 says = "mono is 100.00% of stereo full load"
 release = true
+
+# The layout script wires drop bit 0 to view 1's gate and bit 1 to view 0's. A difference shows only
+# several cycles after a configuration write, so the proof finds no trace and ends undecided, which
+# fails it.
+[[fault]]
+name = "view_drop_swapped"
+build = "sh tests/faults/view_drop_swapped.sh $build/final/tsu.v $build/reports/view_drop_map.txt"
+command = "make equiv-eco-final GRADE=$grade CHANGE=view_drop"
+says = "equiv-eco: eco_final fails"
+needs = ["$build/final/tsu.v", "$synth", "$base/synth/tsu.v"]
+release = true

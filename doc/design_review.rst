@@ -291,7 +291,7 @@ The view drop of release 1.3 (specification, section Late change: view drop) is 
      - high
      - A fresh synthesis of the patched RTL maps the multipliers otherwise than the base's synthesis, and the equivalence of the changed final netlist with it stays undecided, which fails.
      - ``files.synth`` is the base's synthesized netlist with the change made in it by ``eco/view_drop_netlist.py``, with the layout's spares by name, so that the check compares two netlists of one mapping.
-     - ``equiv`` and ``rtl`` of ``eco/tsu.toml`` and ``eco/tsu_1250.toml``, and ``make equiv-eco``, whose first proof takes the netlist-level change against the patched RTL
+     - ``equiv`` and ``rtl`` of ``eco/tsu.toml`` and ``eco/tsu_1250.toml``, and ``make equiv-eco``, whose chain proves the netlist-level change against a synthesis of the patched RTL built like the base's, and that synthesis against the patched RTL (hints from the base's own synthesis left every job undecided)
    * - V4
      - high
      - Four AO22 pins and an inverter added to the control gate's enable slow it at the gate, and could make the gate enables from valid negative.

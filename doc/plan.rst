@@ -830,6 +830,10 @@ The enable arrives late in the cycle, so each bit keeps its flip-flop, select, c
 
 On grade ``tsu_1250`` the net taken for bit 1 carries the inverted value, so that bit has no value inverter. The spares come from clusters 02, 03, 04, 05, 09, 10 and 15 on grade ``tsu`` and from the same clusters less 02 on grade ``tsu_1250``. The layout script lists the spares by role in ``build/eco/GRADE/reports/view_drop_map.txt``, and ``make check-spares`` holds each listed spare in use and every other spare tied and open.
 
+.. figure:: view_drop_tsu.png
+
+   The change on grade ``tsu``, drawn by ``flow/unit_map.py`` from the changed final DEF, with the spares taken in red. ``view_drop_tsu_1250.png`` shows grade ``tsu_1250``.
+
 Layers
 ~~~~~~
 
@@ -859,11 +863,17 @@ Proof and sign-off
    * - sign-off, ``rtl``
      - changed final netlist
      - patched RTL
-   * - ``make equiv-eco``
-     - the netlist-level change, then the changed final netlist
-     - patched RTL, with hints from the base's synthesis and library clock gates taken as enables
+   * - ``make equiv-eco``, first job
+     - the patched RTL synthesized like the base (the bridge)
+     - patched RTL
+   * - ``make equiv-eco``, second job
+     - the netlist-level change
+     - the bridge, with library clock gates taken as enables
+   * - ``make equiv-eco``, third job
+     - changed final netlist
+     - the netlist-level change
 
-The patched RTL loads the four bits through the control gate, while the layout holds them by feedback in flip-flops that see every clock edge. The project's proof therefore takes library clock gates as enables, because taken as cells the gate leaves the reference's bits unclocked on cycles where the netlist's flip-flops are clocked. Its hints are stages of the base's synthesis, since the change itself was never synthesized.
+The project's proof is a chain of three jobs, each of which must end equivalent, so that the changed final netlist equals the patched RTL. The bridge is a synthesis of the patched RTL that builds every operator as the base's synthesis chose to, from the base's recorded choices, and it is proved against the patched RTL with the hints of its own synthesis. With the stages of the base's synthesis as hints, every job against the patched RTL ended undecided, which counts as a failure. The patched RTL loads the four bits through the control gate, while the layout holds them by feedback in flip-flops that see every clock edge. The second job therefore takes library clock gates as enables, because taken as cells the gate leaves the reference's bits unclocked on cycles where the netlist's flip-flops are clocked.
 
 The change is signed off under its grade's configuration, ``eco/tsu.toml`` or ``eco/tsu_1250.toml``. It includes the grade's locked limits and the faults of ``eco/faults.toml``, whose RTL faults reach the patched copy through ``make eco-source``, and it takes its design description from that copy. Its ``[frozen]`` table starts from the base's final DEF, keeps the base layers, pins, pin order and outline, and holds V7, M8, V8 and M9 unchanged. Its goals allow no cell added, removed, resized or moved, and the committed feed points must follow the unchanged M9 straps. No released case writes bits 11:8, so the released bench and design description of release 1.2 must pass at gate level on the changed netlists as well, under ``eco/released_bench_tsu.toml`` and ``eco/released_bench_tsu_1250.toml``. ``make release GRADE=... CHANGE=view_drop`` releases the change of a grade. Run r25 is the change's closure on both grades, and runs r26 (``tsu``) and r27 (``tsu_1250``) are its releases.
 

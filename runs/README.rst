@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19, r21 and r24) are timed at 800 ps and the others at 901 ps, and r22 gives both grades. A record of each run stands beside this table.
+Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19, r21 and r24) are timed at 800 ps and the others at 901 ps, and r22 and r25 give both grades. A record of each run stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +306,15 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 170,732
      - 27,477
      - :doc:`r23_release_1_2`
+   * - r25
+     - ee91a38
+     - 2
+     - view drop, metal-only change of release 1.2 on both grades: 26 and 25 spares taken, 43 and 41 nets routed again, final layout, views and own checks
+     - +19.8, +9.5
+     - 0
+     - +8.1, +8.2
+     - 0
+     - 0
+     - 169,823, 170,732
+     - 27,532, 27,477
+     - :doc:`r25_view_drop`

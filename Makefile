@@ -431,7 +431,8 @@ include tools/eco_equiv.mk
 # spare-cell and routed checks and layout sums. The 1.11 GHz grade adds the equivalence proofs. The
 # view drop change on the 1.11 GHz grade's routed base runs beside the 1.25 GHz grade: its patch and
 # patched sources, its layout with the frozen figures, spare checks, equivalence with the patched RTL
-# and layout sums.
+# and layout sums. Each branch makes its goals one at a time, since a check reads what an earlier
+# goal of the same line builds.
 .PHONY: ci-tsu-1250 ci-view-drop
 
 ci:
@@ -454,19 +455,19 @@ ci:
 	$(MAKE) -j 2 --output-sync=recurse ci-tsu-1250 ci-view-drop
 
 ci-tsu-1250:
-	$(MAKE) place check GRADE=tsu_1250
+	$(MAKE) -j1 place check GRADE=tsu_1250
 	signoff run signoff/tsu_1250.toml --early build/tsu_1250/detail_place.def --out build/signoff/early_tsu_1250
-	$(MAKE) final views route-check check-spares GRADE=tsu_1250
-	$(MAKE) layout-sums GRADE=tsu_1250
+	$(MAKE) -j1 final views route-check check-spares GRADE=tsu_1250
+	$(MAKE) -j1 layout-sums GRADE=tsu_1250
 
 ci-view-drop:
-	$(MAKE) eco-patch-check
-	$(MAKE) eco-source
+	$(MAKE) -j1 eco-patch-check
+	$(MAKE) -j1 eco-source
 	signoff run eco/tsu.toml --only design,bench -j 4 --out build/signoff/ci_eco
-	$(MAKE) final check-spares route-check CHANGE=view_drop GRADE=tsu
+	$(MAKE) -j1 final check-spares route-check CHANGE=view_drop GRADE=tsu
 	signoff run eco/tsu.toml --only frozen --out build/signoff/ci_eco_frozen
-	$(MAKE) equiv-eco CHANGE=view_drop GRADE=tsu
-	$(MAKE) layout-sums CHANGE=view_drop GRADE=tsu
+	$(MAKE) -j1 equiv-eco CHANGE=view_drop GRADE=tsu
+	$(MAKE) -j1 layout-sums CHANGE=view_drop GRADE=tsu
 
 clean:
 	rm -rf $(BUILD)

@@ -464,7 +464,7 @@ ci-view-drop:
 	$(MAKE) -j1 eco-patch-check
 	$(MAKE) -j1 eco-source
 	signoff run eco/tsu.toml --only design,bench -j 4 --out build/signoff/ci_eco
-	$(MAKE) -j1 final check-spares route-check CHANGE=view_drop GRADE=tsu
+	$(MAKE) -j1 final views check-spares route-check CHANGE=view_drop GRADE=tsu
 	signoff run eco/tsu.toml --only frozen --out build/signoff/ci_eco_frozen
 	$(MAKE) -j1 equiv-eco CHANGE=view_drop GRADE=tsu
 	$(MAKE) -j1 layout-sums CHANGE=view_drop GRADE=tsu

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19, r21 and r24) are timed at 800 ps and the others at 901 ps, and r22 and r25 give both grades. A record of each run stands beside this table.
+Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19, r21, r24 and r27) are timed at 800 ps and the others at 901 ps, and r22 and r25 give both grades. A record of each run stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +318,27 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 169,823, 170,732
      - 27,532, 27,477
      - :doc:`r25_view_drop`
+   * - r26
+     - ee91a38
+     - 2
+     - release 1.3, grade tsu: make release CHANGE=view_drop from a clean checkout with the lock, SIGNOFF PASS under eco/tsu.toml
+     - +19.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 169,823
+     - 27,532
+     - :doc:`r26_release_1_3`
+   * - r27
+     - ee91a38
+     - 2
+     - release 1.3, grade tsu_1250: make release GRADE=tsu_1250 CHANGE=view_drop from a clean checkout with the lock, SIGNOFF PASS under eco/tsu_1250.toml
+     - +9.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 170,732
+     - 27,477
+     - :doc:`r26_release_1_3`

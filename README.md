@@ -1,6 +1,6 @@
 # Mayville-TSU
 
-Mayville-TSU is the multi-view tile setup unit of a headset GPU. It takes shared vertex positions and primitive packets from the geometry front end, transforms each primitive for up to four views (two eyes, each with a foveal inset), culls it, and for every visible triangle-view writes barycentric, depth and 1/w plane equations into a 256-entry plane cache and sends a triangle descriptor to the binner. The rasterizer reads the plane cache by index with a fixed four-cycle latency. The block is one flat level on ASAP7 with one clock `clk`, two view lanes (`LANES = 2`) and ten SRAM macros, in two speed grades with the same RTL, outline and pins: `tsu` at 901 ps (1.11 GHz) and `tsu_1250` at 800 ps (1.25 GHz).
+Mayville-TSU is the multi-view tile setup unit of a headset GPU. It takes shared vertex positions and primitive packets from the geometry front end, transforms each primitive for up to four views (two eyes, each with a foveal inset), culls it, and for every visible triangle-view writes barycentric, depth and 1/w plane equations into a 256-entry plane cache and sends a triangle descriptor to the binner. The rasterizer reads the plane cache by index with a fixed four-cycle latency. The block is one flat level on ASAP7 with one clock `clk`, two view lanes (`LANES = 2`) and ten SRAM macros, in two speed grades with the same RTL, outline and pins: `tsu` at 901 ps (1.11 GHz) and `tsu_1250` at 800 ps (1.25 GHz). Release 1.3 adds the view drop, a field of setup control that culls whole views, made in metal alone on release 1.2's layouts of both grades.
 
 ![Final layout of grade tsu on the spare-cell base, standard cells coloured by unit](doc/layout.png)
 
@@ -10,7 +10,29 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and orderi
 
 ## Status
 
-Release 1.2 is commit dd49064, the spare-cell base from which later fixes start. Both grades carry 55 clusters of spare cells for metal-only fixes (specification, section "Spare cells"), and each grade was released from a clean checkout of that commit by its own release run: `make release`, with the locked limits beside it and an empty build folder, rebuilt the layout from synthesis to GDS, the views and the own checks' inputs, ran the whole sign-off under its release bars and the own checks, and ended in **SIGNOFF PASS** with every own check passing (r23 for grade `tsu`, r24 for grade `tsu_1250`, one after the other). `signoff/pending` holds no row for either grade. Both final DEFs equal those of the closure runs r20 and r21 byte for byte, and CI compares both grades' final DEF and abstract with the sums in `flow/tsu_layout.sha256` and `flow/tsu_1250_layout.sha256`. The abstract of both grades is that of release 1.0 byte for byte (sha256 0106376f...), so the spares need no change at the chip's level. Commits after dd49064 change only the README, documents, run records and `tools/README.rst`. The block is flat, so its timing is the flat timing.
+Release 1.3 is commit ee91a38. It is release 1.2 with the view drop: bits 11:8 of setup control (address 0x60) drop views 0 to 3 from every primitive dispatched after the write (interface document, section Packets, and the specification, section "Late change: view drop"). Zero, the reset value, gives exactly the behaviour of release 1.2. The change is made in metal alone on each grade's routed release 1.2 database: `eco/view_drop.tcl` connects 26 spare cells in grade `tsu` and 25 in grade `tsu_1250`, routes again only the nets whose pins changed, and adds, removes, resizes or moves no cell, so that M1 to M7 and the vias V1 to V6 are the only layers that differ from release 1.2. The RTL, model, bench and case change is the patch `eco/view_drop.patch`, which `make eco-source` applies to copies in `build/eco/src`; the committed sources, scripts and layout sums stay those of release 1.2. Each grade's change was released from a clean checkout of ee91a38 with `make release GRADE=... CHANGE=view_drop`, which rebuilt the grade's release 1.2 layout, the change and its views, and signed off the change's configuration `eco/GRADE.toml` (the grade's locked limits, a `[frozen]` table that starts from the release 1.2 DEF, and goals of no cell added, removed, resized or moved): SIGNOFF PASS for both grades with every own check passing, the project's proof of the change against the patched RTL among them, and the released bench passing on the changed netlists (r26 for grade `tsu`, r27 for grade `tsu_1250`, one after the other). `signoff/pending` holds no row.
+
+![The view drop change on grade tsu, with the spares taken in red](doc/view_drop_tsu.png)
+
+The picture is the changed layout of grade `tsu` (run r25), drawn by `flow/unit_map.py` from the changed final DEF and coloured as the picture below, with the spares that the change took in red: each drop bit's flip-flop, select, clear and enable inverter in one cluster near the control gate's enable, and the four view gates beside the dispatcher. `doc/view_drop_tsu_1250.png` shows grade `tsu_1250`.
+
+| release 1.3 against release 1.2 | grade `tsu` | grade `tsu_1250` | run |
+|---|---|---|---|
+| spares taken, nets routed again | 26 of 605, 43 | 25 of 605, 41 | r25 |
+| cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | r26, r27, sign-off frozen |
+| setup at SS, router's timer | +19.9 to +19.8 ps, new paths at least +106.4 ps | +9.5 to +9.5 ps, new paths at least +80.4 ps | r25 |
+| setup at SS, sign-off's timer | +27.8 ps (release 1.2: +27.8 ps) | +15.9 ps (release 1.2: +15.9 ps) | r26, r27 |
+| hold at FF, router's and sign-off's timer | +8.1 ps, +4.2 ps (release 1.2: +4.2 ps) | +8.2 ps, +4.5 ps (release 1.2: +4.0 ps) | r25, r26, r27 |
+| released bench at gate level on the changed netlists | 24 of 24 runs pass | 24 of 24 runs pass | r26, r27 |
+| patched bench, coverage and mutants | twelve runs pass (10.6 s together), 99.75% of lines, 99.37% of branches, 30 of 30 and 19 of 20 mutants | the same bench at 800 ps | r26, r27 |
+| equivalence of the changed final netlist with the patched RTL (`make equiv-eco`) | equivalent, three jobs | equivalent, three jobs | r26, r27, CI |
+| SLVT, gated flip-flops | 0.00%, 99.44% | 9.87%, 99.44% | r26, r27 |
+| idle and mono of stereo standard-cell power (patched bench) | 4.19%, 54.30% | 4.14%, 54.36% | r26, r27 |
+| abstract | that of release 1.0 byte for byte (sha256 0106376f...) | the same | r25, CI |
+
+The change's final DEF and abstract stand in `eco/tsu_layout.sha256` and `eco/tsu_1250_layout.sha256`, and CI compares grade `tsu`'s with them. Commits after ee91a38 change only the CI recipe, the README, documents and run records.
+
+Release 1.2 is commit dd49064, the spare-cell base, and `make release GRADE=...` without `CHANGE` still builds and signs it off from any later commit: its sources, scripts, limits and layout sums are unchanged, and CI still compares both grades' release 1.2 layouts with `flow/tsu_layout.sha256` and `flow/tsu_1250_layout.sha256`. A user selects release 1.2 by building without `CHANGE` (views in `build/GRADE/views`), and release 1.3 with `CHANGE=view_drop` (views in `build/eco/GRADE/views`). Both grades carry 55 clusters of spare cells for metal-only fixes (specification, section "Spare cells"). Release 1.2's own figures follow. The block is flat, so its timing is the flat timing.
 
 Earlier releases stay buildable from their own commits with `make release`: release 1.0 is commit 2889b99, release 1.0.1 commit 68bf8f9 and release 1.1 commit 2c6ade4, none of them with spare cells.
 
@@ -86,7 +108,7 @@ The picture is the grade's final layout of runs r21 and r24, coloured and marked
 
 r24 took 5,306 s, with at most 31 GB in its processes, and the five faults were caught on the grade's own build, which held no other grade. Closed as for grade `tsu`, with the grade's own limits.
 
-Known limits: DRC is judged in the sign-off command's sampled windows, and ASAP7 LVS traces metal to the pins only. OpenSTA, which the sign-off command's timing uses, does not read ASAP7's full-adder arcs from the output pin CON; the router's timing, which closed the layout, includes them and read +19.9 ps at SS in grade `tsu` and +9.5 ps in grade `tsu_1250`. The SRAM models are typical-only, so macro power and the IR drop that rests on it are estimates. The sign-off's RTL comparison leaves 3,685 of its 117,884 compare points in grade `tsu`, the multipliers' partial-product registers among them, to its random runs rather than to proof. One control mutant survives the sample: lane 1's last-slot bits without their reset. Every use of those bits is taken with the valid bits, which are reset, and `make equiv-mutant` proves the lane with that mutant equal to the committed lane from a reset of at least 15 cycles, with every input free, the setup and reciprocal units and the TVC macros compared at their pins (commit 966fd60, see run r15). The control score is therefore 95% and not 100%. The bench drives `rst_n` between clock edges only, so the later ready edge of an asynchronous release close to an edge is not simulated, and a ready output can still be sampled high for up to three edges after `rst_n` falls, before the internal reset acts. A transfer taken there is cleared by the reset, and the bench judges the outputs only from the third low edge on. The power figures come from zero-delay simulation, without glitch power. The spare flip-flops' clock pins draw 0.154 mW in every mode, which lifts idle power by about 0.3 points of stereo. The register spread of the flow's clock report (36.8 ps in grade `tsu`, 30.5 ps in grade `tsu_1250`) is above the tree's aim of 30 ps, while the port registers, which the bound serves, lie within the sign-off's 45 ps.
+Known limits: DRC is judged in the sign-off command's sampled windows, and ASAP7 LVS traces metal to the pins only. OpenSTA, which the sign-off command's timing uses, does not read ASAP7's full-adder arcs from the output pin CON; the router's timing, which closed the layout, includes them and read +19.9 ps at SS in grade `tsu` and +9.5 ps in grade `tsu_1250`. The SRAM models are typical-only, so macro power and the IR drop that rests on it are estimates. The sign-off's RTL comparison leaves 3,685 of its 117,884 compare points in grade `tsu`, the multipliers' partial-product registers among them, to its random runs rather than to proof. One control mutant survives the sample: lane 1's last-slot bits without their reset. Every use of those bits is taken with the valid bits, which are reset, and `make equiv-mutant` proves the lane with that mutant equal to the committed lane from a reset of at least 15 cycles, with every input free, the setup and reciprocal units and the TVC macros compared at their pins (commit 966fd60, see run r15). The control score is therefore 95% and not 100%. The bench drives `rst_n` between clock edges only, so the later ready edge of an asynchronous release close to an edge is not simulated, and a ready output can still be sampled high for up to three edges after `rst_n` falls, before the internal reset acts. A transfer taken there is cleared by the reset, and the bench judges the outputs only from the third low edge on. The power figures come from zero-delay simulation, without glitch power. The spare flip-flops' clock pins draw 0.154 mW in every mode, which lifts idle power by about 0.3 points of stereo. The register spread of the flow's clock report (36.8 ps in grade `tsu`, 30.5 ps in grade `tsu_1250`) is above the tree's aim of 30 ps, while the port registers, which the bound serves, lie within the sign-off's 45 ps. The view drop change has limits of its own. The project's proof of the change against the patched RTL goes through a synthesis of the patched RTL built like the base's, since hints from the base's own synthesis left every job undecided, and the fault that wires two drop bits to each other's view is caught only because that proof then ends undecided, which counts as a failure. The netlist-level change gates each view bit at its register's D pin, while the layout gates the mask input of the AND that drives it, the same function. The sign-off's mutant sample of the patched RTL drew no mutant from the new logic, which rests on the drop case and the proofs. The unit testbench of the front end (`tests/unit/front`) leaves the dispatcher's new input open in the patched copy and was not run on it. The drop case holds the field across runs of position writes and ignored addresses rather than a true idle period, which a case cannot express.
 
 ## Building and testing
 
@@ -94,9 +116,9 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It regenerates the constraints and compares them with the committed ones, checks that every stage's stamp holds the files, scripts and settings that the stage's recipe and scripts read, runs the sign-off command's lock, design, bench, mutant and coverage checks, the own checks' failure tests, and the bench at one and three lanes. Then, for each grade, it builds synthesis and layout at full size through the final layout and views, with the spare cells, and runs the floorplan, scan and spare-cell check of the placed design, the early sign-off of the placed design, the spare-cell check of the final layout, the check of the routed layout's reports against `signoff/pending`, and the comparison of the final DEF and abstract with the committed sums (`make layout-sums`). Grade `tsu` adds the equivalence proof of the final netlist against the RTL and the equivalence proof of the surviving control mutant (`make equiv-mutant`) with its bad input.
+It regenerates the constraints and compares them with the committed ones, checks that every stage's stamp holds the files, scripts and settings that the stage's recipe and scripts read, runs the sign-off command's lock, design, bench, mutant and coverage checks, the own checks' failure tests, and the bench at one and three lanes. Then, for each grade, it builds synthesis and layout at full size through the final layout and views, with the spare cells, and runs the floorplan, scan and spare-cell check of the placed design, the early sign-off of the placed design, the spare-cell check of the final layout, the check of the routed layout's reports against `signoff/pending`, and the comparison of the final DEF and abstract with the committed sums (`make layout-sums`). Grade `tsu` adds the equivalence proof of the final netlist against the RTL and the equivalence proof of the surviving control mutant (`make equiv-mutant`) with its bad input. Beside grade `tsu_1250`'s layout, CI then checks the view drop patch (`make eco-patch-check`, with two bad patches), builds the patched sources and runs the sign-off's design and bench checks on them, builds the change on grade `tsu`'s routed layout with its spare and routed checks, runs the sign-off's frozen check, proves the changed netlists equal to the patched RTL, and compares the change's final DEF and abstract with `eco/tsu_layout.sha256`.
 
-Every layout and check target takes the grade: `GRADE=tsu` (the default) or `GRADE=tsu_1250`, which builds into `build/GRADE/` with the settings of `flow/settings.mk`, and for the faster grade those of `flow/tsu_1250.mk` on top. `make signoff GRADE=...` rebuilds the final layout and the views from the committed files and runs the whole sign-off (`signoff/GRADE.toml`) and the own checks. `make release GRADE=...` does the same under the sign-off's release bars, which add the faults that need a layout and allow nothing open, with the own checks' inputs built first and no open row taken for the own checks; a release is made with it from a clean checkout with the locked limits beside it. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/GRADE/views/` and reads each back. `make kinds` gives the worst setup and hold by kind of path at placement, tree and final layout, `make check-spares` holds the final layout's spare cells to the spares stage, `make metal-eco GRADE=... ECO_SCRIPT=eco/NAME.tcl` applies a metal-only fix to a copy of the grade's routed layout (`make eco-rehearsal` is the rehearsal, outside CI and the release), `make congestion` draws the congestion map of the placed design, and `make constraints` writes each grade's standalone SDC from the shared template and the table of periods and budgets in `constraints/grades.toml`. On the build machine `make ci` took 50 minutes (3,026 s) from a clean clone with an empty HOME at commit 59e55f7, with both grades and nothing else running, and 53 minutes at the release commit dd49064 with the release run of grade `tsu` beside it.
+Every layout and check target takes the grade: `GRADE=tsu` (the default) or `GRADE=tsu_1250`, which builds into `build/GRADE/` with the settings of `flow/settings.mk`, and for the faster grade those of `flow/tsu_1250.mk` on top. `make signoff GRADE=...` rebuilds the final layout and the views from the committed files and runs the whole sign-off (`signoff/GRADE.toml`) and the own checks. `make release GRADE=...` does the same under the sign-off's release bars, which add the faults that need a layout and allow nothing open, with the own checks' inputs built first and no open row taken for the own checks; a release is made with it from a clean checkout with the locked limits beside it. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/GRADE/views/` and reads each back. `make kinds` gives the worst setup and hold by kind of path at placement, tree and final layout, `make check-spares` holds the final layout's spare cells to the spares stage, `make final views CHANGE=view_drop GRADE=...` builds the view drop change on a copy of the grade's routed release 1.2 layout into `build/eco/GRADE/` (with `make signoff` and `make release` it signs off `eco/GRADE.toml`, runs the own checks on the patched sources and the changed layout, and runs the released bench on the changed netlists), `make eco-source` writes the patched sources, `make equiv-eco CHANGE=view_drop` proves the changed netlists equal to the patched RTL, `make congestion` draws the congestion map of the placed design, and `make constraints` writes each grade's standalone SDC from the shared template and the table of periods and budgets in `constraints/grades.toml`. On the build machine `make ci` took 55 minutes (3,309 s) from a clean clone with an empty HOME at commit ad13cb7, with the release run of grade `tsu_1250` beside it for the whole time. Before the view drop change it took 50 minutes (3,026 s, commit 59e55f7) with nothing else running.
 
 The project needs these tools on the path:
 
@@ -113,7 +135,7 @@ The project needs these tools on the path:
 | `tests/` | generated cases, unit testbenches and inputs of the own checks |
 | `constraints/` | template and budget table of the constraints, and the generated SDC of each grade and mode |
 | `flow/` | layout and view scripts and settings by stage |
-| `eco/` | metal-only fix scripts and the sign-off configuration of a fix for each grade |
+| `eco/` | the view drop change: patch of the sources, layout and netlist scripts, sign-off configurations of each grade, layout sums |
 | `checks/` | the project's own checks of targets that the sign-off command does not measure |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
 | `tools/` | everything that names the installed tools |

@@ -11,20 +11,17 @@ ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is none of $(GRADES))
 endif
 
-# A late change of a released grade (CHANGE=view_drop) is built in build/eco/GRADE from a copy of
-# the grade's routed base and the sources patched by eco-source, and signed off under eco/GRADE.toml.
-CHANGES = view_drop
+# A metal-only change of a released grade is built in build/eco/GRADE from a copy of the grade's
+# routed layout and signed off under eco/CHANGE_GRADE.toml. The rehearsal takes one spare buffer.
+CHANGES = rehearsal
 ifneq ($(CHANGE),)
 ifeq ($(filter $(CHANGE),$(CHANGES)),)
 $(error CHANGE=$(CHANGE) is none of $(CHANGES))
 endif
 BUILD ?= build/eco/$(GRADE)
 BASE_BUILD = build/$(GRADE)
-SIGNOFF_CONFIG = eco/$(GRADE).toml
-SIGNOFF_OUT = build/signoff/eco_$(GRADE)
-CHECK_RTL = $(patsubst rtl/%,build/eco/src/rtl/%,rtl/tsu_pkg.sv $(filter-out rtl/tsu_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-CHECK_BENCH = build/eco/src/tb/tsu_tb.sv
-CHECK_BENCH_ARGS = +cases=build/eco/src/tests/cases
+SIGNOFF_CONFIG = eco/$(CHANGE)_$(GRADE).toml
+SIGNOFF_OUT = build/signoff/$(CHANGE)_$(GRADE)
 else
 BUILD ?= build/$(GRADE)
 BASE_BUILD = $(BUILD)
@@ -41,7 +38,7 @@ endif
 CLOCK_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "period" {print $$3 / 1000; exit}' $(SDC_FILE) 2> /dev/null)
 
 RTL = $(sort $(wildcard rtl/*.sv))
-NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
+NETLIST = $(BASE_BUILD)/synth/$(DESIGN_NAME).v
 FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
 MODEL_SDC = $(BUILD)/model_func.sdc
@@ -243,35 +240,18 @@ endif
 endif
 
 # the whole sign-off of the final layout, then the project's own checks against signoff/pending
-OWN_CHECKS = check-gated check-slvt check-fourstate check-power check-scan check-spares route-check $(if $(CHANGE),equiv-eco)
-OWN_CHECK_SETTINGS = $(if $(CHANGE),--set CHANGE=$(CHANGE))
+OWN_CHECKS = check-gated check-slvt check-fourstate check-power check-scan check-spares route-check
 
-# a change first builds its base and its patched sources
-CHANGE_INPUTS = $(if $(CHANGE),change-base eco-source $(NETLIST))
-
-signoff: $(CHANGE_INPUTS) final views
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(SIGNOFF_OUT)
-	python3 checks/own_checks.py --config $(GRADE) $(OWN_CHECK_SETTINGS) --pending signoff/pending $(OWN_CHECKS)
+	python3 checks/own_checks.py --config $(GRADE) --pending signoff/pending $(OWN_CHECKS)
 
 # The release: every sign-off check under the release bars, then the own checks, with nothing
 # open. The release faults plant bugs in the chain file and the power reports, so both are built
 # before the sign-off starts.
-release: $(CHANGE_INPUTS) final views $(CHECKS)/power/breakdown.csv $(CHECK_CHAINS)
+release: final views $(CHECKS)/power/breakdown.csv $(CHECK_CHAINS)
 	signoff run $(SIGNOFF_CONFIG) --release -j 6 --out $(SIGNOFF_OUT)
-	python3 checks/own_checks.py --config $(GRADE) $(OWN_CHECK_SETTINGS) --release --pending signoff/pending $(OWN_CHECKS)
-ifneq ($(CHANGE),)
-	$(MAKE) --no-print-directory released-bench GRADE=$(GRADE) CHANGE=$(CHANGE)
-endif
-
-# The released bench and design description, unchanged, on the change's synthesized and final
-# netlists at gate level. No released case writes the change's bits, so every run must still pass.
-.PHONY: released-bench
-released-bench: $(CHANGE_INPUTS) final
-	@test -n "$(CHANGE)" || { echo "released-bench: name the change, CHANGE=$(CHANGES)"; exit 1; }
-	signoff run eco/released_bench_$(GRADE).toml --only gatesim -j 6 --out build/signoff/released_bench_$(GRADE) \
-	  | tee $(BUILD)/reports/released_bench.txt
-	@grep -q '^PASS  gatesim' $(BUILD)/reports/released_bench.txt \
-	  || { echo "released-bench: gatesim did not pass"; exit 1; }
+	python3 checks/own_checks.py --config $(GRADE) --release --pending signoff/pending $(OWN_CHECKS)
 
 # the settings that the floorplan check reads, with the grade's values
 CHECK_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION_MIN CORE_UTILIZATION_MAX KEEPOUT_SIZE KEEPOUT_CENTER KEEPOUT_LAYERS SCAN_CHAINS \
@@ -337,44 +317,11 @@ constraints-check:
 
 # The grade's layout against its committed sums, its final DEF and abstract. Layout that moves needs
 # a reason and a new sign-off of the grade before its sums change.
-LAYOUT_SUMS = $(if $(CHANGE),eco/$(GRADE)_layout.sha256,flow/$(GRADE)_layout.sha256)
+LAYOUT_SUMS = $(if $(CHANGE),eco/$(CHANGE)_$(GRADE)_layout.sha256,flow/$(GRADE)_layout.sha256)
 
 layout-sums:
 	@test -f $(LAYOUT_SUMS) || { echo "layout-sums: no $(LAYOUT_SUMS) for grade $(GRADE)"; exit 1; }
 	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(LAYOUT_SUMS)
-
-# View drop of release 1.3 as a patch of the release's sources. eco-source applies it to copies of
-# rtl, model, tb and tests in the build folder, checks that the patched generator gives every
-# committed case again, and writes design files that point into the copy. Only changed files are
-# written. eco-patch-check allows the patch to add lines to the bench and new cases, nothing more.
-ECO_PATCH = eco/view_drop.patch
-ECO_SOURCE ?= build/eco/src
-ECO_TREES = rtl model tb tests
-ECO_BAD_PATCHES = tests/checks/eco_patch_changes_bench.patch tests/checks/eco_patch_changes_case.patch
-
-.PHONY: eco-source eco-patch-check
-
-eco-source:
-	@stage=$$(mktemp -d) && trap 'rm -rf "$$stage"' EXIT && \
-	cp -r $(ECO_TREES) "$$stage" && \
-	if ! applied=$$(cd "$$stage" && patch -p1 --fuzz=0 --batch --no-backup-if-mismatch < "$(CURDIR)/$(ECO_PATCH)" 2>&1) || \
-	  grep -q '^Hunk' <<< "$$applied"; then \
-	  echo "$$applied"; echo "eco-source: $(ECO_PATCH) does not apply cleanly"; exit 1; \
-	fi && \
-	(cd "$$stage" && PYTHONDONTWRITEBYTECODE=1 python3 -m model.gen_cases --out "$$stage/cases" > /dev/null) && \
-	if ! diff -r "$$stage/tests/cases" "$$stage/cases" > "$$stage/cases.diff"; then \
-	  head -20 "$$stage/cases.diff"; echo "eco-source: the patched generator does not give tests/cases again"; exit 1; \
-	fi && \
-	mkdir -p $(ECO_SOURCE) && \
-	rsync -rc --delete $(addprefix "$$stage"/,$(ECO_TREES)) $(ECO_SOURCE)/ && \
-	python3 eco/patched_design.py --source $(ECO_SOURCE) design.json design_tsu_1250.json
-
-eco-patch-check:
-	python3 eco/check_patch.py $(ECO_PATCH)
-	@for patch in $(ECO_BAD_PATCHES); do \
-	  if python3 eco/check_patch.py $$patch; then echo "eco-patch-check: $$patch passed the check"; exit 1; fi; \
-	done
-
 
 # Metal-only change: a script in eco/ connects spare cells in a copy of the grade's routed base, and
 # only the nets whose pins changed are routed again. The base is a released layout, so it is copied
@@ -408,14 +355,6 @@ metal-eco:
 
 include tools/eco.mk
 
-# the same change in the base's synthesized netlist, with the layout's spares by name, so that the
-# change's equivalence compares two netlists of one mapping
-ifneq ($(CHANGE),)
-$(NETLIST): $(BASE_BUILD)/synth/$(DESIGN_NAME).v $(ECO_BUILD)/final.odb eco/$(CHANGE)_netlist.py
-	@mkdir -p $(@D)
-	python3 eco/$(CHANGE)_netlist.py $< --map $(ECO_BUILD)/reports/$(CHANGE)_map.txt --scan-flop-map "$(SCAN_FLOP_MAP)" -o $@
-endif
-
 # the change's layout by unit, with the spares that it took marked
 ifneq ($(CHANGE),)
 $(FINAL)/$(CHANGE).png: $(FINAL)/$(DESIGN_NAME).def $(ECO_BUILD)/final.odb flow/unit_map.py
@@ -424,16 +363,21 @@ $(FINAL)/$(CHANGE).png: $(FINAL)/$(DESIGN_NAME).def $(ECO_BUILD)/final.odb flow/
 final: $(FINAL)/$(CHANGE).png
 endif
 
-include tools/eco_equiv.mk
+# The rehearsal of a metal-only fix on the grade's final layout, judged by the sign-off's frozen,
+# timing, routing, logic, DRC and LVS checks and the spare check with the spares that it took.
+.PHONY: rehearsal
+REHEARSAL_CHECKS = frozen,timing,routing,logic,drc,lvs
+
+rehearsal:
+	$(MAKE) --no-print-directory final check-spares GRADE=$(GRADE) CHANGE=rehearsal
+	signoff run eco/rehearsal_$(GRADE).toml --only $(REHEARSAL_CHECKS) -j 6 --out build/signoff/rehearsal_$(GRADE)
 
 # continuous integration: constraints and stamps, sources, bench and mutants once, then both grades
 # through the final layout and views with the early sign-off of their placed designs, their floorplan,
-# spare-cell and routed checks and layout sums. The 1.11 GHz grade adds the equivalence proofs. The
-# view drop change on the 1.11 GHz grade's routed base runs beside the 1.25 GHz grade: its patch and
-# patched sources, its layout with the frozen figures, spare checks, equivalence with the patched RTL
-# and layout sums. Each branch makes its goals one at a time, since a check reads what an earlier
-# goal of the same line builds.
-.PHONY: ci-tsu-1250 ci-view-drop
+# spare-cell and routed checks and layout sums. The proofs of the 1.11 GHz grade run beside the
+# 1.25 GHz grade's layout. Each branch makes its goals one at a time, since a check reads what an
+# earlier goal of the same line builds.
+.PHONY: ci-tsu-1250 ci-proofs
 
 ci:
 	$(MAKE) constraints-check
@@ -448,11 +392,7 @@ ci:
 	signoff run signoff/tsu.toml --early build/tsu/detail_place.def --out build/signoff/early
 	$(MAKE) final views route-check check-spares GRADE=tsu
 	$(MAKE) layout-sums GRADE=tsu
-	$(MAKE) equiv NETLIST_TO_CHECK=build/tsu/final/tsu.v GRADE=tsu
-	$(MAKE) equiv-mutant GRADE=tsu
-	! $(MAKE) equiv-mutant-broken GRADE=tsu
-	python3 checks/gated_flops.py build/tsu/synth/tsu.v
-	$(MAKE) -j 2 --output-sync=recurse ci-tsu-1250 ci-view-drop
+	$(MAKE) -j 2 --output-sync=recurse ci-tsu-1250 ci-proofs
 
 ci-tsu-1250:
 	$(MAKE) -j1 place check GRADE=tsu_1250
@@ -460,14 +400,11 @@ ci-tsu-1250:
 	$(MAKE) -j1 final views route-check check-spares GRADE=tsu_1250
 	$(MAKE) -j1 layout-sums GRADE=tsu_1250
 
-ci-view-drop:
-	$(MAKE) -j1 eco-patch-check
-	$(MAKE) -j1 eco-source
-	signoff run eco/tsu.toml --only design,bench -j 4 --out build/signoff/ci_eco
-	$(MAKE) -j1 final views check-spares route-check CHANGE=view_drop GRADE=tsu
-	signoff run eco/tsu.toml --only frozen --out build/signoff/ci_eco_frozen
-	$(MAKE) -j1 equiv-eco CHANGE=view_drop GRADE=tsu
-	$(MAKE) -j1 layout-sums CHANGE=view_drop GRADE=tsu
+ci-proofs:
+	$(MAKE) -j1 equiv NETLIST_TO_CHECK=build/tsu/final/tsu.v GRADE=tsu
+	$(MAKE) -j1 equiv-mutant GRADE=tsu
+	! $(MAKE) -j1 equiv-mutant-broken GRADE=tsu
+	python3 checks/gated_flops.py build/tsu/synth/tsu.v
 
 clean:
 	rm -rf $(BUILD)

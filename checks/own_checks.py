@@ -13,7 +13,6 @@ KEYS = {
     "check-scan": "scan_shift",
     "check-spares": "spare_cells",
     "route-check": "route_check",
-    "equiv-eco": "change_equivalence",
 }
 
 

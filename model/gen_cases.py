@@ -15,6 +15,7 @@ KIND_END = 0xF
 
 MONO = 0b0001
 STEREO = 0b1111
+DROPPED = "dropped"
 POSITION_HALF = 32
 LANES = tm.LANES
 
@@ -79,8 +80,8 @@ class Case:
         self.register(tm.viewport_address(view, tm.RANGE_X), tm.range_value(*range_x))
         self.register(tm.viewport_address(view, tm.RANGE_Y), tm.range_value(*range_y))
 
-    def setup(self, tile_code, cull_mode):
-        self.register(tm.SETUP_CONTROL, tm.setup_value(tile_code, cull_mode))
+    def setup(self, tile_code, cull_mode, view_drop=0):
+        self.register(tm.SETUP_CONTROL, tm.setup_value(tile_code, cull_mode, view_drop))
 
 
 # view settings
@@ -850,6 +851,131 @@ def case_register_value(case, address):
     return (config.scale_x, config.offset_x, config.scale_y, config.offset_y)[register][view]
 
 
+def case_drop():
+    # the case starts from a reset and ends on a nonzero drop field, so that a second run after a
+    # reset shows the field back at zero
+    rng = random.Random(59)
+    case = Case("drop", "view drop field of the setup control register")
+    for view in range(4):
+        case.matrix(view, IDENTITY)
+        case.viewport(view, 1.0, 8.0 * view, 1.0, -4.0 * view, DIRECT_X, DIRECT_Y)
+
+    def spot(index, moved=0.0):
+        column = index % 16
+        row = index // 16
+        return (150.0 + 24.0 * column + 1.5 * row * row + moved, 100.0 + 32.0 * row + 0.75 * column * column - moved,
+                0.25 + 0.04 * column + 0.1 * row)
+
+    for index in range(64):
+        case.write(index, *spot(index))
+
+    state = {"drop": 0, "mode": 0, "next": 0, "corners": None}
+    outcome = {0: ("visible", "visible"), 1: ("visible", "orientation"), 2: ("orientation", "visible"),
+               3: ("orientation", "orientation")}
+
+    def setup(tile_code, cull_mode, view_drop):
+        case.setup(tile_code, cull_mode, view_drop)
+        state["drop"] = view_drop
+        state["mode"] = cull_mode
+
+    def prim(mask=STEREO, clockwise=False):
+        # neighbouring triangles of the grid, both turns, each primitive with its own layer
+        k = state["next"] % 45
+        state["next"] += 1
+        row = k // 15
+        column = k % 15
+        corners = [16 * row + column, 16 * row + column + 1, 16 * (row + 1) + column]
+        if clockwise:
+            corners[1], corners[2] = corners[2], corners[1]
+        state["corners"] = corners
+        reason = outcome[state["mode"]][1 if clockwise else 0]
+        expect = {view: DROPPED if (state["drop"] >> view) & 1 else reason for view in range(4)}
+        case.prim(*corners, mask, state["next"] & 0x7FF, expect=expect)
+
+    # zero after reset, with no write to the register yet
+    for mask in (STEREO, 0b0101, 0b1010, MONO):
+        prim(mask)
+
+    # each view alone, then every value of the field with each tile size
+    for view in range(4):
+        setup(0, 0, 1 << view)
+        prim()
+        prim(1 << view)
+        prim(STEREO & ~(1 << view))
+    for value in range(16):
+        setup(value % 4, 0, value)
+        prim()
+        prim(0b0011)
+        prim(0b1100)
+
+    # every view dropped, between primitives that keep their order
+    setup(0, 0, 0)
+    prim()
+    setup(0, 0, 0b1111)
+    prim()
+    prim(MONO)
+    setup(0, 0, 0)
+    prim()
+
+    # configuration packets back to back between two primitives, the last write counts
+    setup(0, 0, 0b0011)
+    prim()
+    setup(1, 0, 0b1100)
+    setup(2, 0, 0b0110)
+    case.register(tm.matrix_address(0, 0, 0), f2b(1.0))
+    prim()
+    for _ in range(12):
+        setup(rng.randrange(4), 0, rng.randrange(16))
+        prim()
+    for _ in range(6):
+        setup(0, 0, rng.randrange(16))
+        setup(0, 0, rng.randrange(16))
+        prim()
+        prim()
+
+    # with each cull mode, both turns
+    for mode in range(4):
+        for value in (0b0001, 0b1010, 0b0100):
+            setup(mode & 1, mode, value)
+            prim()
+            prim(clockwise=True)
+
+    # dropped and restored, with a position of the primitive rewritten in between
+    setup(0, 0, 0b0100)
+    prim()
+    state["next"] -= 1
+    case.write(state["corners"][0], *spot(state["corners"][0], moved=3.0))
+    prim()
+    setup(0, 0, 0)
+    state["next"] -= 1
+    prim()
+
+    # other bits and addresses leave the field alone
+    setup(0, 0, 0b1001)
+    prim()
+    case.register(tm.SETUP_CONTROL, 0xFFFFF0CC | 0b0101 << 8)
+    state["drop"] = 0b0101
+    prim()
+    for address in (0x61, 0x62, 0x64, 0x68, 0x70, 0xE0, 0x20):
+        case.register(address, 0xFFFFFFFF if address != 0x20 else f2b(1.0))
+        prim()
+
+    # held while only position writes arrive
+    setup(3, 0, 0b1010)
+    prim()
+    for index in range(64, 128):
+        case.write(index, 400.0 + index, 300.0, 0.5)
+    prim()
+    prim(0b0011)
+
+    # left nonzero for the run after the reset
+    setup(1, 0, 0b0110)
+    prim()
+    prim(0b0100)
+    prim()
+    return case
+
+
 def case_fill():
     case = Case("fill", "view 0 visible and view 2 culled for 70 primitives, then all views visible")
     headset(case, tile_code=1, cull_mode=1)
@@ -985,7 +1111,7 @@ def case_random():
 
 
 CASE_BUILDERS = [case_workload, case_mono, case_idle, case_collide, case_tags, case_rewrite, case_wrap, case_cull, case_config,
-                 case_fill, case_extreme, case_random]
+                 case_fill, case_extreme, case_random, case_drop]
 
 
 # file output
@@ -1018,7 +1144,7 @@ def emit(case, cases):
     verdicts = {(number, view): reason for number, view, reason in result.trace}
     for number, view, reason in case.expectations:
         got = verdicts.get((number, view))
-        if got != reason:
+        if got != (None if reason == DROPPED else reason):
             raise SystemExit(f"{case.name}: primitive {number} view {view} gives {got}, expected {reason}")
 
     folder = os.path.join(cases, case.name)

@@ -65,8 +65,8 @@ def range_value(first, after_last):
     return (first & 0x1FFF) | (after_last & 0x1FFF) << 16
 
 
-def setup_value(tile_code, cull_mode):
-    return (tile_code & 3) | (cull_mode & 3) << 4
+def setup_value(tile_code, cull_mode, view_drop=0):
+    return (tile_code & 3) | (cull_mode & 3) << 4 | (view_drop & 0xF) << 8
 
 
 # configuration registers
@@ -93,6 +93,7 @@ class Config:
         self.y1 = [0] * VIEWS
         self.tile_code = 0
         self.cull_mode = 0
+        self.view_drop = 0
 
     def write(self, address, value):
         # returns the view whose TVC part is invalidated, or None
@@ -124,6 +125,7 @@ class Config:
         if address == SETUP_CONTROL:
             self.tile_code = value & 3
             self.cull_mode = (value >> 4) & 3
+            self.view_drop = (value >> 8) & 0xF
         return None
 
 
@@ -254,6 +256,11 @@ class Result:
         return [t for t in self.visible if t.view == view]
 
 
+def dispatched_views(view_mask, config):
+    # a dropped view goes the way of a view outside the mask
+    return view_mask & ~config.view_drop
+
+
 def dispatch_cull(indices, written):
     if not all(written[i] for i in indices):
         return "unwritten"
@@ -283,8 +290,9 @@ def run(transactions):
         indices = fields["indices"]
         number = result.primitives
         result.primitives += 1
+        views = dispatched_views(fields["view_mask"], config)
         for view in range(VIEWS):
-            if not (fields["view_mask"] >> view) & 1:
+            if not (views >> view) & 1:
                 continue
             reason = dispatch_cull(indices, written)
             if reason is None:
@@ -450,6 +458,7 @@ def tvc_misses(transactions, lanes, visible=None):
     # (primitive, view) pairs that give descriptors, all of them when it is None
     tags = TvcTags(lanes)
     timing = LaneTiming(lanes)
+    config = Config()
     written = [False] * POSITIONS
     result = TvcResult(slots=[0] * lanes, histogram=[Counter() for _ in range(VIEWS)])
     number = 0
@@ -461,6 +470,7 @@ def tvc_misses(transactions, lanes, visible=None):
             continue
         data = transaction[1]
         if is_config(data):
+            config.write((data >> 48) & 0xFF, data & 0xFFFFFFFF)
             view = invalidated_view((data >> 48) & 0xFF)
             if view is not None:
                 tags.invalidate_view(view)
@@ -469,8 +479,9 @@ def tvc_misses(transactions, lanes, visible=None):
         fields = primitive_fields(data)
         indices = fields["indices"]
         corners = {}
+        views = dispatched_views(fields["view_mask"], config)
         for view in range(VIEWS):
-            if not (fields["view_mask"] >> view) & 1:
+            if not (views >> view) & 1:
                 continue
             if dispatch_cull(indices, written) is not None:
                 continue

@@ -110,6 +110,7 @@ module tsu
   logic [12:0] vp_y1       [4];
   logic [1:0]  tile_code;
   logic [1:0]  cull_mode;
+  logic [3:0]  view_drop;
 
   tsu_config u_config (
     .clk         (clk),
@@ -128,7 +129,8 @@ module tsu
     .vp_y0       (vp_y0),
     .vp_y1       (vp_y1),
     .tile_code   (tile_code),
-    .cull_mode   (cull_mode)
+    .cull_mode   (cull_mode),
+    .view_drop   (view_drop)
   );
 
   // dispatcher
@@ -165,6 +167,7 @@ module tsu
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
     .cfg_value     (cfg_value),
+    .view_drop     (view_drop),
     .beat_valid    (beat_valid),
     .beat_view     (beat_view),
     .beat_first    (beat_first),

@@ -15,7 +15,8 @@ module tsu_config (
   output logic [12:0] vp_y0       [4],
   output logic [12:0] vp_y1       [4],
   output logic [1:0]  tile_code,
-  output logic [1:0]  cull_mode
+  output logic [1:0]  cull_mode,
+  output logic [3:0]  view_drop
 );
 
   logic rst_q;
@@ -132,10 +133,12 @@ module tsu_config (
     if (rst_q) begin
       tile_code <= '0;
       cull_mode <= '0;
+      view_drop <= '0;
     end
     else begin
       tile_code <= cfg_value[1:0];
       cull_mode <= cfg_value[5:4];
+      view_drop <= cfg_value[11:8];
     end
   end
 

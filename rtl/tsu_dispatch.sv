@@ -17,6 +17,7 @@ module tsu_dispatch #(
   output logic         cfg_write,
   output logic [7:0]   cfg_addr,
   output logic [31:0]  cfg_value,
+  input  logic [3:0]   view_drop,
   output logic         beat_valid    [LANES],
   output logic [1:0]   beat_view     [LANES],
   output logic         beat_first    [LANES],
@@ -88,7 +89,7 @@ module tsu_dispatch #(
 
   assign repeated = (index[0] == index[1]) | (index[0] == index[2]) | (index[1] == index[2]);
   assign unwritten = ~(written[index[0]] & written[index[1]] & written[index[2]]);
-  assign views = (repeated | unwritten) ? 4'b0000 : mask;
+  assign views = (repeated | unwritten) ? 4'b0000 : mask & ~view_drop;
 
   // state of the current primitive
   logic [3:0] view_todo_q;

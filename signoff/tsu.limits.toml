@@ -73,3 +73,8 @@ max = 4.0
 [[goal]]
 figure = "die_area_um2"
 max = 50700
+
+# standard-cell power of the workload, recorded for the power revision
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"

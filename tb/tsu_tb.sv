@@ -342,6 +342,15 @@ module tsu_tb #(
         s.hold_from = 1000;
         s.hold_to = 4500;
         steps.push_back(s);
+        // the drop case ends on a nonzero field, so its second run starts from a reset of that value
+        steps.push_back(reset_step(RESET_EDGES));
+        steps.push_back(case_step("drop"));
+        steps.push_back(reset_step(RESET_EDGES));
+        s = case_step("drop");
+        s.prim_gap = 20;
+        s.tri_ready = 70;
+        s.release_max = 20;
+        steps.push_back(s);
       end
       "fill": begin
         s = case_step("fill");

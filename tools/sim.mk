@@ -38,4 +38,14 @@ define sim_activity
 	  || grep -q '^timeout' $(4).status
 endef
 
+# bench run with every value change in VCD, stopped at the window's end; that stop gives a failing
+# exit code, so the status file tells it from a failed run
+# $(1) sources, $(2) top, $(3) plusargs, $(4) log, $(5) VCD, $(6) file with the window's start and end in ps
+define sim_changes
+	read window_start window_end < $(6); \
+	$(SIM_BASE) $(1) $(SIM_CELLS) --top $(2) $(SIM_START) $(3) -vcd $(5) -timeout $$window_end \
+	  --status $(4).status --status-ended > $(4) 2>&1 \
+	  || grep -q '^timeout' $(4).status
+endef
+
 endif

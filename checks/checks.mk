@@ -110,14 +110,28 @@ $(CHECKS_POWER)/%.pins.saif: $(CHECKS_POWER)/%.saif checks/saif_pins.py
 	python3 checks/saif_pins.py $(CHECKS)/layout/tsu.v $< $@.new
 	mv $@.new $@
 
-$(CHECKS_POWER)/%.power: $(CHECKS_POWER)/%.pins.saif checks/power.tcl $(CHECKS)/inputs/sdc.sha
+# $(1) pin activity, $(2) report, $(3) instance table
+define power_run
 	POWER_PLATFORM=$(PLATFORM_DIR) POWER_DESIGN=$(CHECK_LAYOUT) POWER_SPEF=$(CHECK_SPEF) POWER_SDC=$(CHECK_SDC) \
-	  POWER_SAIF=$< POWER_REPORT=$@.new POWER_INSTANCES=$(CHECKS_POWER)/$*.instances.new openroad -no_init -exit checks/power.tcl > $@.log 2>&1 \
-	  || { tail -20 $@.log; exit 1; }
-	mv $(CHECKS_POWER)/$*.instances.new $(CHECKS_POWER)/$*.instances
+	  POWER_SAIF=$(1) POWER_REPORT=$(2).new POWER_INSTANCES=$(3).new openroad -no_init -exit checks/power.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+	mv $(3).new $(3)
+	mv $(2).new $(2)
+endef
+
+$(CHECKS_POWER)/%.power: $(CHECKS_POWER)/%.pins.saif checks/power.tcl $(CHECKS)/inputs/sdc.sha
+	$(call power_run,$<,$@,$(CHECKS_POWER)/$*.instances)
+
+# Flip-flop clock pins alone: the same activity with no toggles at the data pins of every flip-flop.
+# Their duty is kept, because the clock pin's internal power depends on the state of D, SI, SE and QN.
+$(CHECKS_POWER)/%.clock_pins.saif: $(CHECKS_POWER)/%.saif checks/saif_pins.py
+	python3 checks/saif_pins.py --still-pins D,SI,SE,QN $(CHECKS)/layout/tsu.v $< $@.new
 	mv $@.new $@
 
-.SECONDARY: $(foreach run,$(CHECKS_POWER_RUNS),$(addprefix $(CHECKS_POWER)/$(run),.log .window .saif .pins.saif))
+$(CHECKS_POWER)/%.clock_pins.power: $(CHECKS_POWER)/%.clock_pins.saif checks/power.tcl $(CHECKS)/inputs/sdc.sha
+	$(call power_run,$<,$@,$(CHECKS_POWER)/$*.clock_pins.instances)
+
+.SECONDARY: $(foreach run,$(CHECKS_POWER_RUNS),$(addprefix $(CHECKS_POWER)/$(run),.log .window .saif .pins.saif .clock_pins.saif))
 
 # the same power by class and unit, in breakdown.csv and breakdown.rst
 $(CHECKS_POWER)/breakdown.csv: $(foreach run,$(CHECKS_POWER_RUNS),$(CHECKS_POWER)/$(run).power) checks/power.py
@@ -126,6 +140,27 @@ $(CHECKS_POWER)/breakdown.csv: $(foreach run,$(CHECKS_POWER_RUNS),$(CHECKS_POWER
 check-power: $(foreach run,$(CHECKS_POWER_RUNS),$(CHECKS_POWER)/$(run).power) $(CHECKS_POWER)/breakdown.csv
 	@echo "layout $(CHECK_LAYOUT)"
 	python3 checks/power.py judge $(CHECKS_POWER)
+
+# the same power by kind, flip-flops split into clock pin and data, in kinds.csv and kinds.rst
+$(CHECKS_POWER)/kinds.csv: $(foreach run,$(CHECKS_POWER_RUNS),$(CHECKS_POWER)/$(run).power $(CHECKS_POWER)/$(run).clock_pins.power) \
+  checks/power_kinds.py checks/power.py
+	python3 checks/power_kinds.py kinds $(CHECKS_POWER) $(CHECKS)/layout/tsu.v
+
+# Clock power spent on loads that change nothing, per clock gate and per register, from every value
+# change of the stereo window. The value change file takes about 2 GB, so it is removed once read.
+CHECKS_POWER_CHANGES = $(CHECKS_POWER)/workload.vcd
+
+$(CHECKS_POWER)/gate_loads.csv: $(CHECKS_POWER)/workload.window $(CHECKS_POWER)/workload.power $(CHECKS_POWER)/workload.clock_pins.power \
+  checks/power_kinds.py checks/power.py
+	$(if $(value sim_changes),,$(error the simulator's include defines no sim_changes))
+	$(call sim_changes,$(CHECKS_POWER_SOURCES),tsu_tb,+test=workload $(CHECK_BENCH_ARGS) +period_ns=$(CHECK_PERIOD_NS),$(CHECKS_POWER)/workload.changes.log,$(CHECKS_POWER_CHANGES),$<) \
+	  || { grep -v warning $(CHECKS_POWER)/workload.changes.log | tail -20; rm -f $(CHECKS_POWER_CHANGES); exit 1; }
+	python3 checks/power_kinds.py loads $(CHECKS_POWER) $(CHECKS)/layout/tsu.v $(CHECKS_POWER_CHANGES) $< --period-ns $(CHECK_PERIOD_NS) \
+	  || { rm -f $(CHECKS_POWER_CHANGES); exit 1; }
+	rm -f $(CHECKS_POWER_CHANGES)
+
+.PHONY: power-kinds
+power-kinds: $(CHECKS_POWER)/kinds.csv $(CHECKS_POWER)/gate_loads.csv
 
 # scan shift through every chain
 check-scan: $(CHECKS)/scan/tsu.v $(CHECKS)/inputs/chains.sha $(CELL_FLAVOURS)
@@ -175,6 +210,13 @@ check-selftest: $(CELL_FLAVOURS)
 	$(call expect_failure,power breakdown of an unreadable instance table,python3 checks/power.py breakdown tests/checks/power_split_broken tests/checks/power_split/layout.v --csv $(CHECKS_SELFTEST)/power_broken.csv --rst $(CHECKS_SELFTEST)/power_broken.rst,unparsed line)
 	$(call expect_failure,power breakdown that misses part of the design,python3 checks/power.py breakdown tests/checks/power_split_short tests/checks/power_split/layout.v --csv $(CHECKS_SELFTEST)/power_short.csv --rst $(CHECKS_SELFTEST)/power_short.rst,add up to)
 	$(call expect_failure,power breakdown with a cell of an unknown threshold voltage,python3 checks/power.py breakdown tests/checks/power_split_flavour tests/checks/power_split_flavour/layout.v --csv $(CHECKS_SELFTEST)/power_flavour.csv --rst $(CHECKS_SELFTEST)/power_flavour.rst,of no threshold voltage)
+	python3 checks/power_kinds.py kinds tests/checks/power_kinds tests/checks/power_kinds/layout.v --runs workload --csv $(CHECKS_SELFTEST)/power_kinds.csv --rst $(CHECKS_SELFTEST)/power_kinds.rst > $(CHECKS_SELFTEST)/power_kinds.log
+	$(call expect_failure,power kinds that miss part of the design,python3 checks/power_kinds.py kinds tests/checks/power_kinds_short tests/checks/power_kinds/layout.v --clock-pins tests/checks/power_kinds --runs workload --csv $(CHECKS_SELFTEST)/kinds_short.csv --rst $(CHECKS_SELFTEST)/kinds_short.rst,add up to)
+	$(call expect_failure,power kinds of an unreadable instance table,python3 checks/power_kinds.py kinds tests/checks/power_kinds_broken tests/checks/power_kinds/layout.v --clock-pins tests/checks/power_kinds --runs workload --csv $(CHECKS_SELFTEST)/kinds_broken.csv --rst $(CHECKS_SELFTEST)/kinds_broken.rst,unparsed line)
+	$(call expect_failure,power kinds with a run missing,python3 checks/power_kinds.py kinds tests/checks/power_kinds tests/checks/power_kinds/layout.v --runs workload mono --csv $(CHECKS_SELFTEST)/kinds_mono.csv --rst $(CHECKS_SELFTEST)/kinds_mono.rst,missing input)
+	python3 checks/power_kinds.py loads tests/checks/power_kinds tests/checks/power_kinds/layout.v tests/checks/power_kinds/workload.vcd tests/checks/power_kinds/workload.window --period-ns 1 \
+	  --gates-csv $(CHECKS_SELFTEST)/gate_loads.csv --registers-csv $(CHECKS_SELFTEST)/register_loads.csv --rst $(CHECKS_SELFTEST)/loads.rst > $(CHECKS_SELFTEST)/loads.log
+	$(call expect_failure,gate loads of value changes that stop inside the window,python3 checks/power_kinds.py loads tests/checks/power_kinds tests/checks/power_kinds/layout.v tests/checks/power_kinds_short/workload.vcd tests/checks/power_kinds/workload.window --period-ns 1 --gates-csv $(CHECKS_SELFTEST)/loads_short.csv --registers-csv $(CHECKS_SELFTEST)/loads_short_registers.csv --rst $(CHECKS_SELFTEST)/loads_short.rst,where the window holds)
 	$(call power_small,layout.spef,$(CHECKS_SELFTEST)/power_small.power) > $(CHECKS_SELFTEST)/power_small.log 2>&1 \
 	  || { tail -5 $(CHECKS_SELFTEST)/power_small.log; exit 1; }
 	$(call expect_failure,power with the wires of another layout,$(call power_small,other.spef,$(CHECKS_SELFTEST)/power_other.power),have no parasitics)

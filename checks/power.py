@@ -188,16 +188,15 @@ class Layout:
                         sinks[net].append((name, pin))
         if clock not in design.ports:
             raise ValueError(f"{path}: no clock port {clock}")
-
-        def output(name):
-            for pin, numbers in self.cells[name][1].items():
-                if is_output(pin) and len(numbers) == 1:
-                    return design.find(numbers[0])
-            return None
+        self.design = design
+        self.drivers = drivers
+        self.sinks = sinks
+        self.clock_net = design.find(design.ports[clock][1])
+        output = self.output
 
         # clock network from the port through buffers and gates
         clock_nets = {}
-        pending = [(design.find(design.ports[clock][1]), False)]
+        pending = [(self.clock_net, False)]
         while pending:
             net, gated = pending.pop()
             if net in clock_nets:
@@ -294,6 +293,12 @@ class Layout:
                 entry[4] = TOP_GLUE
 
         self.added = sum(1 for entry in self.cells.values() if named_unit(entry[2]) is None and entry[3] != "physical")
+
+    def output(self, name):
+        for pin, numbers in self.cells[name][1].items():
+            if is_output(pin) and len(numbers) == 1:
+                return self.design.find(numbers[0])
+        return None
 
 
 def unit_order(units):

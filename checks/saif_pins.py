@@ -74,7 +74,11 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--scope", default="tsu_tb/dut")
     parser.add_argument("--top")
+    parser.add_argument("--still-pins", default="", help="pins given no toggles, their duty kept, as D,SI,SE,QN")
+    parser.add_argument("--still-cells", default=r"(SDF|DFF|ASYNC_DFF)\w*_ASAP7_75t_\w+$", help="masters whose still pins are quieted")
     args = parser.parse_args()
+    still_pins = {pin for pin in args.still_pins.split(",") if pin}
+    still_cells = re.compile(args.still_cells)
 
     try:
         design = netlist.load(args.netlist, args.top, leaf_patterns=[r"fakeram", r"fakeregfile"])
@@ -108,6 +112,7 @@ def main():
     written = 0
     missing = 0
     skipped = 0
+    quieted = 0
     lines = []
     for cell, path, pins, levels in design.leaves:
         if not STANDARD.match(cell) or not pins:
@@ -116,6 +121,7 @@ def main():
             skipped += 1
             continue
         entries = []
+        still = still_pins if still_cells.match(cell) else ()
         for pin, numbers in pins.items():
             if len(numbers) != 1:
                 continue
@@ -123,6 +129,9 @@ def main():
             if values is None:
                 missing += 1
                 continue
+            if pin in still:
+                values = dict(values, TC=0)
+                quieted += 1
             fields = " ".join(f"({state} {values[state]})" for state in ("T0", "T1", "TX", "TC") if state in values)
             entries.append(f"({pin} {fields})")
         if entries:
@@ -139,7 +148,9 @@ def main():
         handle.write(")\n" * len(scope) + ")\n")
 
     print(f"saif_pins: {written} cell pins written, {missing} pins on nets the simulation did not record, {skipped} cells with names the reader cannot take")
-    if written == 0:
+    if still_pins:
+        print(f"saif_pins: {quieted} pins of {args.still_cells} given no toggles: {','.join(sorted(still_pins))}")
+    if written == 0 or (still_pins and quieted == 0):
         return 1
     return 0
 

@@ -1,4 +1,7 @@
-module fp_mul (
+module fp_mul #(
+  // slices of b that are often zero, whose partial products then keep their zero
+  parameter logic [2:0] ZERO_SKIP = 3'b000
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_en,
@@ -93,10 +96,48 @@ module fp_mul (
   logic [1:0]  kind_1_q;
   logic        sign_1_q;
 
-  always_ff @(posedge gclk_1) begin
+  logic [29:0] part [4];
+
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      part_q[k] <= sig_a * sig_b[6*k +: 6];
+      part[k] = sig_a * sig_b[6*k +: 6];
     end
+  end
+
+  // A zero slice gives a zero partial product, so a slice that is zero already is not clocked.
+  // Slice 3 holds the hidden bit and is never zero.
+  logic [2:0] part_load;
+
+  for (genvar k = 0; k < 3; k++) begin : g_part
+    if (ZERO_SKIP[k]) begin : g_skip
+      logic part_keep;
+      logic part_clk;
+
+      assign part_keep = (sig_b[6*k +: 6] == 6'd0) & (part_q[k] == 30'd0);
+      assign part_load[k] = in_valid & ~hold & ~part_keep;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (part_load[k]),
+        .test_en (test_en),
+        .gclk    (part_clk)
+      );
+
+      always_ff @(posedge part_clk) begin
+        part_q[k] <= part[k];
+      end
+    end
+    else begin : g_load
+      assign part_load[k] = in_valid & ~hold;
+
+      always_ff @(posedge gclk_1) begin
+        part_q[k] <= part[k];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_1) begin
+    part_q[3] <= part[3];
     exp_1_q  <= {2'b00, a[30:23]} + {2'b00, b[30:23]};
     kind_1_q <= s1_kind;
     sign_1_q <= a[31] ^ b[31];
@@ -166,6 +207,17 @@ module fp_mul (
 
   always_ff @(posedge gclk_3) begin
     y <= result;
+  end
+
+  // a partial product left unclocked would have loaded its own value
+  always_ff @(posedge clk) begin
+    if (~rst_q) begin
+      for (int k = 0; k < 3; k++) begin
+        if (in_valid & ~hold & ~part_load[k]) begin
+          zero_slice_kept: assert (part[k] == part_q[k]);
+        end
+      end
+    end
   end
 
 endmodule

@@ -141,6 +141,7 @@ module tsu
   logic         beat_new      [LANES];
   logic [1:0]   beat_corner   [LANES];
   logic [127:0] beat_pos      [LANES];
+  logic         beat_pos_new  [LANES];
   logic [6:0]   beat_new_addr [LANES];
   logic [2:0]   beat_hit      [LANES];
   logic [20:0]  beat_hit_addr [LANES];
@@ -175,6 +176,7 @@ module tsu
     .beat_new      (beat_new),
     .beat_corner   (beat_corner),
     .beat_pos      (beat_pos),
+    .beat_pos_new  (beat_pos_new),
     .beat_new_addr (beat_new_addr),
     .beat_hit      (beat_hit),
     .beat_hit_addr (beat_hit_addr),
@@ -244,6 +246,7 @@ module tsu
       .beat_new      (beat_new[lane]),
       .beat_corner   (beat_corner[lane]),
       .beat_pos      (beat_pos[lane]),
+      .beat_pos_new  (beat_pos_new[lane]),
       .beat_new_addr (beat_new_addr[lane]),
       .beat_hit      (beat_hit[lane]),
       .beat_hit_addr (beat_hit_addr[lane]),

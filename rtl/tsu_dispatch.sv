@@ -25,6 +25,7 @@ module tsu_dispatch #(
   output logic         beat_new      [LANES],
   output logic [1:0]   beat_corner   [LANES],
   output logic [127:0] beat_pos      [LANES],
+  output logic         beat_pos_new  [LANES],
   output logic [6:0]   beat_new_addr [LANES],
   output logic [2:0]   beat_hit      [LANES],
   output logic [20:0]  beat_hit_addr [LANES],
@@ -633,6 +634,10 @@ module tsu_dispatch #(
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic beat_clk;
+    logic pos_clk;
+    logic pos_load;
+    logic pos_kept_q;
+    logic pos_new_q;
     logic [1:0] view_q;
     logic first_q;
     logic last_q;
@@ -665,13 +670,50 @@ module tsu_dispatch #(
       .gclk    (beat_clk)
     );
 
+    // The position of the last beat stays while its corner is not captured again, so a beat of
+    // the same corner, another view of a shared vertex or a beat without a new vertex, keeps it.
+    logic pos_recaptured;
+
+    assign pos_recaptured = capture_q & (capture_corner_q == corner_q);
+
+    assign pos_load = load[l] & ~(pos_kept_q & (load_corner[l] == corner_q));
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        pos_kept_q <= 1'b0;
+      end
+      else if (load[l]) begin
+        pos_kept_q <= ~(capture_q & (capture_corner_q == load_corner[l]));
+      end
+      else if (pos_recaptured) begin
+        pos_kept_q <= 1'b0;
+      end
+    end
+
+    clock_gate u_pos_gate (
+      .clk     (beat_clk),
+      .en      (pos_load),
+      .test_en (test_en),
+      .gclk    (pos_clk)
+    );
+
+    always_ff @(posedge pos_clk) begin
+      pos_beat_q <= corner_pos;
+    end
+
+    always_ff @(posedge clk) begin
+      if (~rst_q & load[l] & ~pos_load) begin
+        beat_pos_kept: assert (corner_pos == pos_beat_q);
+      end
+    end
+
     always_ff @(posedge beat_clk) begin
       view_q <= load_view[l];
       first_q <= view_first_q[load_view[l]];
       last_q <= load_last[l];
       new_q <= load_new[l];
       corner_q <= load_corner[l];
-      pos_beat_q <= corner_pos;
+      pos_new_q <= pos_load;
       new_addr_q <= corner_addr;
       hit_q <= view_first_q[load_view[l]] ? cur_hit_q[load_view[l]] : 3'b000;
       hit_addr_q <= {cur_addr_q[load_view[l]][2], cur_addr_q[load_view[l]][1], cur_addr_q[load_view[l]][0]};
@@ -710,6 +752,7 @@ module tsu_dispatch #(
     assign beat_new[l] = new_q;
     assign beat_corner[l] = corner_q;
     assign beat_pos[l] = pos_beat_q;
+    assign beat_pos_new[l] = pos_new_q;
     assign beat_new_addr[l] = new_addr_q;
     assign beat_hit[l] = hit_q;
     assign beat_hit_addr[l] = hit_addr_q;

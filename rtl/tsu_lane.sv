@@ -16,6 +16,7 @@ module tsu_lane
   input  logic         beat_new,
   input  logic [1:0]   beat_corner,
   input  logic [127:0] beat_pos,
+  input  logic         beat_pos_new,
   input  logic [6:0]   beat_new_addr,
   input  logic [2:0]   beat_hit,
   input  logic [20:0]  beat_hit_addr,
@@ -61,7 +62,9 @@ module tsu_lane
   localparam int W_BAD_HOPS = (LAT_RECIP + 3) / 4 + 1;
   localparam int CARRY_HOPS = (LAUNCH_AT - SETUP_AT - 2) / 4 + 1;
   localparam int SEEN_HOPS = (DONE_AT - SETUP_DONE - 1) / 4 + 1;
-  localparam int OUT_HOPS = (DONE_AT - LAUNCH_AT - 1) / 4;
+  localparam int OUT_WRITE_AT = LAUNCH_AT + 4;
+  localparam int OUT_DEPTH = (DONE_AT - OUT_WRITE_AT + 3) / 4;
+  localparam int OUT_POINTER = $clog2(OUT_DEPTH);
 
   // reset and hold copies
   logic rst_q;
@@ -130,8 +133,24 @@ module tsu_lane
     .gclk    (beat_clk)
   );
 
-  always_ff @(posedge beat_clk) begin
+  // the dispatcher flags a beat whose position it has reloaded
+  logic beat_pos_load;
+  logic beat_pos_clk;
+
+  assign beat_pos_load = beat_valid & beat_pos_new;
+
+  clock_gate u_beat_pos_gate (
+    .clk     (beat_clk),
+    .en      (beat_pos_load),
+    .test_en (test_en),
+    .gclk    (beat_pos_clk)
+  );
+
+  always_ff @(posedge beat_pos_clk) begin
     beat_pos_q <= beat_pos;
+  end
+
+  always_ff @(posedge beat_clk) begin
     beat_view_q <= beat_view;
     beat_first_q <= beat_first;
     beat_last_q <= beat_last;
@@ -223,9 +242,24 @@ module tsu_lane
     end
   end
 
+  // the operand position is reloaded only after the beat position has been
+  logic position_load;
+  logic position_stale_q;
+
+  assign position_load = start & beat_new_q & position_stale_q;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst_q | beat_pos_load) begin
+      position_stale_q <= 1'b1;
+    end
+    else if (position_load) begin
+      position_stale_q <= 1'b0;
+    end
+  end
+
   clock_gate u_position_gate (
     .clk     (lane_clk),
-    .en      (start & beat_new_q),
+    .en      (position_load),
     .test_en (test_en),
     .gclk    (position_clk)
   );
@@ -658,26 +692,71 @@ module tsu_lane
     .plane       (plane)
   );
 
-  // exact edges, tiles and tags beside the planes
-  logic [200:0] out_rec [OUT_HOPS];
-  logic [OUT_HOPS-1:0] out_rec_load;
+  // Exact edges, tiles and tags beside the planes, written once into a ring and read in order. The
+  // write is the last cycle before the next launch can reload the launch registers, which keeps the
+  // triangle-views between write and read to OUT_DEPTH.
+  logic         out_write;
+  logic [200:0] out_fields;
+  logic [200:0] out_store [OUT_DEPTH];
+  logic [OUT_POINTER-1:0] out_write_q;
+  logic [OUT_POINTER-1:0] out_read_q;
+  logic         out_write_clk;
+  logic         out_read_clk;
 
-  for (genvar j = 0; j < OUT_HOPS; j++) begin : g_out_load
-    localparam int AT = LAUNCH_AT + 4 * (j + 1);
+  assign out_write = slot_valid[OUT_WRITE_AT / 4] & slot_last[OUT_WRITE_AT / 4] & tick[OUT_WRITE_AT % 4]
+                     & seen[(OUT_WRITE_AT - SETUP_DONE - 1) / 4];
 
-    assign out_rec_load[j] = slot_valid[AT / 4] & slot_last[AT / 4] & tick[AT % 4] & seen[(AT - SETUP_DONE - 1) / 4];
+  for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out_entry
+    logic         entry_clk;
+    logic [200:0] entry_q;
+
+    clock_gate u_gate (
+      .clk     (lane_clk),
+      .en      (out_write & (out_write_q == OUT_POINTER'(e))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {launch_x0_q, launch_y0_q, launch_dx1_q, launch_dy1_q, launch_dx2_q, launch_dy2_q, launch_tiles_q, launch_tag_q};
+    end
+
+    assign out_store[e] = entry_q;
   end
 
-  tsu_relay #(
-    .WIDTH (201),
-    .HOPS  (OUT_HOPS)
-  ) u_out_rec (
+  clock_gate u_out_write_gate (
     .clk     (lane_clk),
+    .en      (out_write | rst_q),
     .test_en (test_en),
-    .load    (out_rec_load),
-    .d       ({launch_x0_q, launch_y0_q, launch_dx1_q, launch_dy1_q, launch_dx2_q, launch_dy2_q, launch_tiles_q, launch_tag_q}),
-    .q       (out_rec)
+    .gclk    (out_write_clk)
   );
+
+  always_ff @(posedge out_write_clk) begin
+    if (rst_q | (out_write_q == OUT_POINTER'(OUT_DEPTH - 1))) begin
+      out_write_q <= '0;
+    end
+    else begin
+      out_write_q <= out_write_q + 1'b1;
+    end
+  end
+
+  clock_gate u_out_read_gate (
+    .clk     (lane_clk),
+    .en      (out_valid | rst_q),
+    .test_en (test_en),
+    .gclk    (out_read_clk)
+  );
+
+  always_ff @(posedge out_read_clk) begin
+    if (rst_q | (out_read_q == OUT_POINTER'(OUT_DEPTH - 1))) begin
+      out_read_q <= '0;
+    end
+    else begin
+      out_read_q <= out_read_q + 1'b1;
+    end
+  end
+
+  assign out_fields = out_store[out_read_q];
 
   // result
   logic [23:0] out_x0;
@@ -689,7 +768,7 @@ module tsu_lane
   logic [39:0] out_tiles;
   logic [10:0] out_layer;
 
-  assign {out_x0, out_y0, out_dx1, out_dy1, out_dx2, out_dy2, out_tiles, out_view, out_layer} = out_rec[OUT_HOPS-1];
+  assign {out_x0, out_y0, out_dx1, out_dy1, out_dx2, out_dy2, out_tiles, out_view, out_layer} = out_fields;
   assign out_valid = slot_valid[DONE_AT / 4] & slot_last[DONE_AT / 4] & tick[DONE_AT % 4] & seen[SEEN_HOPS-1];
 
   for (genvar k = 0; k < 10; k++) begin : g_plane_word
@@ -704,9 +783,15 @@ module tsu_lane
   assign out_entry[511:480] = {{7{out_dy2[24]}}, out_dy2};
   assign out_desc = {3'b000, out_layer, out_tiles, out_view, 8'h00};
 
-  // schedule checks
+  // schedule checks, and registers left unclocked would have loaded their own values
   always_ff @(posedge clk) begin
     if (~rst_q) begin
+      if (beat_valid & ~beat_pos_load) begin
+        beat_pos_kept: assert (beat_pos == beat_pos_q);
+      end
+      if (start & beat_new_q & ~position_load) begin
+        position_kept: assert (beat_pos_q == {position_q[3], position_q[2], position_q[1], position_q[0]});
+      end
       assert (~beat_valid | ((32'(beat_view) % LANES) == LANE));
       assert (~(beat_valid & hold_q));
       assert (~(beat_valid & pend & ~phase[3]));
@@ -716,6 +801,27 @@ module tsu_lane
       assert (~(slot_valid[SNAPPED_AT / 4] & tick[SNAPPED_AT % 4] & asm_new_q) | snapped_valid);
       assert (~(slot_valid[SETUP_DONE / 4] & slot_last[SETUP_DONE / 4] & tick[SETUP_DONE % 4]) | setup_valid);
       assert (~out_valid | planes_valid);
+    end
+  end
+
+  // The ring holds every triangle-view on the slot chain that has been written and not yet read, so
+  // the pointers lie that many entries apart and a write always finds the entry it takes read.
+  always_ff @(posedge clk) begin
+    if (~rst_q) begin : out_ring_check
+      int pending;
+      int at;
+
+      pending = 0;
+      for (int k = OUT_WRITE_AT / 4; k <= DONE_AT / 4; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          at = 4 * k + p;
+          if (phase[p] && at > OUT_WRITE_AT && at <= DONE_AT && slot_valid[k] && slot_last[k] && seen[(at - SETUP_DONE - 1) / 4]) begin
+            pending++;
+          end
+        end
+      end
+      out_ring_room: assert (~out_write | (pending < OUT_DEPTH));
+      out_ring_apart: assert ((int'(out_write_q) - int'(out_read_q) + OUT_DEPTH) % OUT_DEPTH == pending % OUT_DEPTH);
     end
   end
 

@@ -254,7 +254,8 @@ module tsu_plane_cache #(
     logic        release_hit;
     logic [63:0] alloc_mask;
     logic [63:0] release_mask;
-    logic        view_clk;
+    logic [63:0] bits_next;
+    logic [3:0]  quarter_load;
     logic [63:0] bits_q;
 
     assign alloc = out_valid[LANE] && out_view[LANE] == 2'(view);
@@ -262,20 +263,31 @@ module tsu_plane_cache #(
     assign alloc_mask = alloc ? 64'd1 << lowest_free[view] : '0;
     assign release_mask = release_hit ? 64'd1 << free_index_q[5:0] : '0;
 
-    clock_gate u_gate (
-      .clk     (clk),
-      .en      (rst_q | alloc | release_hit),
-      .test_en (test_en),
-      .gclk    (view_clk)
-    );
-
     // a release of the entry being allocated is a release of a free entry, so the allocation wins
-    always_ff @(posedge view_clk) begin
-      if (rst_q) begin
-        bits_q <= '1;
+    assign bits_next = rst_q ? '1 : (bits_q | release_mask) & ~alloc_mask;
+
+    // only the quarters holding the allocated or the released entry are clocked
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      logic quarter_clk;
+
+      assign quarter_load[quarter] = rst_q | (alloc & (lowest_free[view][5:4] == 2'(quarter)))
+                                     | (release_hit & (free_index_q[5:4] == 2'(quarter)));
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (quarter_load[quarter]),
+        .test_en (test_en),
+        .gclk    (quarter_clk)
+      );
+
+      always_ff @(posedge quarter_clk) begin
+        bits_q[16 * quarter +: 16] <= bits_next[16 * quarter +: 16];
       end
-      else begin
-        bits_q <= (bits_q | release_mask) & ~alloc_mask;
+
+      always_ff @(posedge clk) begin
+        if (~rst_q & (alloc | release_hit) & ~quarter_load[quarter]) begin
+          free_quarter_kept: assert (bits_next[16 * quarter +: 16] == bits_q[16 * quarter +: 16]);
+        end
       end
     end
 

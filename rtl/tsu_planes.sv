@@ -305,14 +305,16 @@ module tsu_planes
   assign bary_in     = step[T_MUL1] | step[T_MUL1 + 1] | step[T_MUL1 + 2] | step[T_MUL1 + 3];
   assign bary_negate = (valid_q[T_MUL1 + 1] && late_dy1_nonzero_q) || (valid_q[T_MUL1 + 2] && late_dx2_nonzero_q);
 
-  fp_mul u_bary (
+  fp_mul #(
+    .ZERO_SKIP (3'b111)
+  ) u_bary (
     .clk       (clk),
     .rst       (rst),
     .test_en   (test_en),
     .hold      (hold),
     .in_valid  (bary_in),
-    .a         ({edge_y[31] ^ bary_negate, edge_y[30:0]}),
-    .b         (ra_q),
+    .a         (ra_q),
+    .b         ({edge_y[31] ^ bary_negate, edge_y[30:0]}),
     .out_valid (bary_valid_unused),
     .y         (bary_y)
   );
@@ -436,7 +438,9 @@ module tsu_planes
 
   assign pair_in = step[T_MUL23] | step[T_MUL23 + 1] | step[T_MUL23 + 2] | step[T_MUL23 + 3];
 
-  fp_mul u_first (
+  fp_mul #(
+    .ZERO_SKIP (3'b001)
+  ) u_first (
     .clk       (clk),
     .rst       (rst),
     .test_en   (test_en),
@@ -448,7 +452,9 @@ module tsu_planes
     .y         (first_y)
   );
 
-  fp_mul u_second (
+  fp_mul #(
+    .ZERO_SKIP (3'b001)
+  ) u_second (
     .clk       (clk),
     .rst       (rst),
     .test_en   (test_en),

@@ -90,15 +90,20 @@ module tsu_project
   // nx, ny, nz on multiplier a
   // Clip x, y and z are sampled in the in_valid cycle and the two after it,
   // because the lane brings each one on its own phase.
+  logic        a_load;
+  logic        a_rw_load;
   logic        a_clk;
+  logic        a_rw_clk;
   logic [31:0] a_clip_q;
   logic [31:0] a_rw_q;
   logic        a_valid;
   logic [31:0] a_product;
 
+  assign a_load = (in_valid | stage[1] | stage[2]) & go;
+
   clock_gate u_a_gate (
     .clk     (clk),
-    .en      ((in_valid | stage[1] | stage[2]) & go),
+    .en      (a_load),
     .test_en (test_en),
     .gclk    (a_clk)
   );
@@ -113,7 +118,26 @@ module tsu_project
     else begin
       a_clip_q <= clip_z;
     end
+  end
+
+  // 1/w is held for the three products, so it is loaded with clip x only
+  assign a_rw_load = a_load & in_valid;
+
+  clock_gate u_a_rw_gate (
+    .clk     (a_clk),
+    .en      (a_rw_load),
+    .test_en (test_en),
+    .gclk    (a_rw_clk)
+  );
+
+  always_ff @(posedge a_rw_clk) begin
     a_rw_q <= rw;
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst_q & a_load & ~a_rw_load) begin
+      a_rw_kept: assert (rw == a_rw_q);
+    end
   end
 
   fp_mul u_mul_a (
@@ -171,7 +195,9 @@ module tsu_project
     end
   end
 
-  fp_mul u_mul_b (
+  fp_mul #(
+    .ZERO_SKIP (3'b111)
+  ) u_mul_b (
     .clk       (clk),
     .rst       (rst),
     .test_en   (test_en),

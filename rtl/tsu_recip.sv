@@ -130,7 +130,10 @@ module tsu_recip
   logic        mul4_sign_unused;
   logic [30:0] mul4_y;
 
-  fp_mul u_mul1 (
+  // the seed operand ends in sixteen zero bits, so the two low slices of b stay zero
+  fp_mul #(
+    .ZERO_SKIP (3'b011)
+  ) u_mul1 (
     .clk       (clk),
     .rst       (rst),
     .test_en   (test_en),
@@ -203,7 +206,10 @@ module tsu_recip
     .y         (add2_y)
   );
 
-  fp_mul u_mul4 (
+  // 2 - d * y1 is close to one, with zeros below its leading fraction bits
+  fp_mul #(
+    .ZERO_SKIP (3'b110)
+  ) u_mul4 (
     .clk       (clk),
     .rst       (rst),
     .test_en   (test_en),

@@ -14,15 +14,21 @@ module tsu_xform (
   logic [3:0]  product_valid;
   logic [31:0] product [4];
 
+  // Matrix columns 0 and 1 hold mostly zeros and unit scales, and w is mostly one, so those go
+  // on b, whose low three slices of the significand are then zero.
   for (genvar c = 0; c < 4; c++) begin : g_product
-    fp_mul u_mul (
+    localparam bit SHORT_ROW = c < 2;
+
+    fp_mul #(
+      .ZERO_SKIP (c == 2 ? 3'b000 : 3'b111)
+    ) u_mul (
       .clk       (clk),
       .rst       (rst),
       .test_en   (test_en),
       .hold      (hold),
       .in_valid  (in_valid),
-      .a         (row[c]),
-      .b         (position[c]),
+      .a         (SHORT_ROW ? position[c] : row[c]),
+      .b         (SHORT_ROW ? row[c] : position[c]),
       .out_valid (product_valid[c]),
       .y         (product[c])
     );

@@ -372,6 +372,20 @@ rehearsal:
 	$(MAKE) --no-print-directory final check-spares GRADE=$(GRADE) CHANGE=rehearsal
 	signoff run eco/rehearsal_$(GRADE).toml --only $(REHEARSAL_CHECKS) -j 6 --out build/signoff/rehearsal_$(GRADE)
 
+# A finer clock enable that drops a load which changes the register must fail the assertion beside
+# it in the bench.
+ENABLE_FAULT = tests/faults/zero_slice_dropped.patch
+ENABLE_FAULT_SAYS = zero_slice_kept
+ENABLE_FAULT_OUT = build/tb/enable_fault
+
+.PHONY: check-enable-fault
+check-enable-fault:
+	@if TB_OUT=$(ENABLE_FAULT_OUT) tb/run.sh --patch $(ENABLE_FAULT) workload; then \
+	  echo "check-enable-fault: the bench passed with $(ENABLE_FAULT)"; exit 1; fi
+	@grep -q 'Assertion failed.*$(ENABLE_FAULT_SAYS)' $(ENABLE_FAULT_OUT)/fault/workload.log \
+	  || { echo "check-enable-fault: $(ENABLE_FAULT_SAYS) did not fail"; tail -5 $(ENABLE_FAULT_OUT)/fault/workload.log; exit 1; }
+	@echo "check-enable-fault: $(ENABLE_FAULT) fails $$(grep -m1 -o 'Assertion failed in [^:]*' $(ENABLE_FAULT_OUT)/fault/workload.log)"
+
 # continuous integration: constraints and stamps, sources, bench and mutants once, then both grades
 # through the final layout and views with the early sign-off of their placed designs, their floorplan,
 # spare-cell and routed checks and layout sums. The proofs of the 1.11 GHz grade run beside the
@@ -386,6 +400,7 @@ ci:
 	signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci
 	signoff run signoff/tsu_1250.toml --only lock,design --out build/signoff/ci_tsu_1250
 	$(MAKE) check-selftest
+	$(MAKE) check-enable-fault
 	tb/run.sh --lanes 1
 	tb/run.sh --lanes 3
 	$(MAKE) place check GRADE=tsu

@@ -30,3 +30,10 @@ build = "sh tests/faults/mono_power_high.sh $checks/power"
 command = "python3 checks/power.py judge $checks/power"
 says = "mono is 100.00% of stereo full load"
 release = true
+
+# a finer clock enable that drops a changing load fails the assertion beside it
+[[fault]]
+name = "zero_slice_dropped"
+patch = "tests/faults/zero_slice_dropped.patch"
+command = "sh tests/faults/bench_assertions.sh workload"
+says = "zero_slice_kept"

@@ -1,11 +1,17 @@
 #!/usr/bin/env bash
-# usage: tb/run.sh [--lanes N] [test ...]   from the project root
-# with no test names, all twelve runs at the design's lane count, or the short set with --lanes
+# usage: tb/run.sh [--lanes N] [--patch FILE] [test ...]   from the project root
+# with no test names, all twelve runs at the design's lane count, or the short set with --lanes;
+# --patch runs on a copy of the RTL with the patch applied, for planted faults
 set -euo pipefail
 
 lanes=""
 if [ "${1:-}" = "--lanes" ]; then
   lanes=${2:?--lanes needs a count}
+  shift 2
+fi
+fault=""
+if [ "${1:-}" = "--patch" ]; then
+  fault=${2:?--patch needs a file}
   shift 2
 fi
 
@@ -39,6 +45,16 @@ if [ -n "$lanes" ]; then
     exit 1
   fi
   python3 -m model.gen_cases --lanes "$lanes" --out "$cases" > "$out/cases.log"
+fi
+
+if [ -n "$fault" ]; then
+  out=$out/fault
+  rm -rf "$out/rtl"
+  mkdir -p "$out/rtl"
+  cp "$rtl"/*.sv "$out/rtl/"
+  patch -d "$out" -p1 --batch --fuzz=0 --no-backup-if-mismatch < "$fault" > "$out/patch.log" \
+    || { cat "$out/patch.log"; exit 1; }
+  rtl=$out/rtl
 fi
 
 if [ ${#tests[@]} -eq 0 ]; then

@@ -162,6 +162,73 @@ $(CHECKS_POWER)/gate_loads.csv: $(CHECKS_POWER)/workload.window $(CHECKS_POWER)/
 .PHONY: power-kinds
 power-kinds: $(CHECKS_POWER)/kinds.csv $(CHECKS_POWER)/gate_loads.csv
 
+# The same runs on the placed layout, before the clock tree, so that RTL changes can be compared
+# without the tree's spread from one layout to the next. The clock is ideal and the wires are
+# estimated from placement, so the DEF is read rather than the database.
+CHECK_PLACED ?= $(BUILD)/detail_place.def
+CHECKS_PLACED = $(CHECKS)/power_placed
+CHECKS_PLACED_NETLIST = $(CHECKS)/placed/tsu.v
+CHECKS_PLACED_SOURCES = $(CHECKS_PLACED_NETLIST) $(MACRO_MODELS) $(CHECK_BENCH)
+
+$(eval $(call check_input,placed,$(CHECK_PLACED)))
+
+$(CHECKS_PLACED_NETLIST): $(CHECKS)/inputs/placed.sha checks/layout_netlist.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DEF=$(CHECK_PLACED) LAYOUT_NETLIST=$@.new openroad -no_init -exit checks/layout_netlist.tcl > $(@D)/tsu.log 2>&1 \
+	  || { tail -20 $(@D)/tsu.log; exit 1; }
+	mv $@.new $@
+
+$(CHECKS_PLACED)/%.log: $(CHECKS_PLACED_NETLIST) $(CELL_FLAVOURS) $(CHECK_BENCH)
+	@mkdir -p $(@D)
+	$(call sim_bench,$(CHECKS_PLACED_SOURCES),tsu_tb,+test=$* $(CHECK_BENCH_ARGS) +period_ns=$(CHECK_PERIOD_NS),$@.new) \
+	  || { grep -v warning $@.new | tail -20; exit 1; }
+	mv $@.new $@
+
+$(CHECKS_PLACED)/%.window: $(CHECKS_PLACED)/%.log checks/power.py
+	python3 checks/power.py window $< $* --period-ns $(CHECK_PERIOD_NS) --skip $(CHECK_POWER_SKIP) --cycles $(CHECK_POWER_CYCLES) > $@.new
+	mv $@.new $@
+
+$(CHECKS_PLACED)/%.saif: $(CHECKS_PLACED)/%.window
+	$(call sim_activity,$(CHECKS_PLACED_SOURCES),tsu_tb,+test=$* $(CHECK_BENCH_ARGS) +period_ns=$(CHECK_PERIOD_NS),$(CHECKS_PLACED)/$*.activity.log,$@.new,tsu_tb.dut,$<) \
+	  || { grep -v warning $(CHECKS_PLACED)/$*.activity.log | tail -20; exit 1; }
+	mv $@.new $@
+
+$(CHECKS_PLACED)/%.pins.saif: $(CHECKS_PLACED)/%.saif checks/saif_pins.py
+	python3 checks/saif_pins.py $(CHECKS_PLACED_NETLIST) $< $@.new
+	mv $@.new $@
+
+$(CHECKS_PLACED)/%.clock_pins.saif: $(CHECKS_PLACED)/%.saif checks/saif_pins.py
+	python3 checks/saif_pins.py --still-pins D,SI,SE,QN $(CHECKS_PLACED_NETLIST) $< $@.new
+	mv $@.new $@
+
+# $(1) pin activity, $(2) report, $(3) instance table
+define placed_power_run
+	POWER_PLATFORM=$(PLATFORM_DIR) POWER_DESIGN=$(CHECK_PLACED) POWER_SDC=$(CHECK_SDC) \
+	  POWER_SAIF=$(1) POWER_REPORT=$(2).new POWER_INSTANCES=$(3).new openroad -no_init -exit checks/power.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+	mv $(3).new $(3)
+	mv $(2).new $(2)
+endef
+
+$(CHECKS_PLACED)/%.power: $(CHECKS_PLACED)/%.pins.saif checks/power.tcl $(CHECKS)/inputs/placed.sha $(CHECKS)/inputs/sdc.sha
+	$(call placed_power_run,$<,$@,$(CHECKS_PLACED)/$*.instances)
+
+$(CHECKS_PLACED)/%.clock_pins.power: $(CHECKS_PLACED)/%.clock_pins.saif checks/power.tcl $(CHECKS)/inputs/placed.sha $(CHECKS)/inputs/sdc.sha
+	$(call placed_power_run,$<,$@,$(CHECKS_PLACED)/$*.clock_pins.instances)
+
+.SECONDARY: $(foreach run,$(CHECKS_POWER_RUNS),$(addprefix $(CHECKS_PLACED)/$(run),.log .window .saif .pins.saif .clock_pins.saif))
+
+$(CHECKS_PLACED)/kinds.csv: $(foreach run,$(CHECKS_POWER_RUNS),$(CHECKS_PLACED)/$(run).power $(CHECKS_PLACED)/$(run).clock_pins.power) \
+  checks/power_kinds.py checks/power.py
+	python3 checks/power_kinds.py kinds $(CHECKS_PLACED) $(CHECKS_PLACED_NETLIST) > $(CHECKS_PLACED)/kinds.log 2>&1 \
+	  || { cat $(CHECKS_PLACED)/kinds.log; exit 1; }
+
+.PHONY: power-placed
+power-placed: $(CHECKS_PLACED)/kinds.csv
+	@echo "layout $(CHECK_PLACED), ideal clock, wires estimated from placement"
+	python3 checks/power.py figures $(CHECKS_PLACED)
+	@awk '/^Standard cells by kind/ {shown = 1} shown {print} shown && /^=/ && ++rules == 3 {exit}' $(CHECKS_PLACED)/kinds.rst
+
 # scan shift through every chain
 check-scan: $(CHECKS)/scan/tsu.v $(CHECKS)/inputs/chains.sha $(CELL_FLAVOURS)
 	python3 checks/scan_shift.py --count $(CHECK_CHAIN_COUNT) $(CHECKS)/scan/tsu.v $(CHECK_CHAINS) $(CHECKS)/scan/chains.table
@@ -177,6 +244,10 @@ CHECKS_SELFTEST = $(CHECKS)/selftest
 # power of a four-cell layout, $(1) its extracted wires, $(2) report
 power_small = POWER_PLATFORM=$(PLATFORM_DIR) POWER_DESIGN=tests/checks/power_spef/layout.def POWER_SDC=tests/checks/power_spef/clock.sdc \
   POWER_SAIF=tests/checks/power_spef/activity.saif POWER_SPEF=tests/checks/power_spef/$(1) POWER_REPORT=$(2) openroad -no_init -exit checks/power.tcl
+
+# power of the same layout placed, with wires estimated, $(1) layout, $(2) report
+power_estimated = POWER_PLATFORM=$(PLATFORM_DIR) POWER_DESIGN=$(1) POWER_SDC=tests/checks/power_spef/clock.sdc \
+  POWER_SAIF=tests/checks/power_spef/activity.saif POWER_REPORT=$(2) openroad -no_init -exit checks/power.tcl
 
 # $(1) what, $(2) command that must fail, $(3) text that its output must hold
 define expect_failure
@@ -220,6 +291,12 @@ check-selftest: $(CELL_FLAVOURS)
 	$(call power_small,layout.spef,$(CHECKS_SELFTEST)/power_small.power) > $(CHECKS_SELFTEST)/power_small.log 2>&1 \
 	  || { tail -5 $(CHECKS_SELFTEST)/power_small.log; exit 1; }
 	$(call expect_failure,power with the wires of another layout,$(call power_small,other.spef,$(CHECKS_SELFTEST)/power_other.power),have no parasitics)
+	$(call power_estimated,tests/checks/power_placed/layout.def,$(CHECKS_SELFTEST)/power_placed.power) > $(CHECKS_SELFTEST)/power_placed.log 2>&1 \
+	  || { tail -5 $(CHECKS_SELFTEST)/power_placed.log; exit 1; }
+	@grep -q "^wires estimated from placement" $(CHECKS_SELFTEST)/power_placed.power
+	$(call expect_failure,power estimated on a layout that is not placed,$(call power_estimated,tests/checks/power_spef/layout.def,$(CHECKS_SELFTEST)/power_unplaced.power),are not placed)
+	$(call expect_failure,placed power with a run missing,python3 checks/power.py figures tests/checks/power_kinds,missing input)
+	$(call expect_failure,placed power of a layout that the bench cannot run,$(MAKE) --no-print-directory power-placed BUILD=$(CHECKS_SELFTEST)/placed CHECK_PLACED=tests/checks/power_placed/layout.def CELL_FLAVOURS=$(CELL_FLAVOURS),power_placed/workload.log] Error)
 	sed 's/\.d *( *rst_n *)/.d (1'"'"'b1)/' rtl/tsu.sv > $(CHECKS_SELFTEST)/noreset/tsu.sv
 	@! cmp -s rtl/tsu.sv $(CHECKS_SELFTEST)/noreset/tsu.sv || { echo "selftest: no reset input found to remove in rtl/tsu.sv"; exit 1; }
 	$(call expect_failure,four-state with the reset input removed,$(call sim_fourstate,$(SIM_NO_ASSERT) $(filter-out rtl/tsu.sv,$(CHECK_RTL)) $(CHECKS_SELFTEST)/noreset/tsu.sv $(MACRO_MODELS) tests/fourstate/tsu_fourstate_tb.sv,tsu_fourstate_tb,$(CHECKS_SELFTEST)/noreset/run.log),FOURSTATE FAIL,$(CHECKS_SELFTEST)/noreset/run.log)

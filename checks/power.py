@@ -58,11 +58,12 @@ def report(path):
     return values
 
 
-def judge(args):
+def measured(folder):
+    """standard-cell power of every run, each with most of its cell pins annotated"""
     figures = {}
     for run in RUNS:
-        values = report(os.path.join(args.folder, f"{run}.power"))
-        log = read(os.path.join(args.folder, f"{run}.power.log"))
+        values = report(os.path.join(folder, f"{run}.power"))
+        log = read(os.path.join(folder, f"{run}.power.log"))
         found = re.findall(r"Annotated (\d+) pin activities", log)
         annotated = int(found[-1]) if found else 0
         pins = int(values["cell_pins"])
@@ -72,7 +73,18 @@ def judge(args):
         print(f"{run:9s} {figures[run] * 1000:9.3f} mW  ({annotated} of {pins} pins annotated, wires {values.get('wires', '?')})")
     if figures["workload"] <= 0:
         raise ValueError("stereo full load shows no power")
+    return figures
 
+
+def figures(args):
+    values = measured(args.folder)
+    for run in RUNS[1:]:
+        print(f"power_{run}_pct {100 * values[run] / values['workload']:.2f}")
+    return 0
+
+
+def judge(args):
+    figures = measured(args.folder)
     idle = 100 * figures["idle"] / figures["workload"]
     mono = 100 * figures["mono"] / figures["workload"]
     print(f"power_idle_pct {idle:.2f}")
@@ -528,6 +540,9 @@ def main():
     ratios.add_argument("--idle-max", type=float, default=15.0)
     ratios.add_argument("--mono-max", type=float, default=60.0)
 
+    shown = commands.add_parser("figures", help="power of the three runs, with no limits")
+    shown.add_argument("folder")
+
     split = commands.add_parser("breakdown", help="power of the three runs by class and unit")
     split.add_argument("folder")
     split.add_argument("netlist", help="netlist of the layout that the power runs read")
@@ -539,7 +554,7 @@ def main():
     split.add_argument("--cells", help="also write the unit and class of every cell to CELLS.RUN.tsv")
 
     args = parser.parse_args()
-    commands_run = {"window": window, "judge": judge, "breakdown": breakdown}
+    commands_run = {"window": window, "judge": judge, "figures": figures, "breakdown": breakdown}
     try:
         return commands_run[args.command](args)
     except (ValueError, netlist.NetlistError) as error:

@@ -76,6 +76,18 @@ if {$spef ne "none"} {
     exit 1
   }
 } elseif {[string match *.def* $design]} {
+  # a layout from before placement would leave every wire at zero length
+  set unplaced 0
+  set layout_instances [[ord::get_db_block] getInsts]
+  foreach instance $layout_instances {
+    if {![$instance isPlaced]} {
+      incr unplaced
+    }
+  }
+  if {$unplaced > 0} {
+    puts "power: $unplaced of [llength $layout_instances] instances in $design are not placed, so no wires can be estimated"
+    exit 1
+  }
   source [need $platform/setRC.tcl]
   estimate_parasitics -placement
   set wires "estimated from placement"

@@ -18,6 +18,88 @@ estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      return [$pin getNet]
+    }
+  }
+  return "NULL"
+}
+
+# late arrival of a clock pin at the fast corner
+proc fast_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene fast -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "macro clock: no arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# mean of a sample of the register clock pins
+set arrivals {}
+set index 0
+foreach pin [all_registers -clock_pins] {
+  if {[incr index] % 25} continue
+  if {[get_property [$pin instance] is_macro]} continue
+  lappend arrivals [fast_arrival $pin]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# Each macro's clock gate hangs from a leaf of the tree, so its clock pin arrives about 30 ps after the
+# registers that write it, and with the macro's 50 ps hold time its write pins miss hold at the fast
+# corner. The gate takes its clock from the level above, and from the next one while the macro's pin
+# still arrives after the registers' mean. The write paths keep over 100 ps of setup slack at the slow
+# corner, and the read paths over 500 ps.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] ne "CLOCK" || [$pin getNet] eq "NULL"} continue
+    set name "[string map {\\ {}} [$inst getName]]/[[$pin getMTerm] getName]"
+    set net [$pin getNet]
+    set gate ""
+    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      set cell [$driver getInst]
+      if {[string match ICG* [[$cell getMaster] getName]]} {
+        set gate $cell
+        break
+      }
+      set net [input_net $cell]
+    }
+    if {$gate eq ""} continue
+
+    set before [fast_arrival [get_pins $name]]
+    set arrival $before
+    for {set level 0} {$level < 2 && ($level == 0 || $arrival > $mean)} {incr level} {
+      set clock_pin [$gate findITerm CLK]
+      set leaf [driver_of [$clock_pin getNet]]
+      if {$leaf eq "" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} break
+      set upper [input_net [$leaf getInst]]
+      if {$upper eq "NULL"} break
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      estimate_parasitics -placement
+      set arrival [fast_arrival [get_pins $name]]
+      incr moved
+    }
+    puts [format "macro clock: %s %.1f ps to %.1f ps at the fast corner, registers' mean %.1f ps" $name $before $arrival $mean]
+  }
+}
+puts "macro clock: $moved moves of macro clock gates"
+estimate_parasitics -placement
+
 # scan chains by clock leaf, ahead of any repair
 source flow/scan_order.tcl
 estimate_parasitics -placement
@@ -26,12 +108,14 @@ report_worst_slack -min
 
 # Setup, then hold at both corners. The scan enable is free during hold repair, so that the shift
 # paths into the scan inputs are padded as well. Its own paths are cut, because the enable is static
-# in this mode and has the whole shift period in the other.
+# in this mode and has the whole shift period in the other. Hold repair pads only the ends that miss
+# the margin, as on the routes. Padding the ends that met it narrowly added 600 to 950 buffers here,
+# most of them at macro write pins that were left 30 ps or more beyond the margin.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set scan_enable [get_ports $::env(SCAN_ENABLE)]
 unset_case_analysis $scan_enable
 set_false_path -from $scan_enable
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_FLAGS)
 unset_path_exceptions -from $scan_enable
 set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -32,5 +32,10 @@ read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Clock gates stay at x3 and below. Sized up to drive their registers directly, the gates made their
+# branches so fast that the tree builder put chains of buffers ahead of them, behind the always
+# enabled lane gates. A small gate's own delay does that padding, and it switches only while enabled.
+set_dont_use $::env(CLOCK_GATE_DONT_USE)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

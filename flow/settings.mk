@@ -24,6 +24,9 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_1
 # DFFHQx4 has no scan twin, so registers map to DFFHQN cells that the scan swap can replace
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASRHQN*
 
+# clock gates of x3 and below in the layout
+export CLOCK_GATE_DONT_USE = ICGx4_* ICGx5_* ICGx2p67DC_* ICGx4DC_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
+
 # timing corners: slow for setup and hold, fast for hold; the SRAM views are typical and serve both
 export SLOW_LIB_FILES = $(LIB_FILES)
 FAST_LIB_GROUPS = $(subst _SS_,_FF_,$(LIB_GROUPS))

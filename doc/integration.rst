@@ -257,31 +257,38 @@ The abstract still equals that of release 1.0 byte for byte (sha256 0106376f...)
 
 A metal-only fix keeps every cell in its place, fill included. It may change M1 to M7 and the vias between them. V7, M8, V8 and M9, which carry only the supply straps, stay as they are, together with the pins, the pin order and the outline.
 
-A fix is a script in ``eco/`` that connects spare cells on a copy of the grade's routed base. ``make metal-eco GRADE=tsu CHANGE=NAME`` runs the fix ``eco/NAME.tcl`` on grade ``tsu``, routes again only the nets whose pins changed, and writes the DEF, netlist, SPEF and GDS into ``build/eco/GRADE/final``. The fix is signed off with its grade's configuration, ``eco/tsu.toml`` or ``eco/tsu_1250.toml``, which holds the grade's locked limits and a ``[frozen]`` table. That table starts from the base's final DEF and keeps the base layers, pins, pin order and outline. The rehearsal of a fix on both grades is run r22.
+A fix is a script in ``eco/`` that connects spare cells on a copy of the grade's routed base. ``make metal-eco GRADE=tsu CHANGE=NAME`` runs the fix ``eco/NAME.tcl`` on grade ``tsu``, routes again only the nets whose pins changed, and writes the DEF, netlist, SPEF and GDS into ``build/eco/GRADE/final``. The fix is signed off with its own configuration, ``eco/NAME_tsu.toml`` or ``eco/NAME_tsu_1250.toml``, which holds the grade's locked limits and a ``[frozen]`` table. That table starts from the base's final DEF and keeps the base layers, pins, pin order and outline. ``make rehearsal GRADE=...`` rehearses a fix with one spare buffer (run r22 on release 1.2).
 
 Release 1.3, view drop
 ----------------------
 
-Release 1.3 adds the field ``view_drop`` in bits 11:8 of the setup control register (0x60), which the interface document gives under Packets. Bit v set drops view v from every primitive sent after the write. The field resets to zero, and with zero the block behaves as release 1.2, so a chip that leaves the bits at zero sees the same behaviour from either release.
+Release 1.3 added the field ``view_drop`` in bits 11:8 of the setup control register (0x60), which the interface document gives under Packets. It was a metal-only change of release 1.2 on both grades, made from spare cells, so its abstract, pins and outline were those of release 1.2 and only M1 to M7 and the vias V1 to V6 differed. The change was kept as a patch beside the unchanged sources of release 1.2.
 
-Release 1.3 is a metal-only change of release 1.2 on both grades, made from spare cells, so the chip's floorplan and routing need no change.
+Release 1.3 is commit ee91a38 and is built from that commit. ``make release GRADE=tsu CHANGE=view_drop`` (or ``GRADE=tsu_1250``) builds release 1.2's layout of the grade first, then the change, and signs off under the commit's ``eco/GRADE.toml``, with the views in ``build/eco/GRADE/views``. Runs r25 to r27 record its closure and its releases. The change's scripts, configurations and checks are found only in that commit.
 
-.. list-table:: Release 1.3 against release 1.2
+Releases 1.0 to 1.3 can each be built from their own commits, with their own bench and limits. The sign-off's lock now holds the bench with the drop test and the limits with a recorded goal ``cell_power_mw``, so a sign-off of a 1.x commit reports the locked bench as changed.
+
+Release 2.0
+-----------
+
+Release 2.0 is the power revision, a new layout of both grades on all layers. It keeps the function of release 1.3, the view drop included, and the ports, pins, pin order, outline and abstract, so the chip's floorplan and routing need no change. Placement, the clock tree and routing are new, so every view other than the abstract must be taken again for the grade that the chip places.
+
+.. list-table:: Release 2.0 against release 1.3
    :header-rows: 1
 
    * - item
-     - release 1.3
+     - release 2.0
    * - ports, pins, pin order and outline
      - unchanged
    * - abstract
      - unchanged, equal to the abstract of release 1.0 byte for byte (sha256 0106376f...)
-   * - cells and their places, fill included
-     - unchanged, 26 spare cells connected in grade ``tsu`` and 25 in grade ``tsu_1250``
    * - masks
-     - M1 to M7 and the vias V1 to V6 differ, and V7, M8, V8 and M9 are unchanged
+     - every layer differs, from the new placement, clock tree and routing
    * - chain file
-     - unchanged, with four spare flip-flops now holding the drop bits in mode ``func``
+     - differs, with a new scan order
    * - GDS, netlist, parasitics, timing models and constraints
-     - built from the changed layout, under the file names of the views table above
+     - new views of the new layout, under the file names of the views table above
+   * - function
+     - unchanged, the view drop included
 
-The chip takes the views of the release and grade that it places, and the port timing is that of the grade. ``make release GRADE=tsu`` or ``make release GRADE=tsu_1250`` builds and signs off release 1.2 of the grade, with its views in ``build/GRADE/views``. ``make release GRADE=tsu CHANGE=view_drop`` or ``make release GRADE=tsu_1250 CHANGE=view_drop`` builds that base first, then the change, and signs off release 1.3 of the grade under ``eco/GRADE.toml``, with its views in ``build/eco/GRADE/views``.
+Test patterns take the chain file of release 2.0 of the grade that the chip places. The power and timing figures of release 2.0 are given in the power report and the README.

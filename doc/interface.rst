@@ -257,7 +257,7 @@ Cull mode 0 culls nothing by orientation, 1 culls triangles of negative area, 2 
 
 A dropped view is treated as a view outside the primitive's view mask. It takes no plane entry, sends no descriptor and leaves the TVC entries of the view as they are. A primitive whose views are all dropped produces nothing and keeps its place in the order, as a primitive with an empty view mask does. A ``view_drop`` of zero drops no view.
 
-Releases up to 1.2 ignore bits 11:8 of the setup control register. Release 1.3 applies them. Because zero drops nothing, a sender that leaves the bits at zero sees the same behavior from both.
+Releases up to 1.2 ignore bits 11:8 of the setup control register, and releases from 1.3 on apply them. Because zero drops nothing, a sender that leaves the bits at zero sees the same behavior from any release.
 
 Configuration packets are applied in order with primitives. A packet is applied once every triangle-view issued before it has left the lanes, and primitives behind it wait until it is applied. Consecutive configuration packets are applied one a cycle. Like the rest of the setup control register, the drop field takes effect in configuration order. A primitive is dispatched under the ``view_drop`` of the last write ahead of it in the packet stream, and never under a write behind it. A write to a matrix or viewport register of view v invalidates every TVC entry of view v, so later primitives fetch their positions again.
 

@@ -630,7 +630,7 @@ Metal-only fixes
 
 A metal-only fix keeps the same cells in the same places, fill included, which the sign-off checks as ``base_layers`` in a ``[frozen]`` table. The fix may change M1 to M7 and the vias between them, because signal routing on M2 to M7 reaches the cells' M1 pins through V1. V7, M8, V8 and M9 carry only the supply straps and stay as they are.
 
-A fix is a script in ``eco/`` that connects spare cells, and it is applied to a copy of the released base. ``make metal-eco GRADE=... CHANGE=NAME`` runs the fix ``eco/NAME.tcl``, for a change named in the Makefile's ``CHANGES``. It copies the grade's routed database (``build/GRADE/final.odb``) to ``build/eco/GRADE/base.odb``. The ECO stage runs the fix script on it, stops if any cell is added, removed, moved, resized or turned, routes again only the nets whose pins changed, and writes the DEF, netlist, SPEF and GDS. The fix is signed off with its own configuration, named after its grade (``eco/tsu.toml`` or ``eco/tsu_1250.toml``). It includes the grade's locked limits, so the fix is held to the same limits as the base, and its ``[frozen]`` table starts from the base's final DEF and keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``. The rehearsal of such a fix, one spare buffer taken on each grade, is run r22.
+A fix is a script in ``eco/`` that connects spare cells, and it is applied to a copy of the released base. ``make metal-eco GRADE=... CHANGE=NAME`` runs the fix ``eco/NAME.tcl``, for a change named in the Makefile's ``CHANGES``. It copies the grade's routed database (``build/GRADE/final.odb``) to ``build/eco/GRADE/base.odb``. The ECO stage runs the fix script on it, stops if any cell is added, removed, moved, resized or turned, routes again only the nets whose pins changed, and writes the DEF, netlist, SPEF and GDS. The fix is signed off with its own configuration, named after the change and its grade (``eco/NAME_tsu.toml`` or ``eco/NAME_tsu_1250.toml``). It includes the grade's locked limits, so the fix is held to the same limits as the base, and its ``[frozen]`` table starts from the base's final DEF and keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``. The rehearsal of such a fix takes one spare buffer on each grade (``make rehearsal GRADE=...``, configurations ``eco/rehearsal_tsu.toml`` and ``eco/rehearsal_tsu_1250.toml``) and is judged by the sign-off's frozen, timing, routing, logic, DRC and LVS checks and by the spare check. Run r22 rehearsed it on release 1.2.
 
 Checks
 ~~~~~~
@@ -698,184 +698,14 @@ Against release 1.1 (run r15 for grade ``tsu`` and run r17 for grade ``tsu_1250`
      - 4,451
      - 3,770
 
-Late change: view drop
-----------------------
+View drop
+---------
 
-Release 1.3 adds the view drop to the setup control register, bits 11:8 of address 0x60 (interface document, section Packets). Bit v set drops view v from every primitive dispatched after the write, and a dropped view is handled as a view outside the primitive's view mask. The field resets to zero, and zero gives the behaviour of release 1.2. In the RTL the four bits are a register ``view_drop`` beside the cull mode in the configuration unit, loaded behind the control gate from a setup control write and cleared by the unit's reset, and the dispatcher takes ``mask & ~view_drop`` as a primitive's views. The change is made in metal alone on the final layouts of release 1.2 of both grades. The committed RTL, model, bench, cases, flow and limits stay as released, and the change is kept in ``eco/`` as a patch of the sources and a layout script.
+From release 2.0 the view drop is part of the block. Bits 11:8 of the setup control register (address 0x60, interface document, section Packets) hold one drop bit for each view. Bit v set drops view v from every primitive dispatched after the write, and a dropped view is handled as a view outside the primitive's view mask. The field resets to zero, which drops no view. Its function, ordering rules and reset value are those of release 1.3.
 
-Where the drop acts
-~~~~~~~~~~~~~~~~~~~
+In the RTL the four bits are registers ``view_drop`` in ``tsu_config`` beside the cull mode. They are loaded behind the control gate from a setup control write and cleared by reset, and the dispatcher takes ``mask & ~view_drop`` as a primitive's views. The bench and the cases, the generated case ``drop`` among them, are those that release 1.3 signed off, byte for byte.
 
-In release 1.2's final layouts each fetched view bit (``u_dispatch.fetch_views_q[0]`` to ``[3]``) is driven by an AND5 (``u_dispatch._11650_`` to ``_11653_`` in both grades) whose input E is the view's mask bit. The layout gates that input with a spare OA22, which gives mask and not ``view_drop``. The places were chosen from the slack of release 1.2's final layouts in the router's timer at SS.
-
-.. list-table:: Setup slack before the change
-   :header-rows: 1
-
-   * - pin
-     - ``tsu``
-     - ``tsu_1250``
-   * - D of ``u_dispatch.fetch_views_q[0..3]``
-     - 67.2 to 68.8 ps
-     - 85.7 to 87.7 ps
-   * - ENA of the control gate ``u_config.u_control_gate.u_icg``
-     - 295.6 ps
-     - 287.0 ps
-   * - QN of ``u_ingress.head_pkt_q[8..11]``
-     - 19.9 to 30.5 ps
-     - 24.5 to 33.1 ps
-
-The D pins of the fetched view bits have too little slack for a gate and the wire to a cluster in series, and a first layout with the OA22 there left them at -71.8 ps (``tsu``) and -60.9 ps (``tsu_1250``). The mask arrives early, so on the AND5's input E the gate leaves the view bits' slack within 0.6 ps of release 1.2's. The control gate's enable has close to 300 ps to spare, which pays for the load logic of the drop bits as long as the enable takes only one new pin. The QN of the head packet register takes no new load. Each value bit is taken from a net of that register's buffer tree with at least 60 ps of setup and 10 ps of hold slack, through a spare inverter where that net carries the true value. Run r25 gives the first layout and the final one.
-
-Registers
-~~~~~~~~~
-
-Each drop bit is a spare scan flip-flop SDFHx1. Spare flip-flops are free leaves of the clock tree, so each bit holds its value by feedback instead of behind the control gate::
-
-   D = enable ? (value and not reset) : Q
-
-Here enable is the control gate's enable (a setup control write or the unit's reset), value is bit 8 + v of ``u_ingress.head_pkt_q``, which carries the configuration value, and reset is the configuration unit's reset register ``u_config.rst_q``. SDFHx1 has only QN and the cluster holds no AND2, so the layout builds D from an AO22 and a NOR2::
-
-   select = AO22(not enable, QN, enable, not value)
-   D      = NOR2(select, reset)
-
-While the enable is low, the select passes QN and the NOR2 gives Q back. While it is high, the select is the inverted value and D is value and not reset. The NOR2 gives 0 on any cycle of reset, which agrees with the function above because the control gate's enable is high whenever the reset is. The bit's QN feeds the view gate, OA22(view, 0, QN, 0), which gives the view bit and not the drop bit. The other two inputs of each AO22 and OA22 stay tied low.
-
-.. list-table:: Drop bits, the same cells in both grades
-   :header-rows: 1
-
-   * - bit
-     - flip-flop
-     - value from
-     - view gate
-     - gated pin
-   * - 0
-     - ``spare_09_flop0``
-     - ``u_ingress.head_pkt_q[8]``
-     - ``spare_04_oa``
-     - ``u_dispatch._11650_/E``
-   * - 1
-     - ``spare_03_flop0``
-     - ``u_ingress.head_pkt_q[9]``
-     - ``spare_10_oa``
-     - ``u_dispatch._11651_/E``
-   * - 2
-     - ``spare_10_flop0``
-     - ``u_ingress.head_pkt_q[10]``
-     - ``spare_05_oa``
-     - ``u_dispatch._11652_/E``
-   * - 3
-     - ``spare_15_flop0``
-     - ``u_ingress.head_pkt_q[11]``
-     - ``spare_03_oa``
-     - ``u_dispatch._11653_/E``
-
-Spares used
-~~~~~~~~~~~
-
-The enable arrives late in the cycle, so each bit keeps its flip-flop, select, clear and enable inverter in one cluster, and the four clusters are those nearest the enable's driver (``u_config.u_control_gate._04_``). One spare buffer beside that driver is the only new pin on the enable and drives the four clusters. The layout script takes every other spare as the free one of its kind nearest its load.
-
-.. list-table::
-   :header-rows: 1
-
-   * - role
-     - cell
-     - use
-     - ``tsu``
-     - ``tsu_1250``
-   * - ``drop_flop``
-     - SDFHx1
-     - drop bit
-     - 4
-     - 4
-   * - ``drop_select``
-     - AO22x1
-     - select of enable and QN
-     - 4
-     - 4
-   * - ``drop_clear``
-     - NOR2x1
-     - D, cleared by reset
-     - 4
-     - 4
-   * - ``enable_inverter``
-     - INVx1
-     - inverted enable, one in each bit's cluster
-     - 4
-     - 4
-   * - ``enable_buffer``
-     - BUFx2
-     - enable, beside its driver
-     - 1
-     - 1
-   * - ``reset_inverter``
-     - INVx1
-     - reset, from the QN of ``u_config.rst_q``
-     - 1
-     - 1
-   * - ``value_inverter``
-     - INVx1
-     - inverted value, where the chosen net carries the true value
-     - 4
-     - 3
-   * - ``view_gate``
-     - OA22x2
-     - view bit and not drop bit
-     - 4
-     - 4
-   * - total
-     -
-     -
-     - 26
-     - 25
-
-On grade ``tsu_1250`` the net taken for bit 1 carries the inverted value, so that bit has no value inverter. The spares come from clusters 02, 03, 04, 05, 09, 10 and 15 on grade ``tsu`` and from the same clusters less 02 on grade ``tsu_1250``. The layout script lists the spares by role in ``build/eco/GRADE/reports/view_drop_map.txt``, and ``make check-spares`` holds each listed spare in use and every other spare tied and open.
-
-.. figure:: view_drop_tsu.png
-
-   The change on grade ``tsu``, drawn by ``flow/unit_map.py`` from the changed final DEF, with the spares taken in red. ``view_drop_tsu_1250.png`` shows grade ``tsu_1250``.
-
-Layers
-~~~~~~
-
-No cell is added, removed, moved, resized or turned, fill included. The change connects spares and routes again only the nets whose pins changed, so it changes M1 to M7 and the vias V1 to V6. V7, M8, V8 and M9, the pins, the pin order and the outline stay as in release 1.2, and the abstract is that of release 1.0 byte for byte (sha256 0106376f...).
-
-Build
-~~~~~
-
-``eco/view_drop.patch`` holds the change of the RTL, the model, the case generator and the bench, with a new case ``drop`` that joins the config run. ``make eco-source`` applies it to copies of ``rtl``, ``model``, ``tb`` and ``tests`` in ``build/eco/src``, checks that the patched generator gives every committed case again, and writes design files that point into the copy. ``make eco-patch-check`` fails a patch that removes or changes a bench line or a committed case.
-
-``make final views CHANGE=view_drop GRADE=...`` builds the grade's base if needed, copies its routed database to ``build/eco/GRADE/base.odb`` and runs the metal-only stage with ``eco/view_drop.tcl``. The script finds its nets by register and instance names (the control gate, the configuration reset register, the head packet register and the fetched view bits with their AND gates) and takes the nearest free spare of each kind, one that is still connected as the spare stage left it. The stage stops if a cell changed, routes again the nets whose pins changed, and reports the spares taken, the nets routed again and the slack before and after at the pins that the script names. The final layout and views are written to ``build/eco/GRADE/final`` and ``build/eco/GRADE/views``.
-
-``eco/view_drop_netlist.py`` makes the same change in the base's synthesized netlist, with the layout's spares by name from the role list, and writes ``build/eco/GRADE/synth/tsu.v``. This netlist-level change is ``files.synth`` of the change's configuration. A fresh synthesis of the patched RTL maps the multipliers otherwise than the base's, and the equivalence of the final netlist with it stays undecided.
-
-Proof and sign-off
-~~~~~~~~~~~~~~~~~~
-
-.. list-table:: Proofs of the changed netlists
-   :header-rows: 1
-
-   * - proof
-     - netlist
-     - reference
-   * - sign-off, ``equiv``
-     - changed final netlist
-     - the netlist-level change
-   * - sign-off, ``rtl``
-     - changed final netlist
-     - patched RTL
-   * - ``make equiv-eco``, first job
-     - the patched RTL synthesized like the base (the bridge)
-     - patched RTL
-   * - ``make equiv-eco``, second job
-     - the netlist-level change
-     - the bridge, with library clock gates taken as enables
-   * - ``make equiv-eco``, third job
-     - changed final netlist
-     - the netlist-level change
-
-The project's proof is a chain of three jobs, each of which must end equivalent, so that the changed final netlist equals the patched RTL. The bridge is a synthesis of the patched RTL that builds every operator as the base's synthesis chose to, from the base's recorded choices, and it is proved against the patched RTL with the hints of its own synthesis. With the stages of the base's synthesis as hints, every job against the patched RTL ended undecided, which counts as a failure. The patched RTL loads the four bits through the control gate, while the layout holds them by feedback in flip-flops that see every clock edge. The second job therefore takes library clock gates as enables, because taken as cells the gate leaves the reference's bits unclocked on cycles where the netlist's flip-flops are clocked.
-
-The change is signed off under its grade's configuration, ``eco/tsu.toml`` or ``eco/tsu_1250.toml``. It includes the grade's locked limits and the faults of ``eco/faults.toml``, whose RTL faults reach the patched copy through ``make eco-source``, and it takes its design description from that copy. Its ``[frozen]`` table starts from the base's final DEF, keeps the base layers, pins, pin order and outline, and holds V7, M8, V8 and M9 unchanged. Its goals allow no cell added, removed, resized or moved, and the committed feed points must follow the unchanged M9 straps. No released case writes bits 11:8, so the released bench and design description of release 1.2 must pass at gate level on the changed netlists as well, under ``eco/released_bench_tsu.toml`` and ``eco/released_bench_tsu_1250.toml``. ``make release GRADE=... CHANGE=view_drop`` releases the change of a grade. Run r25 is the change's closure on both grades, and runs r26 (``tsu``) and r27 (``tsu_1250``) are its releases.
+Release 1.3 made the drop in metal alone on the final layouts of release 1.2 of both grades, from spare cells, with the change kept as a patch beside unchanged sources. That release is commit ee91a38, where the specification's section on the change, its layout script and its configurations stand, and runs r25 to r27 record its closure and its releases. The main line keeps the metal-only stage, the spare check and the rehearsal for later fixes.
 
 RTL changes after the freeze
 ----------------------------

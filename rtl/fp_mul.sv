@@ -109,6 +109,8 @@ module fp_mul #(
   logic [2:0] part_load;
 
   for (genvar k = 0; k < 3; k++) begin : g_part
+    logic [29:0] slice_q;
+
     if (ZERO_SKIP[k]) begin : g_skip
       logic part_keep;
       logic part_clk;
@@ -124,20 +126,27 @@ module fp_mul #(
       );
 
       always_ff @(posedge part_clk) begin
-        part_q[k] <= part[k];
+        slice_q <= part[k];
       end
     end
     else begin : g_load
       assign part_load[k] = in_valid & ~hold;
 
       always_ff @(posedge gclk_1) begin
-        part_q[k] <= part[k];
+        slice_q <= part[k];
       end
     end
+
+    assign part_q[k] = slice_q;
   end
 
+  // each slice's register drives its own element of part_q, so no element has two drivers
+  logic [29:0] top_slice_q;
+
+  assign part_q[3] = top_slice_q;
+
   always_ff @(posedge gclk_1) begin
-    part_q[3] <= part[3];
+    top_slice_q <= part[3];
     exp_1_q  <= {2'b00, a[30:23]} + {2'b00, b[30:23]};
     kind_1_q <= s1_kind;
     sign_1_q <= a[31] ^ b[31];

@@ -60,11 +60,13 @@ module tsu_lane
   localparam int TAG_SLOTS = (SETUP_AT + 1) / 4 + 1;
   localparam int CLIP_HOPS = (LAT_RECIP - 1) / 4 + 1;
   localparam int W_BAD_HOPS = (LAT_RECIP + 3) / 4 + 1;
-  localparam int CARRY_HOPS = (LAUNCH_AT - SETUP_AT - 2) / 4 + 1;
   localparam int SEEN_HOPS = (DONE_AT - SETUP_DONE - 1) / 4 + 1;
   localparam int OUT_WRITE_AT = LAUNCH_AT + 4;
   localparam int OUT_DEPTH = (DONE_AT - OUT_WRITE_AT + 3) / 4;
   localparam int OUT_POINTER = $clog2(OUT_DEPTH);
+  localparam int CARRY_AT = SETUP_AT + 1;
+  localparam int CARRY_DEPTH = (OUT_WRITE_AT - CARRY_AT + 3) / 4;
+  localparam int CARRY_POINTER = $clog2(CARRY_DEPTH);
 
   // reset and hold copies
   logic rst_q;
@@ -588,27 +590,74 @@ module tsu_lane
     .tile_y1   (setup_tile_y1)
   );
 
-  // Corners are carried from one cycle after the setup launch. The next
-  // triangle-view overwrites corner 0 no earlier than the end of that cycle,
-  // and the later start keeps the carry to one hop for the setup latency.
-  logic [252:0] carry_rec [CARRY_HOPS];
-  logic [CARRY_HOPS-1:0] carry_rec_load;
+  // Corners are carried from one cycle after the setup launch, when the next triangle-view can
+  // overwrite corner 0 at the earliest. Each triangle-view takes a ring entry that the planes and the
+  // output ring read in place until OUT_WRITE_AT, so the corners are not loaded a second time at the
+  // launch.
+  logic         carry_write;
+  logic         carry_retire;
+  logic [252:0] carry_fields;
+  logic [252:0] carry_store [CARRY_DEPTH];
+  logic [CARRY_POINTER-1:0] carry_write_q;
+  logic [CARRY_POINTER-1:0] carry_read_q;
+  logic         carry_write_clk;
+  logic         carry_read_clk;
 
-  for (genvar j = 0; j < CARRY_HOPS; j++) begin : g_carry_load
-    assign carry_rec_load[j] = slot_valid[(SETUP_AT + 1 + 4 * j) / 4] & slot_last[(SETUP_AT + 1 + 4 * j) / 4] & tick[(SETUP_AT + 1) % 4];
+  assign carry_write = slot_valid[CARRY_AT / 4] & slot_last[CARRY_AT / 4] & tick[CARRY_AT % 4];
+  assign carry_retire = slot_valid[OUT_WRITE_AT / 4] & slot_last[OUT_WRITE_AT / 4] & tick[OUT_WRITE_AT % 4];
+
+  for (genvar e = 0; e < CARRY_DEPTH; e++) begin : g_carry_entry
+    logic         entry_clk;
+    logic [252:0] entry_q;
+
+    clock_gate u_gate (
+      .clk     (lane_clk),
+      .en      (carry_write & (carry_write_q == CARRY_POINTER'(e))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {corner_z[0], corner_z[1], corner_z[2], corner_rw[0], corner_rw[1], corner_rw[2],
+                  corner_x[0], corner_y[0], tag_rec[TAG_SLOTS-1]};
+    end
+
+    assign carry_store[e] = entry_q;
   end
 
-  tsu_relay #(
-    .WIDTH (253),
-    .HOPS  (CARRY_HOPS)
-  ) u_carry_rec (
+  clock_gate u_carry_write_gate (
     .clk     (lane_clk),
+    .en      (carry_write | rst_q),
     .test_en (test_en),
-    .load    (carry_rec_load),
-    .d       ({corner_z[0], corner_z[1], corner_z[2], corner_rw[0], corner_rw[1], corner_rw[2],
-               corner_x[0], corner_y[0], tag_rec[TAG_SLOTS-1]}),
-    .q       (carry_rec)
+    .gclk    (carry_write_clk)
   );
+
+  always_ff @(posedge carry_write_clk) begin
+    if (rst_q | (carry_write_q == CARRY_POINTER'(CARRY_DEPTH - 1))) begin
+      carry_write_q <= '0;
+    end
+    else begin
+      carry_write_q <= carry_write_q + 1'b1;
+    end
+  end
+
+  clock_gate u_carry_read_gate (
+    .clk     (lane_clk),
+    .en      (carry_retire | rst_q),
+    .test_en (test_en),
+    .gclk    (carry_read_clk)
+  );
+
+  always_ff @(posedge carry_read_clk) begin
+    if (rst_q | (carry_read_q == CARRY_POINTER'(CARRY_DEPTH - 1))) begin
+      carry_read_q <= '0;
+    end
+    else begin
+      carry_read_q <= carry_read_q + 1'b1;
+    end
+  end
+
+  assign carry_fields = carry_store[carry_read_q];
 
   // visibility of the triangle-view from setup on
   logic [SEEN_HOPS-1:0] seen_rec_load;
@@ -645,11 +694,11 @@ module tsu_lane
   logic [24:0]  launch_dx2_q;
   logic [24:0]  launch_dy2_q;
   logic [39:0]  launch_tiles_q;
-  logic [31:0]  launch_z_q  [3];
-  logic [31:0]  launch_rw_q [3];
-  logic [23:0]  launch_x0_q;
-  logic [23:0]  launch_y0_q;
-  logic [12:0]  launch_tag_q;
+  logic [31:0]  launch_z  [3];
+  logic [31:0]  launch_rw [3];
+  logic [23:0]  launch_x0;
+  logic [23:0]  launch_y0;
+  logic [12:0]  launch_tag;
 
   clock_gate u_launch_gate (
     .clk     (lane_clk),
@@ -664,15 +713,18 @@ module tsu_lane
     launch_dx2_q <= setup_dx2;
     launch_dy2_q <= setup_dy2;
     launch_tiles_q <= {setup_tile_y1, setup_tile_y0, setup_tile_x1, setup_tile_x0};
-    {launch_z_q[0], launch_z_q[1], launch_z_q[2], launch_rw_q[0], launch_rw_q[1], launch_rw_q[2],
-     launch_x0_q, launch_y0_q, launch_tag_q} <= carry_rec[CARRY_HOPS-1];
   end
+
+  assign {launch_z[0], launch_z[1], launch_z[2], launch_rw[0], launch_rw[1], launch_rw[2],
+          launch_x0, launch_y0, launch_tag} = carry_fields;
 
   // barycentric, depth and 1/w planes
   logic        planes_valid;
   logic [31:0] plane [10];
 
-  tsu_planes u_planes (
+  tsu_planes #(
+    .BASE_WORDS (1'b0)
+  ) u_planes (
     .clk         (lane_clk),
     .rst         (rst),
     .test_en     (test_en),
@@ -683,8 +735,8 @@ module tsu_lane
     .dy1         (launch_dy1_q),
     .dx2         (launch_dx2_q),
     .dy2         (launch_dy2_q),
-    .z           (launch_z_q),
-    .rw          (launch_rw_q),
+    .z           (launch_z),
+    .rw          (launch_rw),
     .recip_valid (area_recip),
     .recip_d     (area),
     .recip_y     (recip),
@@ -692,12 +744,12 @@ module tsu_lane
     .plane       (plane)
   );
 
-  // Exact edges, tiles and tags beside the planes, written once into a ring and read in order. The
+  // Exact edges, tiles, tags, z0 and 1/w0 beside the planes, written once into a ring and read in order. The
   // write is the last cycle before the next launch can reload the launch registers, which keeps the
   // triangle-views between write and read to OUT_DEPTH.
   logic         out_write;
-  logic [200:0] out_fields;
-  logic [200:0] out_store [OUT_DEPTH];
+  logic [264:0] out_fields;
+  logic [264:0] out_store [OUT_DEPTH];
   logic [OUT_POINTER-1:0] out_write_q;
   logic [OUT_POINTER-1:0] out_read_q;
   logic         out_write_clk;
@@ -708,7 +760,7 @@ module tsu_lane
 
   for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out_entry
     logic         entry_clk;
-    logic [200:0] entry_q;
+    logic [264:0] entry_q;
 
     clock_gate u_gate (
       .clk     (lane_clk),
@@ -718,7 +770,8 @@ module tsu_lane
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= {launch_x0_q, launch_y0_q, launch_dx1_q, launch_dy1_q, launch_dx2_q, launch_dy2_q, launch_tiles_q, launch_tag_q};
+      entry_q <= {launch_x0, launch_y0, launch_dx1_q, launch_dy1_q, launch_dx2_q, launch_dy2_q, launch_tiles_q, launch_tag,
+                  launch_z[0], launch_rw[0]};
     end
 
     assign out_store[e] = entry_q;
@@ -767,12 +820,22 @@ module tsu_lane
   logic [24:0] out_dy2;
   logic [39:0] out_tiles;
   logic [10:0] out_layer;
+  logic [31:0] out_z0;
+  logic [31:0] out_rw0;
 
-  assign {out_x0, out_y0, out_dx1, out_dy1, out_dx2, out_dy2, out_tiles, out_view, out_layer} = out_fields;
+  assign {out_x0, out_y0, out_dx1, out_dy1, out_dx2, out_dy2, out_tiles, out_view, out_layer, out_z0, out_rw0} = out_fields;
   assign out_valid = slot_valid[DONE_AT / 4] & slot_last[DONE_AT / 4] & tick[DONE_AT % 4] & seen[SEEN_HOPS-1];
 
   for (genvar k = 0; k < 10; k++) begin : g_plane_word
-    assign out_entry[32 * k +: 32] = plane[k];
+    if (k == 6) begin : g_z0
+      assign out_entry[32 * k +: 32] = out_z0;
+    end
+    else if (k == 9) begin : g_rw0
+      assign out_entry[32 * k +: 32] = out_rw0;
+    end
+    else begin : g_plane
+      assign out_entry[32 * k +: 32] = plane[k];
+    end
   end
 
   assign out_entry[351:320] = {{8{out_x0[23]}}, out_x0};
@@ -822,6 +885,32 @@ module tsu_lane
       end
       out_ring_room: assert (~out_write | (pending < OUT_DEPTH));
       out_ring_apart: assert ((int'(out_write_q) - int'(out_read_q) + OUT_DEPTH) % OUT_DEPTH == pending % OUT_DEPTH);
+    end
+  end
+
+  // Every triangle-view from its carry write up to OUT_WRITE_AT holds an entry. The one at
+  // OUT_WRITE_AT gives its entry up at the edge that a new write takes it.
+  always_ff @(posedge clk) begin
+    if (~rst_q) begin : carry_ring_check
+      int held;
+      int leaving;
+      int at;
+
+      held = 0;
+      leaving = 0;
+      for (int k = CARRY_AT / 4; k <= OUT_WRITE_AT / 4; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          at = 4 * k + p;
+          if (phase[p] && at > CARRY_AT && at <= OUT_WRITE_AT && slot_valid[k] && slot_last[k]) begin
+            held++;
+            if (at == OUT_WRITE_AT) begin
+              leaving++;
+            end
+          end
+        end
+      end
+      carry_ring_room: assert (~carry_write | (held - leaving < CARRY_DEPTH));
+      carry_ring_apart: assert ((int'(carry_write_q) - int'(carry_read_q) + CARRY_DEPTH) % CARRY_DEPTH == held % CARRY_DEPTH);
     end
   end
 

@@ -268,7 +268,8 @@ module tsu_plane_cache #(
 
     // only the quarters holding the allocated or the released entry are clocked
     for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
-      logic quarter_clk;
+      logic        quarter_clk;
+      logic [15:0] quarter_q;
 
       assign quarter_load[quarter] = rst_q | (alloc & (lowest_free[view][5:4] == 2'(quarter)))
                                      | (release_hit & (free_index_q[5:4] == 2'(quarter)));
@@ -281,8 +282,10 @@ module tsu_plane_cache #(
       );
 
       always_ff @(posedge quarter_clk) begin
-        bits_q[16 * quarter +: 16] <= bits_next[16 * quarter +: 16];
+        quarter_q <= bits_next[16 * quarter +: 16];
       end
+
+      assign bits_q[16 * quarter +: 16] = quarter_q;
 
       always_ff @(posedge clk) begin
         if (~rst_q & (alloc | release_hit) & ~quarter_load[quarter]) begin

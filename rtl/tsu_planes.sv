@@ -1,6 +1,9 @@
 module tsu_planes
   import tsu_pkg::*;
-(
+#(
+  // without the base words, words 6 and 9 are zero and the caller keeps z0 and 1/w0 itself
+  parameter bit BASE_WORDS = 1'b1
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               test_en,
@@ -39,7 +42,10 @@ module tsu_planes
   localparam int EDGE_EARLY  = (T_EDGE - 1 - RECIP_REQ_CYCLE) / 4;
   localparam int EDGE_LATE   = (T_EDGE + 2 - RECIP_REQ_CYCLE) / 4;
   localparam int DIFF_FIRST  = (T_DIFF + 3 - RECIP_REQ_CYCLE + 3) / 4;
-  localparam int DIFF_LAST   = (T_OPND - 1 - RECIP_REQ_CYCLE) / 4;
+  localparam int DIFF_AT     = RECIP_REQ_CYCLE + 4 * DIFF_FIRST;
+  localparam int DIFF_DONE   = T_OPND + 3;
+  localparam int DIFF_DEPTH  = (DIFF_DONE - DIFF_AT + 3) / 4;
+  localparam int DIFF_POINTER = $clog2(DIFF_DEPTH);
   localparam int BARY_FIRST  = (T_B + 3 - RECIP_REQ_CYCLE + 3) / 4;
 
   logic             rst_q;
@@ -210,44 +216,97 @@ module tsu_planes
     late_dx2_nonzero_q <= g_edge[EDGE_LATE-1].dx2_q != 25'd0;
   end
 
-  // differences until the plane products
-  for (genvar k = DIFF_FIRST; k <= DIFF_LAST; k++) begin : g_diff
-    logic [31:0] d1;
-    logic [31:0] d2;
-    logic [31:0] e1;
-    logic [31:0] e2;
-    if (k == DIFF_FIRST) begin : g_first
-      always_ff @(posedge gclk_bank[k]) begin
-        d1 <= d1_q;
-        d2 <= d2_q;
-        e1 <= e1_q;
-        e2 <= e2_q;
-      end
-    end else begin : g_next
-      always_ff @(posedge gclk_bank[k]) begin
-        d1 <= g_diff[k-1].d1;
-        d2 <= g_diff[k-1].d2;
-        e1 <= g_diff[k-1].e1;
-        e2 <= g_diff[k-1].e2;
-      end
+  // Differences until the plane products, written once into a ring and read in order by the four
+  // operand cycles. The write is in the bank cycle after e2, so it sees all four.
+  logic [127:0] diff_store [DIFF_DEPTH];
+  logic [DIFF_POINTER-1:0] diff_write_q;
+  logic [DIFF_POINTER-1:0] diff_read_q;
+  logic         diff_write_clk;
+  logic         diff_read_clk;
+  logic [31:0]  diff_d1;
+  logic [31:0]  diff_d2;
+  logic [31:0]  diff_e1;
+  logic [31:0]  diff_e2;
+
+  for (genvar e = 0; e < DIFF_DEPTH; e++) begin : g_diff_entry
+    logic         entry_clk;
+    logic [127:0] entry_q;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (step[DIFF_AT] & (diff_write_q == DIFF_POINTER'(e))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {d1_q, d2_q, e1_q, e2_q};
+    end
+
+    assign diff_store[e] = entry_q;
+  end
+
+  clock_gate u_diff_write_gate (
+    .clk     (clk),
+    .en      (step[DIFF_AT] | rst_q),
+    .test_en (test_en),
+    .gclk    (diff_write_clk)
+  );
+
+  always_ff @(posedge diff_write_clk) begin
+    if (rst_q | (diff_write_q == DIFF_POINTER'(DIFF_DEPTH - 1))) begin
+      diff_write_q <= '0;
+    end
+    else begin
+      diff_write_q <= diff_write_q + 1'b1;
     end
   end
 
+  clock_gate u_diff_read_gate (
+    .clk     (clk),
+    .en      (step[DIFF_DONE] | rst_q),
+    .test_en (test_en),
+    .gclk    (diff_read_clk)
+  );
+
+  always_ff @(posedge diff_read_clk) begin
+    if (rst_q | (diff_read_q == DIFF_POINTER'(DIFF_DEPTH - 1))) begin
+      diff_read_q <= '0;
+    end
+    else begin
+      diff_read_q <= diff_read_q + 1'b1;
+    end
+  end
+
+  assign {diff_d1, diff_d2, diff_e1, diff_e2} = diff_store[diff_read_q];
+
   // z0 and 1/w0 until the result
-  for (genvar k = 0; k < BANKS; k++) begin : g_base
-    logic [31:0] z0;
-    logic [31:0] rw0;
-    if (k == 0) begin : g_first
-      always_ff @(posedge gclk_bank[k]) begin
-        z0  <= z[0];
-        rw0 <= rw[0];
-      end
-    end else begin : g_next
-      always_ff @(posedge gclk_bank[k]) begin
-        z0  <= g_base[k-1].z0;
-        rw0 <= g_base[k-1].rw0;
+  logic [31:0] base_z0;
+  logic [31:0] base_rw0;
+
+  if (BASE_WORDS) begin : g_base_words
+    for (genvar k = 0; k < BANKS; k++) begin : g_base
+      logic [31:0] z0;
+      logic [31:0] rw0;
+      if (k == 0) begin : g_first
+        always_ff @(posedge gclk_bank[k]) begin
+          z0  <= z[0];
+          rw0 <= rw[0];
+        end
+      end else begin : g_next
+        always_ff @(posedge gclk_bank[k]) begin
+          z0  <= g_base[k-1].z0;
+          rw0 <= g_base[k-1].rw0;
+        end
       end
     end
+
+    assign base_z0  = g_base[BANKS-1].z0;
+    assign base_rw0 = g_base[BANKS-1].rw0;
+  end
+  else begin : g_no_base_words
+    assign base_z0  = '0;
+    assign base_rw0 = '0;
   end
 
   // 1/area
@@ -432,8 +491,8 @@ module tsu_planes
   assign pair_depth = valid_q[T_OPND] | valid_q[T_OPND + 2];
 
   always_ff @(posedge gclk_pair_b) begin
-    first_b_q  <= pair_depth ? g_diff[DIFF_LAST].d1 : g_diff[DIFF_LAST].e1;
-    second_b_q <= pair_depth ? g_diff[DIFF_LAST].d2 : g_diff[DIFF_LAST].e2;
+    first_b_q  <= pair_depth ? diff_d1 : diff_e1;
+    second_b_q <= pair_depth ? diff_d2 : diff_e2;
   end
 
   assign pair_in = step[T_MUL23] | step[T_MUL23 + 1] | step[T_MUL23 + 2] | step[T_MUL23 + 3];
@@ -529,9 +588,26 @@ module tsu_planes
   assign plane[3] = g_bary[BANKS-1].b2b;
   assign plane[4] = za_q;
   assign plane[5] = zb_q;
-  assign plane[6] = g_base[BANKS-1].z0;
+  assign plane[6] = base_z0;
   assign plane[7] = wa_q;
   assign plane[8] = sum_y;
-  assign plane[9] = g_base[BANKS-1].rw0;
+  assign plane[9] = base_rw0;
+
+  // Every launch from its difference write up to DIFF_DONE holds an entry, and the one at DIFF_DONE
+  // gives it up at the edge that a new write takes it.
+  always_ff @(posedge clk) begin
+    if (~rst_q) begin : diff_ring_check
+      int held;
+
+      held = 0;
+      for (int t = DIFF_AT + 1; t <= DIFF_DONE; t++) begin
+        if (valid_q[t]) begin
+          held++;
+        end
+      end
+      diff_ring_room: assert (~step[DIFF_AT] | (held - int'(step[DIFF_DONE]) < DIFF_DEPTH));
+      diff_ring_apart: assert ((int'(diff_write_q) - int'(diff_read_q) + DIFF_DEPTH) % DIFF_DEPTH == held % DIFF_DEPTH);
+    end
+  end
 
 endmodule

@@ -1,6 +1,8 @@
 module tsu_plane_cache #(
   parameter int LANES = 2,
-  parameter int WRITE_DEPTH = 6
+  parameter int WRITE_DEPTH = 6,
+  // free vectors clocked by quarter; 0 clocks the whole vector on every allocation and release
+  parameter bit FREE_BY_QUARTER = 1'b1
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -271,8 +273,8 @@ module tsu_plane_cache #(
       logic        quarter_clk;
       logic [15:0] quarter_q;
 
-      assign quarter_load[quarter] = rst_q | (alloc & (lowest_free[view][5:4] == 2'(quarter)))
-                                     | (release_hit & (free_index_q[5:4] == 2'(quarter)));
+      assign quarter_load[quarter] = rst_q | (alloc & (lowest_free[view][5:4] == 2'(quarter) | ~FREE_BY_QUARTER))
+                                     | (release_hit & (free_index_q[5:4] == 2'(quarter) | ~FREE_BY_QUARTER));
 
       clock_gate u_gate (
         .clk     (clk),

@@ -237,3 +237,152 @@ $(MUTANT_DIR)/%/verdict.txt: $(MUTANT_DIR)/%/chain/hints.lec $(MUTANT_DIR)/synth
 	[ $$status -eq 0 ] || echo "equiv-mutant: report in $(MUTANT_DIR)/$*/run/report.json"; \
 	echo "exit $$status" > $@; \
 	exit $$status
+
+# Finer clock enables. Each proof takes the design with the earlier, coarser enable as the golden
+# side, written as a reference from the committed RTL with the parameter that restores that enable,
+# and the synthesized design with the finer enable as the candidate. Mode reset compares them from
+# 15 cycles of reset on, since the dropped loads leave a register unchanged only in states that a
+# reset reaches. The stages of the candidate's synthesis guide the search.
+ENABLES_DIR ?= $(BUILD)/enables
+ENABLES_WALL_S ?= 900
+ENABLES_RESET_CYCLES ?= 15
+ENABLES = fp_mul plane_cache
+
+# per proof: top, parameters of the candidate and of the golden side (name value pairs), boxes,
+# outputs left out of the comparison, reset and held inputs. The enables of the dispatcher and the
+# lanes have no parameter: with every unit around them boxed, their proofs found no relation between
+# the registers within 600 s and ended with no answer.
+ENABLES_TOP_fp_mul = fp_mul
+ENABLES_NEW_fp_mul = ZERO_SKIP 7
+ENABLES_OLD_fp_mul = ZERO_SKIP 0
+
+ENABLES_TOP_plane_cache = tsu_plane_cache
+ENABLES_NEW_plane_cache = LANES $(LANES)
+ENABLES_OLD_plane_cache = LANES $(LANES) FREE_BY_QUARTER 0
+
+# bad input: a zero slice of b is not clocked even where its product still holds another value
+ENABLES_TOP_broken = fp_mul
+ENABLES_NEW_broken = ZERO_SKIP 7
+ENABLES_OLD_broken = ZERO_SKIP 0
+ENABLES_EDIT_broken = s/\(sig_b\[6\*k \+: 6\] == 6'd0\) & \(part_q\[k\] == 30'd0\)/(sig_b[6*k +: 6] == 6'd0)/
+
+enables_reset = $(or $(ENABLES_RESET_$(1)),rst: 1)
+enables_parameters = $(if $(1),-G $(word 1,$(1))=$(word 2,$(1)) $(call enables_parameters,$(wordlist 3,$(words $(1)),$(1))))
+enables_unport = -e '1,/\);/ s/(^|[ (])\\?$(1)(\[[0-9]+\])? ?,[[:space:]]*/\1/g' \
+  -e 's/^([[:space:]]*)output (\[[0-9]+:[0-9]+\] )?(\\?$(1)(\[[0-9]+\])? ?);/\1wire \2\3;/'
+enables_rtl = $(if $(ENABLES_EDIT_$(1)),$(addprefix $(ENABLES_DIR)/$(1)/,$(RTL)),$(RTL)) $(ENABLES_SOURCES_$(1))
+
+.PHONY: equiv-enables equiv-enables-broken $(addprefix equiv-enables-,$(ENABLES))
+.PRECIOUS: $(ENABLES_DIR)/%/old/ref.v $(ENABLES_DIR)/%/synth/netlist.v $(ENABLES_DIR)/%/rtl/stamp
+
+# Every proof runs, and the table of results follows. Only equivalent passes: not equivalent,
+# undecided (exit 2) and a job that did not run all fail.
+equiv-enables:
+	@status=0; \
+	for name in $(ENABLES); do \
+	  $(MAKE) --no-print-directory $(ENABLES_DIR)/$$name/passed || status=1; \
+	done; \
+	echo "equiv-enables: results"; \
+	for name in $(ENABLES); do \
+	  printf '  %-14s %s\n' $$name "$$(cat $(ENABLES_DIR)/$$name/result.txt 2> /dev/null || echo 'not run')"; \
+	done; \
+	exit $$status
+
+$(addprefix equiv-enables-,$(ENABLES)): equiv-enables-%:
+	@$(MAKE) --no-print-directory $(ENABLES_DIR)/$*/passed
+
+# passes only when the checker finds the bad input not equivalent (exit 1)
+equiv-enables-broken:
+	@$(MAKE) --no-print-directory $(ENABLES_DIR)/broken/passed || true
+	@grep -qx 'not equivalent.*' $(ENABLES_DIR)/broken/result.txt 2> /dev/null \
+	  || { echo "equiv-enables-broken: the bad input did not end not equivalent"; exit 1; }
+	@echo "equiv-enables-broken: not equivalent, as it must be"
+
+# edited sources of a bad input, which must differ from the committed ones
+$(ENABLES_DIR)/%/rtl/stamp: $(RTL) tools/equiv.mk
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp $(RTL) $(@D)/
+	@sed -i -E "$(ENABLES_EDIT_$*)" $(addprefix $(@D)/,$(notdir $(RTL)))
+	@{ for file in $(RTL); do diff -u $$file $(@D)/$$(basename $$file); done || true; } | grep '^[-+] ' \
+	  | sed 's/^/equiv-enables: $* /' || { echo "equiv-enables: the edit of $* changes nothing"; exit 1; }
+	@touch $@
+
+$(ENABLES_DIR)/%/old/ref.v: $(RTL) tools/equiv.mk
+	@mkdir -p $(@D)
+	@echo "equiv-enables: gatesyn ref $(ENABLES_TOP_$*) $(ENABLES_OLD_$*)"
+	@gatesyn ref --top $(ENABLES_TOP_$*) $(call enables_parameters,$(ENABLES_OLD_$*)) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  $(addprefix --blackbox ,$(ENABLES_BOXES_$*)) $(addprefix --remove-port ,$(ENABLES_PORTS_$*)) --boxes-by-parameters \
+	  --threads $(EQUIV_THREADS) --findings $(@D)/findings.txt -o $(@D)/new.v $(RTL) $(ENABLES_SOURCES_$*) > $(@D)/ref.log 2>&1 \
+	  || { tail -30 $(@D)/ref.log; exit 1; }
+	@mv $(@D)/new.v.boxes $@.boxes
+	@mv $(@D)/new.v $@
+
+$(ENABLES_DIR)/%/synth/netlist.v: $(RTL) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILE) tools/equiv.mk
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "equiv-enables: gatesyn $(SYNTH_SCRIPT) $(ENABLES_TOP_$*) $(ENABLES_NEW_$*) -stages"
+	@env SYNTH_OUT=$(@D) SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_TOP=$(ENABLES_TOP_$*) SYNTH_RTL="$(call enables_rtl,$*)" \
+	  SYNTH_PARAMETERS="$(ENABLES_NEW_$*)" SYNTH_BLACKBOXES="$(ENABLES_BOXES_$*)" SYNTH_SDC=$(SYNTH_SDC_FILE) \
+	  SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_MACRO_LIBS="$(ADDITIONAL_LIBS)" SYNTH_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  gatesyn -e 'read_rtl -boxes_by_parameters' 'rename synthesize synthesize_plain' \
+	  'proc synthesize {args} {synthesize_plain {*}$$args -stages $(@D)/stages}' \
+	  'source $(SYNTH_SCRIPT)' > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	@mv $(@D)/$(ENABLES_TOP_$*).v $@
+
+$(ENABLES_DIR)/broken/synth/netlist.v: $(ENABLES_DIR)/broken/rtl/stamp
+
+# The outputs left out become wires of the candidate, as the scan outputs do in the job above. The
+# clock gates of the finer enables have no partner in the golden side, so the control rule is off,
+# as in the mutant job.
+$(ENABLES_DIR)/%/passed: $(ENABLES_DIR)/%/old/ref.v $(ENABLES_DIR)/%/synth/netlist.v FORCE
+	@rm -rf $(ENABLES_DIR)/$*/run $(ENABLES_DIR)/$*/result.txt $@
+	@mkdir -p $(ENABLES_DIR)/$*/run/in/stages
+	@cp -al $(ENABLES_DIR)/$*/old/ref.v $(ENABLES_DIR)/$*/old/ref.v.boxes $(ENABLES_DIR)/$*/run/in/
+	@cp -al $(ENABLES_DIR)/$*/synth/stages/. $(ENABLES_DIR)/$*/run/in/stages/
+	@sed -E -e '' $(foreach port,$(ENABLES_PORTS_$*),$(call enables_unport,$(port))) \
+	  $(ENABLES_DIR)/$*/synth/netlist.v > $(ENABLES_DIR)/$*/run/in/net.v
+	@for port in $(ENABLES_PORTS_$*); do \
+	  if grep -qE "^[[:space:]]*output .*\b$$port\b" $(ENABLES_DIR)/$*/run/in/net.v; then \
+	    echo "equiv-enables: $$port is still an output of the $* candidate"; exit 1; fi; \
+	done
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(ENABLES_TOP_$*)'"; \
+	  echo "verilog_design2_top: '$(ENABLES_TOP_$*)'"; \
+	  echo "liberty_files:"; \
+	  printf "  - '%s'\n" $(EQUIV_LIBS); \
+	  echo "mode: reset"; \
+	  echo "reset: {$(call enables_reset,$*)}"; \
+	  echo "reset_cycles: $(ENABLES_RESET_CYCLES)"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQUIV_CLOCKS)]"; \
+	  $(if $(ENABLES_CONSTANTS_$*),echo "constants: {$(ENABLES_CONSTANTS_$*)}";) \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(ENABLES_WALL_S)"; \
+	  echo "budget_rss_gb: $(EQUIV_RSS_GB)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(ENABLES_DIR)/$*/run/job.yaml
+	@echo "equiv-enables: eqcheck $* ($(ENABLES_TOP_$*)), the earlier enable against the finer one"
+	@start=$$(date +%s); \
+	( cd $$(realpath $(ENABLES_DIR)/$*/run) && timeout $$(( $(ENABLES_WALL_S) + 300 )) eqcheck --config job.yaml > eqcheck.out 2>&1 ); \
+	status=$$?; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	grep -h 'Verdict:' $(ENABLES_DIR)/$*/run/eqcheck.out | sed 's/^.*Verdict:/Verdict:/'; \
+	peak=$$(grep -o '"peak_rss_mb": *[0-9]*' $(ENABLES_DIR)/$*/run/report.json 2> /dev/null | grep -o '[0-9]*$$'); \
+	case $$status in \
+	  0) grep -q 'Verdict: EQUIVALENT' $(ENABLES_DIR)/$*/run/eqcheck.out && result=equivalent || { result='not checked'; status=5; } ;; \
+	  1) result='not equivalent' ;; \
+	  2) result=undecided ;; \
+	  *) result='not checked' ;; \
+	esac; \
+	echo "$$result, exit $$status, $$elapsed s, peak $${peak:-unknown} MB" > $(ENABLES_DIR)/$*/result.txt; \
+	echo "equiv-enables: $* $$(cat $(ENABLES_DIR)/$*/result.txt)" | tee -a $(ENABLES_DIR)/$*/run/eqcheck.out; \
+	[ $$status -eq 0 ] || { echo "equiv-enables: report in $(ENABLES_DIR)/$*/run/report.json"; exit $$status; }
+	@touch $@

@@ -419,6 +419,8 @@ ci-proofs:
 	$(MAKE) -j1 equiv NETLIST_TO_CHECK=build/tsu/final/tsu.v GRADE=tsu
 	$(MAKE) -j1 equiv-mutant GRADE=tsu
 	! $(MAKE) -j1 equiv-mutant-broken GRADE=tsu
+	$(MAKE) -j1 equiv-enables GRADE=tsu
+	$(MAKE) -j1 equiv-enables-broken GRADE=tsu
 	python3 checks/gated_flops.py build/tsu/synth/tsu.v
 
 clean:

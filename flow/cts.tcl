@@ -100,6 +100,130 @@ foreach inst [$block getInsts] {
 puts "macro clock: $moved moves of macro clock gates"
 estimate_parasitics -placement
 
+# clock arrival midway between early and late
+proc mid_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "port clock: no arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc corner_means {} {
+  set means {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    set count 0
+    set index 0
+    foreach pin [all_registers -clock_pins] {
+      if {[incr index] % 25 || [get_property [$pin instance] is_macro]} continue
+      set sum [expr {$sum + [mid_arrival $pin $corner]}]
+      incr count
+    }
+    dict set means $corner [expr {$sum / $count}]
+  }
+  return $means
+}
+
+# registers that a port reaches through buffers and inverters alone
+proc port_registers {net {depth 0}} {
+  set found {}
+  if {$depth > 20} {
+    return {}
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set after [[$inst findITerm Y] getNet]
+      if {$after ne "NULL"} {
+        lappend found {*}[port_registers $after [expr {$depth + 1}]]
+      }
+    } elseif {[[$inst getMaster] isSequential] && [[$pin getMTerm] getName] eq "D"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    set net [input_net $cell]
+  }
+  return ""
+}
+
+# The port budgets start at the registers' mean arrival, but the registers that capture the west
+# inputs sit far from the clock pin and arrive late. With the derates over the whole latency their
+# data then needed about three hold buffers a bit, which switch with the port data in every cycle,
+# idle included. Their gates take the clock from one level up, and from the next while hold still
+# misses, as long as the registers stay within 4% of the period before the mean. The rule allows 5%,
+# and the rest covers the routed stages, where the registers moved by up to 15 ps against the mean.
+set limit [expr {0.04 * [get_property [get_clocks clk] period]}]
+set gate_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  if {[$bterm getName] in [list clk $::env(SCAN_ENABLE)]} continue
+  foreach inst [port_registers [$bterm getNet]] {
+    set gate [gate_above $inst]
+    if {$gate ne ""} {
+      dict set gate_registers $gate [$inst getName] $inst
+    }
+  }
+}
+
+proc port_state {registers means} {
+  set early -inf
+  set slack inf
+  foreach inst [dict values $registers] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach corner {slow fast} {
+      set early [expr {max($early, [dict get $means $corner] - [mid_arrival [get_pins $name/CLK] $corner])}]
+    }
+    set slack [expr {min($slack, [get_property [get_pins $name/D] slack_min])}]
+  }
+  return [list $early $slack]
+}
+
+set means [corner_means]
+set moved 0
+dict for {gate registers} $gate_registers {
+  lassign [port_state $registers $means] before slack
+  set early $before
+  for {set level 0} {$level < 3 && $slack < $::env(HOLD_MARGIN)} {incr level} {
+    set clock_pin [$gate findITerm CLK]
+    set old [$clock_pin getNet]
+    set leaf [driver_of $old]
+    if {$leaf eq "" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} break
+    set upper [input_net [$leaf getInst]]
+    if {$upper eq "NULL"} break
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    estimate_parasitics -placement
+    lassign [port_state $registers $means] next_early next_slack
+    if {$next_early > $limit} {
+      $clock_pin disconnect
+      $clock_pin connect $old
+      estimate_parasitics -placement
+      break
+    }
+    set early $next_early
+    set slack $next_slack
+    incr moved
+  }
+  puts [format "port clock: %s, %d registers, %.1f ps to %.1f ps before the mean, hold slack %.1f ps" \
+    [$gate getName] [dict size $registers] $before $early $slack]
+}
+puts "port clock: $moved moves of port register gates"
+estimate_parasitics -placement
+
 # scan chains by clock leaf, ahead of any repair
 source flow/scan_order.tcl
 estimate_parasitics -placement

@@ -80,6 +80,44 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 check_wiring
 
+# Data cells in SLVT that the repairs left with setup slack to spare go back to LVT. The two share
+# their footprint and pins, so the wires stay. Clock gates and clock buffers keep their threshold,
+# since a slower clock branch takes hold from its registers. A swap that leaves a cell's paths under
+# the ECO's setup margin is taken back.
+extract_parasitics -for_timing
+read_sdc $::env(SDC_FILE)
+proc setup_slack {inst} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]]] {
+    set value [get_property $pin slack_max]
+    if {[string is double -strict $value] && $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+set swapped {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_SL $master] || [string match spare_* [$inst getName]]} continue
+  if {[string match ICG* $master] || [regexp {^clk(buf|load)} [$inst getName]]} continue
+  if {[setup_slack $inst] < $::env(VT_RECOVER_SLACK)} continue
+  set slower [[ord::get_db] findMaster [regsub {_SL$} $master {_L}]]
+  if {$slower eq "NULL"} continue
+  $inst swapMaster $slower
+  dict set swapped $inst $master
+}
+set restored 0
+foreach inst [dict keys $swapped] {
+  if {[setup_slack $inst] < $::env(ECO_SETUP_MARGIN)} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $inst]]
+    incr restored
+  }
+}
+puts "eco: [expr {[dict size $swapped] - $restored}] SLVT cells to LVT, $restored taken back"
+report_worst_slack -max
+report_worst_slack -min
+
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 

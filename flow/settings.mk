@@ -101,6 +101,9 @@ export HOLD_MARGIN = 5
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 8
 
+# SLVT cells with this much setup slack after the ECO go back to LVT
+export VT_RECOVER_SLACK = 60
+
 # final layout, its GDS and picture
 FILL_KINDS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS = $(foreach kind,$(FILL_KINDS),$(kind)_ASAP7_75t_R $(kind)_ASAP7_75t_L)

@@ -597,7 +597,7 @@ Connections
 
 Every spare input is tied low through the cluster's own TIELOx1, on the net ``spare_NN_low`` (22 inputs a cluster), and every spare output is left open with no net. The spare clock gates have CLK, ENA and SE tied low and clock nothing.
 
-The spare flip-flops are clocked by the tree as free leaves on ``clk``. A flip-flop whose clock pin is tied would be an unclocked register, which fails the sign-off's constraint check in both modes and in CI's early run. Their D is tied low, SE is on ``scan_en``, and SI and QN are stitched into the scan chains. The 110 spare flip-flops raise the free clock pins from 107 to 217, and the 16 chains hold 2,406 or 2,407 flip-flops each (38,506 in all, 110 of them spares). The scan shift simulation passes through them.
+In releases 1.2 and 1.3 the spare flip-flops were free leaves of the tree on ``clk``, which drew always-on branches to all 55 clusters. From release 2.0 each spare flip-flop takes the clock net of the nearest gated register before the tree is built, so its clock pin switches only while that gate is open, and in mode ``shift``, where every gate passes the clock. A metal-only fix that needs a free-running register reconnects the flip-flop's clock pin in metal to a nearby leaf of ``clk``. A flip-flop whose clock pin is tied would be an unclocked register, which fails the sign-off's constraint check in both modes and in CI's early run. Their D is tied low, SE is on ``scan_en``, and SI and QN are stitched into the scan chains. The 110 spare flip-flops raise the free clock pins from 107 to 217, and the 16 chains hold 2,406 or 2,407 flip-flops each (38,506 in all, 110 of them spares). The scan shift simulation passes through them.
 
 .. list-table:: Clock tree and scan on the final layouts
    :header-rows: 1
@@ -644,8 +644,8 @@ The sign-off needs no allowance for the spares. A partial run of the sign-off on
      - how the spares are treated
      - result
    * - gated flip-flops
-     - spare flip-flops count as not gated, and a tied enable is judged only on a gate whose clock reaches a flip-flop, a memory clock pin or an output port
-     - 99.44% on both final netlists (38,289 of 38,506)
+     - spare flip-flops count as not gated in releases 1.2 and 1.3, and as gated from release 2.0, where they sit behind gates; a tied enable is judged only on a gate whose clock reaches a flip-flop, a memory clock pin or an output port
+     - 99.44% on both final netlists of release 1.2 (38,289 of 38,506)
    * - SLVT share
      - spares count as ordinary cells
      - 0.00% (``tsu``), 9.87% (``tsu_1250``)
@@ -653,8 +653,8 @@ The sign-off needs no allowance for the spares. A partial run of the sign-off on
      - spare flip-flops have no reset and D tied low, and their outputs reach only scan inputs and ``scan_out``, which the check does not watch
      - passed in all six runs
    * - power
-     - spare flip-flops are free-running flip-flops, and spare gates draw only leakage
-     - the 660 spares draw 0.154 mW in every mode at TT (grade ``tsu``)
+     - spare flip-flops were free-running in release 1.2 and are gated from release 2.0, and spare gates draw only leakage
+     - the 660 spares drew 0.154 mW in every mode at TT in release 1.2 (grade ``tsu``)
    * - scan shift
      - spare flip-flops are ordinary stages
      - passed through all 16 chains of both grades

@@ -283,6 +283,170 @@ From release 1.2 both grades carry 55 clusters of spare cells (specification, se
 
 The spares' own power is the same in the three runs, and their leakage is 0.09 uW of it. Idle rises from 3.55% to 4.19% of stereo in grade ``tsu`` and from 3.60% to 4.14% in grade ``tsu_1250``. About half of the rise is the spare flip-flops' own clock pins, and the rest lies in the tree and hold buffers of a layout that differs throughout, which was not broken down further.
 
+Power revision (release 2.0)
+----------------------------
+
+Release 2.0 must bring stereo standard-cell power to at most 90% of release 1.2's, 46.5 mW in grade ``tsu`` and 53.4 mW in grade ``tsu_1250``, with mono and idle no higher in mW than in release 1.2 and within 60% and 15% of the new stereo figure, and the sign-off's ``cell_power_mw`` at least 10% below release 1.2's measured under the same configuration. Run r28 measured release 1.2 again as the baseline: 51.64, 28.04 and 2.16 mW (``tsu``) and 59.39, 32.29 and 2.46 mW (``tsu_1250``) by this report's method, and a ``cell_power_mw`` of 47.84 and 55.19 mW.
+
+Where the power is
+~~~~~~~~~~~~~~~~~~
+
+``make power-kinds`` splits each run by kind of cell. The flip-flops' clock pins are separated from their data by a second power run on the same activity, with the data pins' toggles taken out and their duty kept.
+
+.. list-table:: Release 1.2, stereo standard-cell power by kind, mW
+   :header-rows: 1
+
+   * - kind
+     - ``tsu``
+     - ``tsu_1250``
+   * - clock buffers ahead of the gates
+     - 1.13
+     - 1.30
+   * - clock buffers behind the gates
+     - 9.04
+     - 10.73
+   * - clock gates
+     - 1.86
+     - 2.06
+   * - flip-flop clock pins
+     - 14.81
+     - 16.68
+   * - flip-flop data
+     - 8.25
+     - 9.21
+   * - hold buffers
+     - 0.33
+     - 0.37
+   * - repair buffers
+     - 2.29
+     - 3.03
+   * - port buffers and spare cells
+     - 0.37
+     - 0.42
+   * - combinational cells
+     - 13.58
+     - 15.60
+
+Clock pins and the tree behind the gates are 46% of stereo. The flip-flops are clocked 22.6 million times in the stereo window and change on 27.9% of those loads. The gates themselves are tight: weighted by power, 95.9% of a gated group's clock power falls on cycles where some flip-flop of the group changes, so perfect enables per gate would save at most 0.86 mW in ``tsu``. Per register the bound is 3.72 mW, because many registers of a gated group reload values that do not change: relays that move a triangle's data through one hop a slot, multiplier partial products of operand slices that are zero, and position registers reloaded with the same corner.
+
+Measures
+~~~~~~~~
+
+Each measure was written down with its predicted saving before its layout was run, from the breakdown or the trace of the RTL bench. RTL measures were judged on placed layouts without a tree (``make power-placed``), where the tree and the hold buffers are absent and the spread between layouts is small, and tree, hold and sizing measures on both grades' tree or routed layouts.
+
+.. list-table:: Measures of the power revision, grade ``tsu`` unless named
+   :header-rows: 1
+
+   * - measure
+     - reason from the breakdown
+     - predicted
+     - measured
+     - taken
+   * - finer enables (zero slices of multiplier operands, beat and lane positions, free-vector quarters, the projection's 1/w) and the lane's output ring
+     - 8,137 of 11,283 flip-flops clocked a cycle loaded their own value, 905 of them in the output relay
+     - 1.2 to 1.8 mW for the enables and about 1.7 mW for the ring, from 1,632 fewer clocked flip-flops a cycle
+     - placed layout 41.88 to 38.70 mW (3.18 mW)
+     - yes
+   * - rings for the carry relay and the planes' difference and base banks
+     - 699 more clocked flip-flops a cycle in relays
+     - 1.36 mW (699 flip-flops at 1.95 uW each, the first round's measured rate)
+     - placed layout 38.70 to 37.81 mW (0.90 mW); the ring's read multiplexers take part of the flip-flops' saving
+     - yes
+   * - clock gates of x3 and below
+     - the builder sized gates to x8 and padded the fast branches with 169 single-load buffers behind the always-enabled lane gates (0.95 mW)
+     - about 1 mW in each grade
+     - tree stage 51.52 to 49.49 mW (``tsu``) and 59.21 to 56.78 mW (``tsu_1250``), OpenSTA with the stereo activity
+     - yes
+   * - macro clock gates taken up the tree, and hold repair of missed ends only at the tree stage
+     - 2,070 of 3,726 hold buffers padded SRAM write pins whose clock came 33 ps late, 2.7 buffers a pin
+     - 0.2 mW of the hold buffers' 0.33 mW
+     - hold buffers at global route 3,680 to 2,192 (``tsu``) and 3,748 to 2,555 (``tsu_1250``)
+     - yes
+   * - gates of input-port registers taken up the tree
+     - about 1,000 hold buffers on the input ports switch with the port data, idle included (0.25 mW of idle)
+     - 0.2 mW of idle
+     - hold buffers at global route 2,411 to 2,147; idle hold-buffer power 0.249 to 0.118 mW between closure runs c1 and c2
+     - yes
+   * - spare flip-flops behind the gate of their nearest register
+     - the spare flip-flops' clock pins take 0.154 mW (``tsu``) and 0.174 mW (``tsu_1250``) in every mode, and the tree runs always-on branches to 55 clusters
+     - 0.15 to 0.3 mW of idle, 0.1 mW of stereo
+     - idle 2.00 to 1.64 mW (``tsu``) between closure runs c2 and c3, stereo 45.72 to 45.16 mW
+     - yes
+   * - SLVT data cells with 60 ps of setup slack back to LVT (``tsu_1250``)
+     - SLVT cells carry 167 of 228 uW of the grade's stereo leakage in release 1.2
+     - 0.1 mW
+     - 53.44 to 53.22 mW on the second closure layout, 6,124 cells swapped
+     - yes
+   * - downsizing with the spare cells held by name
+     - repair buffers and combinational cells take 15.9 mW
+     - 0.3 mW
+     - 0 cells resized at global route in either grade: the setup repair before it had already sized every cell for slack and area
+     - no
+   * - smaller clock buffers (BUFx2, BUFx3), a leaf slew aim of 45 ps, larger sink clusters, no BUFx16f and BUFx24
+     - padding chains and low-fanout large buffers
+     - 0.3 to 1.2 mW
+     - +0.17, +1.24, -0.09 and +0.67 mW at the tree stage
+     - no
+   * - gate placement among its sinks, gate cloning, clock layer or spacing rules
+     - gates stand a median 2.2 um from their sinks' middle, the spread gates are enabled 8% of the time, and wire capacitance differs by under 10% between layers
+     - under 0.12, 0 and under 0.3 mW
+     - not laid out
+     - no
+   * - operand isolation
+     - the breakdown gives no figure for operator inputs that switch while the result is discarded, and every operand register loads on a valid bit, so no saving could be predicted
+     - none
+     - not laid out
+     - no
+   * - threshold swaps in grade ``tsu``
+     - the grade has no SLVT cells, and its stereo leakage is 0.07 mW
+     - none
+     - not laid out
+     - no
+
+Results
+~~~~~~~
+
+The closure runs of r30 took every measure above into both grades. The figures below are those of its last run, c3, by this report's method. The sign-off's ``cell_power_mw`` of release 2.0 is recorded by the sign-off runs of the release.
+
+.. list-table:: Standard-cell power at TT, release 2.0 (r30, c3) against release 1.2 (r23, r24), mW
+   :header-rows: 1
+
+   * - grade
+     - run
+     - release 1.2
+     - release 2.0
+     - target
+   * - ``tsu``
+     - stereo
+     - 51.64
+     - 45.16 (87.4%)
+     - at most 46.5
+   * - ``tsu``
+     - mono
+     - 28.04
+     - 24.29 (53.79% of stereo)
+     - at most 28.04 and 60%
+   * - ``tsu``
+     - idle
+     - 2.16
+     - 1.64 (3.63% of stereo)
+     - at most 2.16 and 15%
+   * - ``tsu_1250``
+     - stereo
+     - 59.39
+     - 52.43 (88.3%)
+     - at most 53.4
+   * - ``tsu_1250``
+     - mono
+     - 32.29
+     - 28.39 (54.15% of stereo)
+     - at most 32.29 and 60%
+   * - ``tsu_1250``
+     - idle
+     - 2.46
+     - 2.01 (3.83% of stereo)
+     - at most 2.46 and 15%
+
 Limits of the measurement
 -------------------------
 

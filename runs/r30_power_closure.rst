@@ -1,0 +1,100 @@
+r30: closure of both grades for release 2.0
+===========================================
+
+Three closure runs per grade, each from synthesis to the final layout with ``make final kinds check-power``, each grade with its own settings. c1 took the first RTL round with the output ring (commit c4b83b5), the clock gates of x3 and below, the macro gates moved up the tree and the tree stage's hold repair of missed ends (commit 0aa303d). c2 added the second RTL round of rings (commit 7051f70) and the input-port gates moved up the tree (commit c550f52). c3 added the spare flip-flops behind gates and, in grade ``tsu_1250``, the return of SLVT cells with slack to LVT (commit 5f1e03c). Power is the own check's (routed netlist, extracted wires, TT, stereo window, zero delay); timing is the router's, at SS for setup and FF for hold.
+
+.. list-table:: Closure runs against release 1.2
+   :header-rows: 1
+
+   * - run
+     - grade
+     - stereo (mW)
+     - mono (mW)
+     - idle (mW)
+     - setup
+     - hold
+     - hold buffers
+     - SLVT
+   * - release 1.2 (r20, r21)
+     - ``tsu``
+     - 51.64
+     - 28.04
+     - 2.16
+     - +19.9 ps
+     - +8.1 ps
+     - 3,726
+     - 0.0%
+   * - c1
+     - ``tsu``
+     - 46.82
+     - 25.76
+     - 2.31
+     - +10.2 ps
+     - +8.1 ps
+     - 1,677
+     - 0.0%
+   * - c2
+     - ``tsu``
+     - 45.72
+     - 24.88
+     - 2.00
+     - +5.9 ps
+     - +8.1 ps
+     - 2,286
+     - 0.0%
+   * - c3
+     - ``tsu``
+     - 45.16
+     - 24.29
+     - 1.64
+     - +22.3 ps
+     - +8.1 ps
+     - 1,631
+     - 0.0%
+   * - release 1.2 (r20, r21)
+     - ``tsu_1250``
+     - 59.39
+     - 32.29
+     - 2.46
+     - +9.5 ps
+     - +8.2 ps
+     - 3,770
+     - 9.87%
+   * - c1
+     - ``tsu_1250``
+     - 54.80
+     - 29.81
+     - 2.61
+     - +12.4 ps
+     - +8.1 ps
+     - 1,489
+     - 9.2%
+   * - c2
+     - ``tsu_1250``
+     - 53.44
+     - 29.42
+     - 2.72
+     - +8.7 ps
+     - +3.4 ps
+     - 1,698
+     - 9.8%
+   * - c3
+     - ``tsu_1250``
+     - 52.43
+     - 28.39
+     - 2.01
+     - +6.3 ps
+     - +8.1 ps
+     - 2,251
+     - 5.3%
+
+c1 met neither stereo target (46.82 against 46.5, 54.80 against 53.4) and raised idle above release 1.2's in both grades. Its idle breakdown put 1.35 and 1.40 mW in always-on clock buffers, 0.25 and 0.21 mW in hold buffers that switch with the input ports' data, and the spare flip-flops' clock pins in every mode, which led to the input-port gates of c2 and the spare flip-flops of c3. c2 met grade ``tsu``'s stereo target and missed grade ``tsu_1250``'s by 0.04 mW, with its idle at 2.72 mW; the SLVT return priced 0.21 mW on c2's layout before it went into c3. c3 meets every power target of both grades: stereo at 87.4% and 88.3% of release 1.2's, mono at 53.79% and 54.15% of stereo and idle at 3.63% and 3.83%, each also below release 1.2's figure in mW.
+
+The kind "gate enable from valid" keeps positive setup slack at every stage in the router's timer: +145.9, +13.2 and +57.1 ps at placement, tree and final layout in grade ``tsu``, and +115.1, +13.2 and +20.6 ps in grade ``tsu_1250``. The flow's clock report gives a largest register clock slew of 47.9 ps (``tsu``) and 40.0 ps (``tsu_1250``) at SS, and the spread of all register clock pins is 40.9 and 44.2 ps at SS, above the tree's aim of 30 ps. Starting utilization is 62.89% with the spares in both grades. The abstract equals release 1.0's (sha256 0106376f...), and the final DEFs of c3 are in ``flow/tsu_layout.sha256`` and ``flow/tsu_1250_layout.sha256``.
+
+In c2 of grade ``tsu_1250`` the ECO's hold repair inserted 237 buffers at 205 ends and the routed result still read +3.4 ps at FF, under the ECO's margin of 8 ps. c3's layouts differ throughout and read +8.1 ps.
+
+What was not checked here
+-------------------------
+
+The sign-off's timer, clock bounds, power (``cell_power_mw``), IR drop and the function checks on the new netlists were not part of these runs; the sign-off records them. The power-kinds breakdown was run on release 1.2 and the fold, not on the closure layouts. One layout of each grade decided each step, so the spread between layouts that differ in no function (about 0.5 mW in stereo, see r28) lies inside each step's figure.

@@ -302,3 +302,42 @@ The view drop of release 1.3 (specification, section Late change: view drop) is 
      - A select whose hold input takes QN as though it were Q, behind the inverting NOR2, loads the complement of the bit on every idle cycle, so a drop bit toggles while no setup control write comes.
      - The select takes QN with the inverted value, AO22(not enable, QN, enable, not value), so the NOR2 gives Q back while the enable is low and the value and not reset while it is high.
      - the released bench at gate level on each changed netlist (``eco/released_bench_tsu.toml`` and ``eco/released_bench_tsu_1250.toml``) and the four-state reset check
+
+Power revision
+--------------
+
+The power revision of release 2.0 (the view drop folded into the sources, and standard-cell power recovered on both grades) was reviewed from its plan against the requirements, the locked limits and bench, the released project, its power report and run records, and the sign-off command's help. The fold, the target's arithmetic and the margins of SLVT, gated flip-flops and IR drop hold. No requirement was eased. The rows below name the run or check that covers each finding. Where the cover is a release run of release 2.0, the row says so, and the README lists it as open until that run has passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - run or check that covers it
+   * - P1
+     - high
+     - A finer enable drops loads that would not have changed the register only over reachable states, so a register-by-register proof of the revised RTL against the earlier RTL ends not equivalent or undecided, and a mutant that forces such an enable on changes no result and survives.
+     - Each finer enable has an assertion beside it in the RTL, live in every RTL bench run, that a dropped load would not have changed the register, with a proof from reset where the equivalence tool decides it. A planted fault that drops a changing load must fail it. A surviving mutant of that kind is proved equivalent and listed.
+     - the bench's twelve runs and both short sets with the assertions on (CI); ``make check-enable-fault`` (CI) and the sign-off fault ``zero_slice_dropped``; ``make equiv-enables`` (CI), equivalent for ``fp_mul`` and the plane cache, while the dispatcher's and lanes' jobs ended with no answer (run r29); the sign-off's mutants in the release runs
+   * - P2
+     - high
+     - The target was judged only by the project's power script, which the breakdown changes, the plan quoted release 1.1's sign-off figures as release 1.2's, and a single measure's saving lies inside the layouts' spread of about 1 mW.
+     - A locked goal records the sign-off's ``cell_power_mw``, which must fall by 10% against release 1.2's measured under the same configuration. Release 1.2 is measured again as the baseline, a spread is shown, and RTL measures are judged on placed layouts without a tree.
+     - run r28 (baseline 51.64 and 59.39 mW, ``cell_power_mw`` 47.84 and 55.19 mW, the spread between layouts); ``make power-placed`` in run r29; ``make check-power`` on both grades in run r30; ``cell_power_mw`` of release 2.0 in the release runs
+   * - P3
+     - high
+     - Tree and sizing measures judged on one grade would be shared by both, the tree's aim of 30 ps bounds nothing, and cloned gates or weaker tree buffers lengthen the unshared clock path at FF and load the enables of the kind "gate enables from valid".
+     - Every tree and sizing measure is judged on both grades' tree layouts in both timers with each grade's settings. The tree's limits are the sign-off's clock bounds, hold at FF stays at least 0 in both timers with the hold margins kept, and the enables' kind is read at each stage.
+     - ``make kinds`` at placement, tree and final layout of both grades (run r30); the tree measures in both timers (run r29); the sign-off's clocks and hold at FF in the release runs
+   * - P4
+     - medium
+     - The rehearsal's configurations had become the view drop's, so the rehearsal on release 2.0 had none, and a downsizing pass on paths with slack can resize spare cells, which the spare check rejects.
+     - The rehearsal has configurations of its own for release 2.0, and spare cells are left out of every recovery step by name.
+     - ``eco/rehearsal_tsu.toml`` and ``eco/rehearsal_tsu_1250.toml`` with ``make rehearsal`` on both 2.0 layouts (frozen, timing, routing, logic, DRC and LVS); the spare check on both final layouts (CI); the return of SLVT cells to LVT skips spare cells by name, and the downsizing step, which also held them by name, was dropped (run r29)
+   * - P5
+     - medium
+     - The lock now holds the folded bench, so a sign-off of a 1.x commit reports it as changed, and a bare ``*`` row is not of the form NAME:CHECK.
+     - Releases 1.x keep their own bench and limits in their commits and stay buildable. The locked list's open row ``*`` is not copied into the project's pending list, and the released grades carry no open row.
+     - ``signoff lock`` at the fold's landing (commit 9033c17, 45 of 45 files); ``signoff/pending`` empty; no open row in either release run

@@ -128,6 +128,11 @@ module fp_mul #(
       always_ff @(posedge part_clk) begin
         slice_q <= part[k];
       end
+
+      // a slice is clocked only with a stage-1 load
+      always_ff @(posedge part_clk) begin
+        slice_on_load: assert (test_en !== 1'b0 || (in_valid !== 1'b0 && hold !== 1'b1));
+      end
     end
     else begin : g_load
       assign part_load[k] = in_valid & ~hold;

@@ -246,7 +246,7 @@ $(MUTANT_DIR)/%/verdict.txt: $(MUTANT_DIR)/%/chain/hints.lec $(MUTANT_DIR)/synth
 ENABLES_DIR ?= $(BUILD)/enables
 ENABLES_WALL_S ?= 900
 ENABLES_RESET_CYCLES ?= 15
-ENABLES = fp_mul plane_cache
+ENABLES = fp_mul plane_cache mutant_keep
 
 # per proof: top, parameters of the candidate and of the golden side (name value pairs), boxes,
 # outputs left out of the comparison, reset and held inputs. The enables of the dispatcher and the
@@ -259,6 +259,14 @@ ENABLES_OLD_fp_mul = ZERO_SKIP 0
 ENABLES_TOP_plane_cache = tsu_plane_cache
 ENABLES_NEW_plane_cache = LANES $(LANES)
 ENABLES_OLD_plane_cache = LANES $(LANES) FREE_BY_QUARTER 0
+
+# A survivor of the sign-off's control mutants that forces a zero-slice enable on: a slice that
+# never keeps its zero. It is proved equal to fp_mul without the zero skip, which makes the mutant
+# harmless wherever fp_mul stands.
+ENABLES_TOP_mutant_keep = fp_mul
+ENABLES_NEW_mutant_keep = ZERO_SKIP 7
+ENABLES_OLD_mutant_keep = ZERO_SKIP 0
+ENABLES_EDIT_mutant_keep = s/\(sig_b\[6\*k \+: 6\] == 6'd0\) \& \(part_q\[k\] == 30'd0\)/(sig_b[6*k +: 6] == 6'd0) \& 1'b0/
 
 # bad input: a zero slice of b is not clocked even where its product still holds another value
 ENABLES_TOP_broken = fp_mul
@@ -333,6 +341,7 @@ $(ENABLES_DIR)/%/synth/netlist.v: $(RTL) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILE) tools
 	@mv $(@D)/$(ENABLES_TOP_$*).v $@
 
 $(ENABLES_DIR)/broken/synth/netlist.v: $(ENABLES_DIR)/broken/rtl/stamp
+$(ENABLES_DIR)/mutant_keep/synth/netlist.v: $(ENABLES_DIR)/mutant_keep/rtl/stamp
 
 # The outputs left out become wires of the candidate, as the scan outputs do in the job above. The
 # clock gates of the finer enables have no partner in the golden side, so the control rule is off,

@@ -405,6 +405,28 @@ module tsu_dispatch #(
       end
     end
 
+    // A lookup leaves each set that it touched with its lru bit on the other way of the set's last
+    // access, hits before misses and corners in order. A stale lru bit changes only hit rates.
+    always_ff @(posedge tag_clk) begin
+      if (~rst_q & view_fire[v]) begin
+        for (int s = 0; s < SETS; s++) begin
+          automatic logic touched = 1'b0;
+          automatic logic other_way = 1'b0;
+          for (int miss = 0; miss < 2; miss++) begin
+            for (int c = 0; c < 3; c++) begin
+              if (set[c] == SET_BITS'(s) && fetch_hit_q[c] == (miss == 0)) begin
+                touched = 1'b1;
+                other_way = ~fetch_way_q[c];
+              end
+            end
+          end
+          if (touched) begin
+            lru_after_lookup: assert (lru_write[s] && lru_value[s] == other_way);
+          end
+        end
+      end
+    end
+
     always_ff @(posedge valid_clk) begin
       for (int e = 0; e < SETS; e++) begin
         for (int w = 0; w < 2; w++) begin

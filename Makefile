@@ -280,16 +280,19 @@ check-spares: $(CHECKS)/inputs/spares.sha $(BUILD)/check_settings.mk
 	  --placed $(FINAL)/$(DESIGN_NAME).def --settings $(BUILD)/check_settings.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  $(if $(CHANGE),--taken $(BUILD)/reports/$(CHANGE)_map.txt)
 ifneq ($(CHANGE),)
-	@# bad input: the last spare taken left out of the list
+	@# bad input: the last spare taken listed as a free spare of the same kind in another cluster
 	@mkdir -p $(CHECKS)/spares
-	@head -n -1 $(BUILD)/reports/$(CHANGE)_map.txt > $(CHECKS)/spares/taken_short.txt
+	@python3 -c 'import re, sys; lines = open(sys.argv[1]).read().split("\n")[:-1]; used = {l.split()[1] for l in lines}; \
+	  role, name, master = lines[-1].split(); number, kind = re.match(r"spare_(\d+)_(\w+)", name).groups(); \
+	  other = next(f"spare_{n:02d}_{kind}" for n in range(100) if f"spare_{n:02d}_{kind}" not in used); \
+	  print("\n".join(lines[:-1] + [f"{role} {other} {master}"]))' $(BUILD)/reports/$(CHANGE)_map.txt > $(CHECKS)/spares/taken_wrong.txt
 	@if python3 flow/check_floorplan.py --spares-only --floorplan $(BASE_BUILD)/floorplan.def --spares $(BASE_BUILD)/spares.def \
 	  --placed $(FINAL)/$(DESIGN_NAME).def --settings $(BUILD)/check_settings.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  --taken $(CHECKS)/spares/taken_short.txt > $(CHECKS)/spares/taken_short.log 2>&1; then \
-	  echo "check-spares: a list without $$(tail -1 $(BUILD)/reports/$(CHANGE)_map.txt | cut -d' ' -f2) passed"; exit 1; fi
-	@grep -q "neither tied nor open" $(CHECKS)/spares/taken_short.log \
-	  || { echo "check-spares: the short list failed for another reason"; tail -3 $(CHECKS)/spares/taken_short.log; exit 1; }
-	@echo "check-spares: the list without its last spare fails: $$(grep -o 'first .*' $(CHECKS)/spares/taken_short.log)"
+	  --taken $(CHECKS)/spares/taken_wrong.txt > $(CHECKS)/spares/taken_wrong.log 2>&1; then \
+	  echo "check-spares: a list naming $$(tail -1 $(CHECKS)/spares/taken_wrong.txt | cut -d' ' -f2) in place of the spare taken passed"; exit 1; fi
+	@grep -q "neither tied nor open" $(CHECKS)/spares/taken_wrong.log \
+	  || { echo "check-spares: the wrong list failed for another reason"; tail -3 $(CHECKS)/spares/taken_wrong.log; exit 1; }
+	@echo "check-spares: the list with a free spare in place of the last one taken fails: $$(grep -o 'first .*' $(CHECKS)/spares/taken_wrong.log | head -1)"
 endif
 
 # Every file that a stage's recipe names or its scripts and constraints source, every setting that

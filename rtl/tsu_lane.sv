@@ -657,7 +657,12 @@ module tsu_lane
     end
   end
 
-  assign carry_fields = carry_store[carry_read_q];
+  always_comb begin
+    carry_fields = '0;
+    for (int e = 0; e < CARRY_DEPTH; e++) begin
+      carry_fields = carry_fields | (carry_store[e] & {$bits(carry_fields){carry_read_q == CARRY_POINTER'(e)}});
+    end
+  end
 
   // visibility of the triangle-view from setup on
   logic [SEEN_HOPS-1:0] seen_rec_load;
@@ -809,7 +814,13 @@ module tsu_lane
     end
   end
 
-  assign out_fields = out_store[out_read_q];
+  // Pointer values past the last entry read zero, so no read is left undefined.
+  always_comb begin
+    out_fields = '0;
+    for (int e = 0; e < OUT_DEPTH; e++) begin
+      out_fields = out_fields | (out_store[e] & {$bits(out_fields){out_read_q == OUT_POINTER'(e)}});
+    end
+  end
 
   // result
   logic [23:0] out_x0;

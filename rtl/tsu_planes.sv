@@ -278,7 +278,17 @@ module tsu_planes
     end
   end
 
-  assign {diff_d1, diff_d2, diff_e1, diff_e2} = diff_store[diff_read_q];
+  // Pointer values past the last entry read zero, so no read is left undefined.
+  logic [127:0] diff_fields;
+
+  always_comb begin
+    diff_fields = '0;
+    for (int e = 0; e < DIFF_DEPTH; e++) begin
+      diff_fields = diff_fields | (diff_store[e] & {128{diff_read_q == DIFF_POINTER'(e)}});
+    end
+  end
+
+  assign {diff_d1, diff_d2, diff_e1, diff_e2} = diff_fields;
 
   // z0 and 1/w0 until the result
   logic [31:0] base_z0;

@@ -406,9 +406,9 @@ Each measure was written down with its predicted saving before its layout was ru
 Results
 ~~~~~~~
 
-The closure runs of r30 took every measure above into both grades. The figures below are those of its last run, c3, by this report's method. The sign-off's ``cell_power_mw`` of release 2.0 is recorded by the sign-off runs of the release.
+The closure runs of r30 took every measure above into both grades. The figures below are those of its last run, c4, by this report's method. The sign-off's ``cell_power_mw`` of release 2.0 is recorded by the sign-off runs of the release.
 
-.. list-table:: Standard-cell power at TT, release 2.0 (r30, c3) against release 1.2 (r23, r24), mW
+.. list-table:: Standard-cell power at TT, release 2.0 (r30, c4) against release 1.2 (r23, r24), mW
    :header-rows: 1
 
    * - grade
@@ -419,32 +419,32 @@ The closure runs of r30 took every measure above into both grades. The figures b
    * - ``tsu``
      - stereo
      - 51.64
-     - 45.16 (87.4%)
+     - 44.68 (86.5%)
      - at most 46.5
    * - ``tsu``
      - mono
      - 28.04
-     - 24.29 (53.79% of stereo)
+     - 24.04 (53.81% of stereo)
      - at most 28.04 and 60%
    * - ``tsu``
      - idle
      - 2.16
-     - 1.64 (3.63% of stereo)
+     - 1.42 (3.19% of stereo)
      - at most 2.16 and 15%
    * - ``tsu_1250``
      - stereo
      - 59.39
-     - 52.43 (88.3%)
+     - 51.49 (86.7%)
      - at most 53.4
    * - ``tsu_1250``
      - mono
      - 32.29
-     - 28.39 (54.15% of stereo)
+     - 27.88 (54.14% of stereo)
      - at most 32.29 and 60%
    * - ``tsu_1250``
      - idle
      - 2.46
-     - 2.01 (3.83% of stereo)
+     - 1.78 (3.46% of stereo)
      - at most 2.46 and 15%
 
 Limits of the measurement

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19, r21, r24 and r27) are timed at 800 ps and the others at 901 ps, and r22 and r25 give both grades. A record of each run stands beside this table.
+Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19, r21, r24 and r27) are timed at 800 ps and the others at 901 ps, and r22, r25, r28 and r30 give both grades, grade tsu first. A record of each run stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +342,39 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 170,732
      - 27,477
      - :doc:`r26_release_1_3`
+   * - r28
+     - 80f2599
+     - 2
+     - power baseline: release 1.2's layouts of both grades measured again by the power check, the power by kind and the sign-off's power; one layout with another placement seed and the folded view drop for the spread
+     - +19.9, +9.5
+     - 0
+     - +8.1, +8.2
+     - 0
+     - 0
+     - 169,823, 170,732
+     - 27,532, 27,477
+     - :doc:`r28_power_baseline`
+   * - r29
+     - c4b83b5 to 5f1e03c
+     - 2
+     - measures of the power revision, each judged alone: RTL enables and rings on placed layouts, tree, hold, sizing and threshold steps on tree-stage and routed layouts of both grades
+     - not one layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r29_power_measures`
+   * - r30
+     - 5f1e03c
+     - 2
+     - closure of release 2.0, three runs a grade to the final layout with kinds and the power check; c3 meets every power target of both grades
+     - +22.3, +6.3
+     - 0
+     - +8.1, +8.1
+     - 0
+     - 0
+     - 164,194, 166,784
+     - 27,401, 27,565
+     - :doc:`r30_power_closure`

@@ -1,7 +1,7 @@
 r30: closure of both grades for release 2.0
 ===========================================
 
-Three closure runs per grade, each from synthesis to the final layout with ``make final kinds check-power``, each grade with its own settings. c1 took the first RTL round with the output ring (commit c4b83b5), the clock gates of x3 and below, the macro gates moved up the tree and the tree stage's hold repair of missed ends (commit 0aa303d). c2 added the second RTL round of rings (commit 7051f70) and the input-port gates moved up the tree (commit c550f52). c3 added the spare flip-flops behind gates and, in grade ``tsu_1250``, the return of SLVT cells with slack to LVT (commit 5f1e03c). Power is the own check's (routed netlist, extracted wires, TT, stereo window, zero delay); timing is the router's, at SS for setup and FF for hold.
+Four closure runs per grade, each from synthesis to the final layout with ``make final kinds check-power``, each grade with its own settings. c1 took the first RTL round with the output ring (commit c4b83b5), the clock gates of x3 and below, the macro gates moved up the tree and the tree stage's hold repair of missed ends (commit 0aa303d). c2 added the second RTL round of rings (commit 7051f70) and the input-port gates moved up the tree (commit c550f52). c3 added the spare flip-flops behind gates and, in grade ``tsu_1250``, the return of SLVT cells with slack to LVT (commit 5f1e03c). c4 took the ring reads as AND-OR selects (commit 70dcc3d), which the equivalence of the netlists with the RTL needed, and is the closure of release 2.0. Power is the own check's (routed netlist, extracted wires, TT, stereo window, zero delay); timing is the router's, at SS for setup and FF for hold.
 
 .. list-table:: Closure runs against release 1.2
    :header-rows: 1
@@ -51,6 +51,15 @@ Three closure runs per grade, each from synthesis to the final layout with ``mak
      - +8.1 ps
      - 1,631
      - 0.0%
+   * - c4
+     - ``tsu``
+     - 44.68
+     - 24.04
+     - 1.42
+     - +26.5 ps
+     - +8.2 ps
+     - 1,550
+     - 0.0%
    * - release 1.2 (r20, r21)
      - ``tsu_1250``
      - 59.39
@@ -87,10 +96,21 @@ Three closure runs per grade, each from synthesis to the final layout with ``mak
      - +8.1 ps
      - 2,251
      - 5.3%
+   * - c4
+     - ``tsu_1250``
+     - 51.49
+     - 27.88
+     - 1.78
+     - +13.7 ps
+     - +7.9 ps
+     - 1,683
+     - 5.8%
 
-c1 met neither stereo target (46.82 against 46.5, 54.80 against 53.4) and raised idle above release 1.2's in both grades. Its idle breakdown put 1.35 and 1.40 mW in always-on clock buffers, 0.25 and 0.21 mW in hold buffers that switch with the input ports' data, and the spare flip-flops' clock pins in every mode, which led to the input-port gates of c2 and the spare flip-flops of c3. c2 met grade ``tsu``'s stereo target and missed grade ``tsu_1250``'s by 0.04 mW, with its idle at 2.72 mW; the SLVT return priced 0.21 mW on c2's layout before it went into c3. c3 meets every power target of both grades: stereo at 87.4% and 88.3% of release 1.2's, mono at 53.79% and 54.15% of stereo and idle at 3.63% and 3.83%, each also below release 1.2's figure in mW.
+c1 met neither stereo target (46.82 against 46.5, 54.80 against 53.4) and raised idle above release 1.2's in both grades. Its idle breakdown put 1.35 and 1.40 mW in always-on clock buffers, 0.25 and 0.21 mW in hold buffers that switch with the input ports' data, and the spare flip-flops' clock pins in every mode, which led to the input-port gates of c2 and the spare flip-flops of c3. c2 met grade ``tsu``'s stereo target and missed grade ``tsu_1250``'s by 0.04 mW, with its idle at 2.72 mW; the SLVT return priced 0.21 mW on c2's layout before it went into c3. c3 met every power target of both grades by the power check. Its synthesized netlist, however, was not proved equivalent to the RTL: the rings read their entries by pointer index, and pointer values past the last entry left the reference's read undefined, so the proof found no relation between the registers (CI of commit b312cd0 ended there). With the reads written as AND-OR selects, the synthesized netlist of c4 was proved equivalent in 56 s and its final netlist of grade ``tsu`` in 52 s. c4 meets every power target: stereo at 86.5% and 86.7% of release 1.2's, mono at 53.81% and 54.14% of stereo and idle at 3.19% and 3.46%, each also below release 1.2's figure in mW.
 
-The kind "gate enable from valid" keeps positive setup slack at every stage in the router's timer: +145.9, +13.2 and +57.1 ps at placement, tree and final layout in grade ``tsu``, and +115.1, +13.2 and +20.6 ps in grade ``tsu_1250``. The flow's clock report gives a largest register clock slew of 47.9 ps (``tsu``) and 40.0 ps (``tsu_1250``) at SS, and the spread of all register clock pins is 40.9 and 44.2 ps at SS, above the tree's aim of 30 ps. Starting utilization is 62.89% with the spares in both grades. The abstract equals release 1.0's (sha256 0106376f...), and the final DEFs of c3 are in ``flow/tsu_layout.sha256`` and ``flow/tsu_1250_layout.sha256``.
+The kind "gate enable from valid" keeps positive setup slack at every stage of c4 in the router's timer: +117.1, +42.1 and +52.7 ps at placement, tree and final layout in grade ``tsu``, and +89.5, +33.6 and +21.5 ps in grade ``tsu_1250``. The flow's clock report gives a largest register clock slew of 48.4 ps (``tsu``) and 39.6 ps (``tsu_1250``) at SS, and the spread of all register clock pins is 44.9 and 45.2 ps at SS, above the tree's aim of 30 ps. In grade ``tsu_1250`` the ECO returned 6,113 SLVT cells to LVT. Starting utilization is 62.89% with the spares in both grades. The abstract equals release 1.0's (sha256 0106376f...), and the final DEFs of c4 are in ``flow/tsu_layout.sha256`` and ``flow/tsu_1250_layout.sha256``.
+
+A sign-off of c3's layout of grade ``tsu`` (``make signoff``, not under the release bars) was stopped once c3 was replaced. Before that it passed lock, size, placement, structure, design, grid, bench, coverage, crossings, LVS, electrical, parasitics, corners, slack (36 of 36 items), power, macros, IR drop, routing and the gate-level bench (24 of 24 runs); its power table gives 41.92 mW of standard-cell power against release 1.2's 47.84 mW. Its equivalence, RTL comparison, DRC, clocks, goals, faults and record checks did not finish.
 
 In c2 of grade ``tsu_1250`` the ECO's hold repair inserted 237 buffers at 205 ends and the routed result still read +3.4 ps at FF, under the ECO's margin of 8 ps. c3's layouts differ throughout and read +8.1 ps.
 

@@ -129,7 +129,7 @@ A request offered in cycle n returns its 512-bit entry on ``plane_rsp_data`` in 
 Scan
 ----
 
-The block has full scan in 16 chains of SDFH flip-flops, shifted in mode ``shift`` at 100 MHz with ``scan_en`` high. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the chains hold 2,406 or 2,407 flip-flops, 110 of them spare flip-flops (see "Spare cells and metal-only fixes" below). The SDFH cell has only an inverted output, so every stage inverts and the chain's data comes out inverted or not by the parity of the stages, which the chain file gives stage by stage. While ``scan_en`` is high the clock gates pass the clock. In mode ``shift`` it is timed like the other north inputs, at 45% of the 10 ns period. In mode ``func`` the chip must hold it low, and it is held there by case analysis, so the timing models give it no arcs. The SRAM macros are not in the chains.
+The block has full scan in 16 chains of SDFH flip-flops, shifted in mode ``shift`` at 100 MHz with ``scan_en`` high. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the chains hold 2,409 or 2,410 flip-flops in release 2.0 (2,406 or 2,407 in releases 1.2 and 1.3), 110 of them spare flip-flops (see "Spare cells and metal-only fixes" below). The SDFH cell has only an inverted output, so every stage inverts and the chain's data comes out inverted or not by the parity of the stages, which the chain file gives stage by stage. While ``scan_en`` is high the clock gates pass the clock. In mode ``shift`` it is timed like the other north inputs, at 45% of the 10 ns period. In mode ``func`` the chip must hold it low, and it is held there by case analysis, so the timing models give it no arcs. The SRAM macros are not in the chains.
 
 Views
 -----
@@ -251,7 +251,7 @@ Spare cells and metal-only fixes
 
 From release 1.2 both grades carry spare cells, so that a functional fix found after the base masks are made can be done in metal alone. The 55 clusters of 12 cells stand on a grid of at most 30 um over the standard cells west of the plane cache, with a column in the channel east of it and one cluster above it, and every standard cell lies within 30 um of a cluster. The cells are named ``spare_NN_ROLE``, with NN from 00 to 54, and the specification gives the mix under Spare cells.
 
-Spare outputs are open, and every spare input is tied low to the cluster's tie net ``spare_NN_low``. The 110 spare flip-flops are the exception. They are leaves of the block's clock tree with D tied low, SE on ``scan_en``, and SI and QN in the scan chains. From release 2.0 each sits behind the clock gate of its nearest register, which passes the clock whenever ``scan_en`` is high. A chip-level test therefore sees 38,506 scan stages in the 16 chains (2,406 or 2,407 a chain), 110 of them spares, which capture 0 in functional mode. The chain file of each grade lists them as ordinary stages.
+Spare outputs are open, and every spare input is tied low to the cluster's tie net ``spare_NN_low``. The 110 spare flip-flops are the exception. They are leaves of the block's clock tree with D tied low, SE on ``scan_en``, and SI and QN in the scan chains. From release 2.0 each sits behind the clock gate of its nearest register, which passes the clock whenever ``scan_en`` is high. A chip-level test of release 2.0 therefore sees 38,548 scan stages in the 16 chains (2,409 or 2,410 a chain; 38,506 in releases 1.2 and 1.3), 110 of them spares, which capture 0 in functional mode. The chain file of each grade lists them as ordinary stages.
 
 The abstract still equals that of release 1.0 byte for byte (sha256 0106376f...), so the chip's integration needs no change.
 

@@ -367,14 +367,14 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 
      - :doc:`r29_power_measures`
    * - r30
-     - 5f1e03c
+     - 70dcc3d
      - 2
-     - closure of release 2.0, three runs a grade to the final layout with kinds and the power check; c3 meets every power target of both grades
-     - +22.3, +6.3
+     - closure of release 2.0, four runs a grade to the final layout with kinds and the power check; c4 meets every power target of both grades and its netlists are equivalent to the RTL
+     - +26.5, +13.7
      - 0
-     - +8.1, +8.1
+     - +8.2, +7.9
      - 0
      - 0
-     - 164,194, 166,784
-     - 27,401, 27,565
+     - 164,185, 165,080
+     - 27,403, 27,427
      - :doc:`r30_power_closure`

@@ -378,3 +378,15 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 164,185, 165,080
      - 27,403, 27,427
      - :doc:`r30_power_closure`
+   * - r31
+     - c8c7d67
+     - 2
+     - rehearsal of a metal-only fix on release 2.0, grade tsu: one spare buffer, three nets routed again, sign-off checks of the rehearsal but its logic group
+     - +26.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 164,185
+     - 27,403
+     - :doc:`r31_rehearsal_2_0`

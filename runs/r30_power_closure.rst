@@ -110,6 +110,8 @@ c1 met neither stereo target (46.82 against 46.5, 54.80 against 53.4) and raised
 
 The kind "gate enable from valid" keeps positive setup slack at every stage of c4 in the router's timer: +117.1, +42.1 and +52.7 ps at placement, tree and final layout in grade ``tsu``, and +89.5, +33.6 and +21.5 ps in grade ``tsu_1250``. The flow's clock report gives a largest register clock slew of 48.4 ps (``tsu``) and 39.6 ps (``tsu_1250``) at SS, and the spread of all register clock pins is 44.9 and 45.2 ps at SS, above the tree's aim of 30 ps. In grade ``tsu_1250`` the ECO returned 6,113 SLVT cells to LVT. Starting utilization is 62.89% with the spares in both grades. The abstract equals release 1.0's (sha256 0106376f...), and the final DEFs of c4 are in ``flow/tsu_layout.sha256`` and ``flow/tsu_1250_layout.sha256``.
 
+The sign-off's power check, run alone on the c4 layouts under each grade's configuration with the locked limits, gave ``power_mw`` 74.02 and 84.43 mW with 32.62 and 36.57 mW of macros, so ``cell_power_mw`` is 41.40 mW (``tsu``, 86.5% of release 1.2's 47.84 mW) and 47.86 mW (``tsu_1250``, 86.7% of 55.19 mW).
+
 A sign-off of c3's layout of grade ``tsu`` (``make signoff``, not under the release bars) was stopped once c3 was replaced. Before that it passed lock, size, placement, structure, design, grid, bench, coverage, crossings, LVS, electrical, parasitics, corners, slack (36 of 36 items), power, macros, IR drop, routing and the gate-level bench (24 of 24 runs); its power table gives 41.92 mW of standard-cell power against release 1.2's 47.84 mW. Its equivalence, RTL comparison, DRC, clocks, goals, faults and record checks did not finish.
 
 In c2 of grade ``tsu_1250`` the ECO's hold repair inserted 237 buffers at 205 ends and the routed result still read +3.4 ps at FF, under the ECO's margin of 8 ps. c3's layouts differ throughout and read +8.1 ps.

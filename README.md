@@ -12,14 +12,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and orderi
 
 ## Status
 
-Release 2.0 is not yet released. Its closure runs (r30) meet every power target of both grades and close timing in the router's timer, and the figures below come from its last run, c4 (layouts of commit 70dcc3d, equal to the layout sums of commit c8c7d67 and later). The sign-off and release runs of release 2.0 are open: SIGNOFF_STATUS
+Release 2.0 is not yet released. Its closure runs (r30) meet every power target of both grades and close timing in the router's timer, and the figures below come from its last run, c4 (layouts of commit 70dcc3d, equal to the layout sums of commit c8c7d67 and later). The sign-off's power check, run alone on both c4 layouts, gives the locked goal's `cell_power_mw`, and the release runs of both grades under the release bars are open.
 
 | release 2.0 against release 1.2, standard-cell power at TT | grade `tsu` | grade `tsu_1250` | run |
 |---|---|---|---|
 | stereo (target at most 90% of release 1.2) | 44.68 mW, 86.5% of 51.64 mW | 51.49 mW, 86.7% of 59.39 mW | r30 |
 | mono (at most release 1.2's and 60% of stereo) | 24.04 mW, 53.81% | 27.88 mW, 54.14% | r30 |
 | idle (at most release 1.2's and 15% of stereo) | 1.42 mW, 3.19% | 1.78 mW, 3.46% | r30 |
-| sign-off `cell_power_mw` (at most 90% of release 1.2's) | CELL_TSU (release 1.2: 47.84 mW) | open (release 1.2: 55.19 mW) | r28, SIGNOFF_RUN |
+| sign-off `cell_power_mw` (at most 90% of release 1.2's) | 41.40 mW, 86.5% of 47.84 mW | 47.86 mW, 86.7% of 55.19 mW | r28, r30 (sign-off power check alone) |
 | setup at SS, router's timer | +26.5 ps | +13.7 ps | r30 |
 | hold at FF, router's timer | +8.2 ps | +7.9 ps | r30 |
 | gate enables from valid at placement, tree and final layout, router's timer | +117.1, +42.1, +52.7 ps | +89.5, +33.6, +21.5 ps | r30 |
@@ -33,8 +33,8 @@ The power came from four kinds of change, each judged before the closure runs (r
 
 Open for release 2.0:
 - the sign-off of both grades under the release bars (`make release`), each from a clean checkout with the locked limits beside it, with every own check and no open row;
-- the sign-off's `cell_power_mw` of grade `tsu_1250` against its 49.67 mW bound, and the sign-off's timer, clock bounds, IR drop, mutants and coverage on the new netlists of both grades;
-- the rehearsal of a metal-only fix on both 2.0 layouts (`make rehearsal`);
+- the sign-off's timer, clock bounds, IR drop, DRC, equivalence, RTL comparison, faults and goals on the new netlists of both grades in one run each, and `runs/signoff.csv` renewed by a run with `--record`, since its figures (power 81.0 mW in grade `tsu`, now about 74.0 mW) are release 1.1's and 1.2's;
+- the rehearsal of a metal-only fix on grade `tsu_1250`'s 2.0 layout, and the logic group of grade `tsu`'s rehearsal (r31), which passed the sign-off's frozen, slack, clocks, routing, DRC and LVS checks with one spare buffer taken and three nets routed again;
 - proofs from reset of the dispatcher's and lanes' finer enables and of the output ring, which ended with no answer within 600 s and rest on their assertions and the bench (r29).
 
 Earlier releases stay buildable from their own commits with `make release GRADE=...`, each with its own bench and limits: release 1.0 is commit 2889b99, release 1.0.1 commit 68bf8f9, release 1.1 commit 2c6ade4, release 1.2 commit dd49064 (the spare-cell base) and release 1.3 commit ee91a38. Release 1.3 is built from its commit with `make release GRADE=... CHANGE=view_drop`, which builds release 1.2's layout of the grade first and then the view drop in metal alone on it, and signs off under that commit's `eco/GRADE.toml` (runs r25 to r27). The sign-off's lock now holds the bench with the drop test and limits with the recorded goal `cell_power_mw`, so a sign-off of a 1.x commit reports the locked bench as changed.
@@ -53,7 +53,7 @@ The test command, which continuous integration runs, is
 
 It regenerates the constraints and compares them with the committed ones, checks that every stage's stamp holds the files, scripts and settings that the stage's recipe and scripts read, runs the sign-off command's lock, design, bench, mutant and coverage checks, the own checks' failure tests, and the bench at one and three lanes. Then, for each grade, it builds synthesis and layout at full size through the final layout and views, with the spare cells, and runs the floorplan, scan and spare-cell check of the placed design, the early sign-off of the placed design, the spare-cell check of the final layout, the check of the routed layout's reports against `signoff/pending`, and the comparison of the final DEF and abstract with the committed sums (`make layout-sums`). Grade `tsu` adds the equivalence proof of the final netlist against the RTL, the equivalence proof of the surviving control mutant (`make equiv-mutant`) with its bad input, and the proofs from reset of the finer clock enables (`make equiv-enables`) with theirs, beside grade `tsu_1250`'s layout. The planted fault of a finer enable (`make check-enable-fault`) must fail its assertion in the bench.
 
-Every layout and check target takes the grade: `GRADE=tsu` (the default) or `GRADE=tsu_1250`, which builds into `build/GRADE/` with the settings of `flow/settings.mk`, and for the faster grade those of `flow/tsu_1250.mk` on top. `make signoff GRADE=...` rebuilds the final layout and the views from the committed files and runs the whole sign-off (`signoff/GRADE.toml`) and the own checks. `make release GRADE=...` does the same under the sign-off's release bars, which add the faults that need a layout and allow nothing open, with the own checks' inputs built first and no open row taken for the own checks; a release is made with it from a clean checkout with the locked limits beside it. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/GRADE/views/` and reads each back. `make kinds` gives the worst setup and hold by kind of path at placement, tree and final layout, `make check-spares` holds the final layout's spare cells to the spares stage, `make power-placed` and `make power-kinds` give the power of the placed layout without a tree and the power of the final layout by kind of cell with the changed-load tables of each gate and register, `make rehearsal GRADE=...` takes one spare buffer into a net of the final layout as a metal-only fix in `build/eco/GRADE/` and judges it by the sign-off's frozen, timing, routing, logic, DRC and LVS checks under `eco/rehearsal_GRADE.toml` and by the spare check, `make congestion` draws the congestion map of the placed design, and `make constraints` writes each grade's standalone SDC from the shared template and the table of periods and budgets in `constraints/grades.toml`. On the build machine `make ci` took CI_TIME from a clean clone with an empty HOME at commit b312cd0, with the sign-off of grade `tsu` running beside it.
+Every layout and check target takes the grade: `GRADE=tsu` (the default) or `GRADE=tsu_1250`, which builds into `build/GRADE/` with the settings of `flow/settings.mk`, and for the faster grade those of `flow/tsu_1250.mk` on top. `make signoff GRADE=...` rebuilds the final layout and the views from the committed files and runs the whole sign-off (`signoff/GRADE.toml`) and the own checks. `make release GRADE=...` does the same under the sign-off's release bars, which add the faults that need a layout and allow nothing open, with the own checks' inputs built first and no open row taken for the own checks; a release is made with it from a clean checkout with the locked limits beside it. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/GRADE/views/` and reads each back. `make kinds` gives the worst setup and hold by kind of path at placement, tree and final layout, `make check-spares` holds the final layout's spare cells to the spares stage, `make power-placed` and `make power-kinds` give the power of the placed layout without a tree and the power of the final layout by kind of cell with the changed-load tables of each gate and register, `make rehearsal GRADE=...` takes one spare buffer into a net of the final layout as a metal-only fix in `build/eco/GRADE/` and judges it by the sign-off's frozen, timing, routing, logic, DRC and LVS checks under `eco/rehearsal_GRADE.toml` and by the spare check, `make congestion` draws the congestion map of the placed design, and `make constraints` writes each grade's standalone SDC from the shared template and the table of periods and budgets in `constraints/grades.toml`. On the build machine `make ci` took 44 minutes (2,661 s) from a clean clone with an empty HOME at commit c8c7d67, with the sign-off's power checks of both grades and the rehearsal of grade `tsu` running beside it. Later commits change only documents and records.
 
 The project needs these tools on the path:
 

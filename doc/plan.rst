@@ -408,7 +408,7 @@ The stereo workload is the activity for sign-off power. The project's own script
 
 With two lanes, mono keeps lane 0 exactly as busy as stereo does, one triangle-view every four cycles, and leaves lane 1 idle behind its lane gate, so the lanes together come to half of their stereo power. The front end (ingress, position buffer and dispatcher) takes a primitive every four cycles in mono against every eight in stereo. With L the power of one busy lane, F the front end's at the stereo rate, P the plane cache and descriptor output, C the clock root above every gate and S = 2L + F + P + C, mono is about L + 2F + P/2 + C = S/2 + 1.5 F + C/2, if the plane cache's power halves with its writes. The target of 0.6 S therefore needs 1.5 F + C/2 under 0.1 S. The lanes are about 87% of stereo power, and the front end and clock root measure about 2.5% and 1.1% of it, which gives about 54%. Idle power is held to the plan's budget of 8% of stereo: every lane stage, queue entry and port register is gated, and only valid bits, hold bits, counters and state machines stay on the free clock.
 
-The routed two-lane layout measured mono at 55.3% and idle at 3.8% of stereo (run r08). The breakdown by unit showed the plane write queue's head select switching the macro data pins for every write, and front-end registers clocked on writes that did not change them. Those gates now open only when their registers change (commit 9ede8ca), which brought mono to 53.2% and idle to 3.1% on the next routed layout. The power report gives the figures of the final layout by class and unit.
+Release 2.0 brings stereo standard-cell power to at most 90% of release 1.2's in both grades. Every register that a slot reloads with its own value is a candidate for a finer enable, which must come with an assertion beside it, live in every RTL bench run, that a dropped load would not have changed the register. Relays that move a triangle's data one hop a slot are rings written once and read once. Clock gates stay at x3 and below, the SRAM and input-port gates take their clock higher up the tree so that hold needs no padding there, and the spare flip-flops sit behind the gate of their nearest register. The power report's section Power revision gives the breakdown, each measure and the results. The routed two-lane layout measured mono at 55.3% and idle at 3.8% of stereo (run r08). The breakdown by unit showed the plane write queue's head select switching the macro data pins for every write, and front-end registers clocked on writes that did not change them. Those gates now open only when their registers change (commit 9ede8ca), which brought mono to 53.2% and idle to 3.1% on the next routed layout. The power report gives the figures of the final layout by class and unit.
 
 Speed grade 1250
 ----------------
@@ -740,3 +740,18 @@ RTL changes after the freeze
    * - 5a0b766
      - the plane cache's hold bits are a packed vector instead of a one-bit unpacked array
      - the sign-off's register-by-register comparison with the RTL, whose reading numbers a one-bit unpacked array's elements in reverse and so paired each lane's hold bit with the other lane's (run r14)
+   * - 9033c17
+     - the view drop's four bits in the configuration unit and the dispatcher's mask, from the patch of release 1.3
+     - the power revision's fold (release 2.0)
+   * - c4b83b5
+     - finer clock enables (zero slices of multiplier operands, beat and lane positions, free-vector quarters, the projection's 1/w) with an assertion beside each, and the lanes' output ring in place of the nine-hop relay
+     - trace of the RTL bench's stereo run: 8,137 of 11,283 flip-flops clocked a cycle loaded their own value (run r29)
+   * - 7051f70
+     - rings for the carry relay and the planes' difference and base banks, and one driver per register of the zero slices and free-vector quarters
+     - the same trace after the first round (9,650 clocked a cycle), and the unit testbenches' lint
+   * - 6977826, 2bb855a, 34b895f
+     - assertions that a gated clock pulses only with an enable high, that a zero-skip slice is clocked only with a stage-1 load, and that a lookup leaves each set's lru bit on the other way of its last access
+     - survivors of the sign-off's mutant sample of the revised RTL (CI of commit b312cd0)
+   * - 70dcc3d
+     - ring reads as AND-OR selects, so that pointer values past the last entry read zero
+     - equivalence of the synthesized netlist with the RTL, which ended undecided on the reads past a ring's end (run r30)

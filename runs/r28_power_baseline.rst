@@ -1,5 +1,5 @@
 r28: power baseline, spread and breakdown of release 1.2
-=======================================================
+========================================================
 
 The power revision starts from release 1.2's final layouts of both grades, rebuilt from the release's sources (their final DEF and abstract equal the committed sums of r20 and r21), and measured again with the power check of the power report (routed netlist with its parasitics, TT, the bench's 2,000-cycle windows, zero delay). The same layouts were measured by the sign-off's power check under each grade's sign-off configuration with the locked limits of the revision, which record ``cell_power_mw``.
 

@@ -408,7 +408,7 @@ The stereo workload is the activity for sign-off power. The project's own script
 
 With two lanes, mono keeps lane 0 exactly as busy as stereo does, one triangle-view every four cycles, and leaves lane 1 idle behind its lane gate, so the lanes together come to half of their stereo power. The front end (ingress, position buffer and dispatcher) takes a primitive every four cycles in mono against every eight in stereo. With L the power of one busy lane, F the front end's at the stereo rate, P the plane cache and descriptor output, C the clock root above every gate and S = 2L + F + P + C, mono is about L + 2F + P/2 + C = S/2 + 1.5 F + C/2, if the plane cache's power halves with its writes. The target of 0.6 S therefore needs 1.5 F + C/2 under 0.1 S. The lanes are about 87% of stereo power, and the front end and clock root measure about 2.5% and 1.1% of it, which gives about 54%. Idle power is held to the plan's budget of 8% of stereo: every lane stage, queue entry and port register is gated, and only valid bits, hold bits, counters and state machines stay on the free clock.
 
-Release 2.0 brings stereo standard-cell power to at most 90% of release 1.2's in both grades. Every register that a slot reloads with its own value is a candidate for a finer enable, which must come with an assertion beside it, live in every RTL bench run, that a dropped load would not have changed the register. Relays that move a triangle's data one hop a slot are rings written once and read once. Clock gates stay at x3 and below, the SRAM and input-port gates take their clock higher up the tree so that hold needs no padding there, and the spare flip-flops sit behind the gate of their nearest register. The power report's section Power revision gives the breakdown, each measure and the results. The routed two-lane layout measured mono at 55.3% and idle at 3.8% of stereo (run r08). The breakdown by unit showed the plane write queue's head select switching the macro data pins for every write, and front-end registers clocked on writes that did not change them. Those gates now open only when their registers change (commit 9ede8ca), which brought mono to 53.2% and idle to 3.1% on the next routed layout. The power report gives the figures of the final layout by class and unit.
+Release 2.0 brings stereo standard-cell power to at most 90% of release 1.2's in both grades. Every register that a slot reloads with its own value is a candidate for a finer enable, which must come with an assertion beside it, live in every RTL bench run, that a dropped load would not have changed the register. Relays that move a triangle's data one hop a slot are rings written once and read once. Clock gates stay at x3 and below, the SRAM and input-port gates take their clock higher up the tree so that hold needs no padding there, and the SLVT cells with slack go back to LVT in grade ``tsu_1250``. The power report's section Power revision gives the breakdown, each measure and the results. The routed two-lane layout measured mono at 55.3% and idle at 3.8% of stereo (run r08). The breakdown by unit showed the plane write queue's head select switching the macro data pins for every write, and front-end registers clocked on writes that did not change them. Those gates now open only when their registers change (commit 9ede8ca), which brought mono to 53.2% and idle to 3.1% on the next routed layout. The power report gives the figures of the final layout by class and unit.
 
 Speed grade 1250
 ----------------
@@ -597,7 +597,7 @@ Connections
 
 Every spare input is tied low through the cluster's own TIELOx1, on the net ``spare_NN_low`` (22 inputs a cluster), and every spare output is left open with no net. The spare clock gates have CLK, ENA and SE tied low and clock nothing.
 
-In releases 1.2 and 1.3 the spare flip-flops were free leaves of the tree on ``clk``, which drew always-on branches to all 55 clusters. From release 2.0 each spare flip-flop takes the clock net of the nearest gated register before the tree is built, so its clock pin switches only while that gate is open, and in mode ``shift``, where every gate passes the clock. A metal-only fix that needs a free-running register reconnects the flip-flop's clock pin in metal to a nearby leaf of ``clk``. A flip-flop whose clock pin is tied would be an unclocked register, which fails the sign-off's constraint check in both modes and in CI's early run. Their D is tied low, SE is on ``scan_en``, and SI and QN are stitched into the scan chains. The 110 spare flip-flops raise the free clock pins from 107 to 217, and the 16 chains hold 2,406 or 2,407 flip-flops each (38,506 in all, 110 of them spares). The scan shift simulation passes through them.
+In releases 1.2 and 1.3 the spare flip-flops were free leaves of the tree on ``clk``, which drew always-on branches to all 55 clusters. The closure runs of release 2.0 (r30) gave each spare flip-flop the clock net of the nearest gated register, so that its clock pin switched only while that gate was open. The sign-off's equivalence check then cannot decide the next state of a spare flip-flop whose gate has not yet opened (r31), so the spare flip-flops must return to the free clock before release 2.0 is released. A flip-flop whose clock pin is tied would be an unclocked register, which fails the sign-off's constraint check in both modes and in CI's early run. Their D is tied low, SE is on ``scan_en``, and SI and QN are stitched into the scan chains. The 110 spare flip-flops raise the free clock pins from 107 to 217, and the 16 chains hold 2,406 or 2,407 flip-flops each (38,506 in all, 110 of them spares). The scan shift simulation passes through them.
 
 .. list-table:: Clock tree and scan on the final layouts
    :header-rows: 1
@@ -644,7 +644,7 @@ The sign-off needs no allowance for the spares. A partial run of the sign-off on
      - how the spares are treated
      - result
    * - gated flip-flops
-     - spare flip-flops count as not gated in releases 1.2 and 1.3, and as gated from release 2.0, where they sit behind gates; a tied enable is judged only on a gate whose clock reaches a flip-flop, a memory clock pin or an output port
+     - spare flip-flops count as not gated; a tied enable is judged only on a gate whose clock reaches a flip-flop, a memory clock pin or an output port
      - 99.44% on both final netlists of release 1.2 (38,289 of 38,506)
    * - SLVT share
      - spares count as ordinary cells
@@ -653,7 +653,7 @@ The sign-off needs no allowance for the spares. A partial run of the sign-off on
      - spare flip-flops have no reset and D tied low, and their outputs reach only scan inputs and ``scan_out``, which the check does not watch
      - passed in all six runs
    * - power
-     - spare flip-flops were free-running in release 1.2 and are gated from release 2.0, and spare gates draw only leakage
+     - spare flip-flops are free-running flip-flops, and spare gates draw only leakage
      - the 660 spares drew 0.154 mW in every mode at TT in release 1.2 (grade ``tsu``)
    * - scan shift
      - spare flip-flops are ordinary stages

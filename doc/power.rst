@@ -371,7 +371,7 @@ Each measure was written down with its predicted saving before its layout was ru
      - the spare flip-flops' clock pins take 0.154 mW (``tsu``) and 0.174 mW (``tsu_1250``) in every mode, and the tree runs always-on branches to 55 clusters
      - 0.15 to 0.3 mW of idle, 0.1 mW of stereo
      - idle 2.00 to 1.64 mW (``tsu``) between closure runs c2 and c3, stereo 45.72 to 45.16 mW
-     - yes
+     - in the closure runs, to be taken back: the sign-off's equivalence check cannot decide the next states of gated spare flip-flops (r31)
    * - SLVT data cells with 60 ps of setup slack back to LVT (``tsu_1250``)
      - SLVT cells carry 167 of 228 uW of the grade's stereo leakage in release 1.2
      - 0.1 mW

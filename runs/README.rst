@@ -381,7 +381,7 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
    * - r31
      - c8c7d67
      - 2
-     - rehearsal of a metal-only fix on release 2.0, grade tsu: one spare buffer, three nets routed again, sign-off checks of the rehearsal but its logic group
+     - rehearsal of a metal-only fix on release 2.0, grade tsu: one spare buffer, three nets routed again; SIGNOFF FAIL on equiv, 84 gated spare flip-flops' next states undecided, 16 checks passed
      - +26.5
      - 0
      - +8.2

@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and orderi
 
 ## Status
 
-Release 2.0 is not yet released. Its closure runs (r30) meet every power target of both grades and close timing in the router's timer, and the figures below come from its last run, c4 (layouts of commit 70dcc3d, equal to the layout sums of commit c8c7d67 and later). The sign-off's power check, run alone on both c4 layouts, gives the locked goal's `cell_power_mw`, and the release runs of both grades under the release bars are open.
+Release 2.0 is not yet released. Its closure runs (r30) meet every power target of both grades and close timing in the router's timer, but one of their measures, the spare flip-flops behind gates, fails the sign-off's equivalence check and must be taken back before the release (r31); and the figures below come from its last run, c4 (layouts of commit 70dcc3d, equal to the layout sums of commit c8c7d67 and later). The sign-off's power check, run alone on both c4 layouts, gives the locked goal's `cell_power_mw`, and the release runs of both grades under the release bars are open.
 
 | release 2.0 against release 1.2, standard-cell power at TT | grade `tsu` | grade `tsu_1250` | run |
 |---|---|---|---|
@@ -29,19 +29,20 @@ Release 2.0 is not yet released. Its closure runs (r30) meet every power target 
 | largest register clock slew, register spread at SS (flow's report) | 48.4 ps, 44.9 ps | 39.6 ps, 45.2 ps | r30 |
 | abstract | release 1.0's byte for byte (sha256 0106376f...) | the same | r30, CI |
 
-The power came from four kinds of change, each judged on its own (r29, power report section "Power revision"). Finer clock enables and rings in place of relays took the flip-flops clocked in a stereo cycle from 11,283 to 8,952, each enable with an assertion in the RTL that a dropped load would not have changed the register, and each ring with assertions on its pointers. The clock tree keeps its gates at x3 and below, which removed the builder's padding chains behind the lane gates. The macros' and input ports' clock gates take their clock higher up the tree, which removed most hold buffers, and the spare flip-flops sit behind the gate of their nearest register. In grade `tsu_1250`, SLVT data cells with 60 ps of slack go back to LVT after the ECO.
+The power came from four kinds of change, each judged on its own (r29, power report section "Power revision"). Finer clock enables and rings in place of relays took the flip-flops clocked in a stereo cycle from 11,283 to 8,952, each enable with an assertion in the RTL that a dropped load would not have changed the register, and each ring with assertions on its pointers. The clock tree keeps its gates at x3 and below, which removed the builder's padding chains behind the lane gates. The macros' and input ports' clock gates take their clock higher up the tree, which removed most hold buffers. The closure runs also put the spare flip-flops behind gates, which must be taken back (see below). In grade `tsu_1250`, SLVT data cells with 60 ps of slack go back to LVT after the ECO.
 
 Open for release 2.0:
 - the sign-off of both grades under the release bars (`make release`), each from a clean checkout with the locked limits beside it, with every own check and no open row;
 - the sign-off's timer, clock bounds, IR drop, DRC, equivalence, RTL comparison, faults and goals on the new netlists of both grades in one run each, and `runs/signoff.csv` renewed by a run with `--record`, since its figures (power 81.0 mW in grade `tsu`, now about 74.0 mW) are release 1.1's and 1.2's;
-- the rehearsal of a metal-only fix on grade `tsu_1250`'s 2.0 layout, and the logic group of grade `tsu`'s rehearsal (r31), which passed the sign-off's frozen, slack, clocks, routing, DRC and LVS checks with one spare buffer taken and three nets routed again;
+- the spare flip-flops back on the free clock and both grades closed again: the sign-off of grade `tsu`'s rehearsal on the 2.0 layout (r31) passed 16 checks, frozen, slack, clocks, routing, DRC, LVS and the RTL comparison among them, and failed the equivalence check on 84 spare flip-flops whose next states are undecided because they sit behind gates, which the release runs would meet as well;
+- the rehearsal of a metal-only fix on grade `tsu_1250`'s 2.0 layout;
 - proofs from reset of the dispatcher's and lanes' finer enables and of the output ring, which ended with no answer within 600 s and rest on their assertions and the bench (r29).
 
 Earlier releases stay buildable from their own commits with `make release GRADE=...`, each with its own bench and limits: release 1.0 is commit 2889b99, release 1.0.1 commit 68bf8f9, release 1.1 commit 2c6ade4, release 1.2 commit dd49064 (the spare-cell base) and release 1.3 commit ee91a38. Release 1.3 is built from its commit with `make release GRADE=... CHANGE=view_drop`, which builds release 1.2's layout of the grade first and then the view drop in metal alone on it, and signs off under that commit's `eco/GRADE.toml` (runs r25 to r27). The sign-off's lock now holds the bench with the drop test and limits with the recorded goal `cell_power_mw`, so a sign-off of a 1.x commit reports the locked bench as changed.
 
 ### Spare cells
 
-A cluster holds two scan flip-flops, a clock gate of the block's own kind, NAND2, NOR2, AO22, OA22, XOR2, two inverters, a buffer and its own tie cell, 12 cells in one row (1.82 um2). The 55 clusters stand on a grid of at most 30 um over every standard-cell region, with a column in the east channel and one cluster above the plane cache, so that every placed cell lies within 30 um of a cluster. They are placed after the scan swap and before global placement and are FIXED. Every input is tied low and every output is open, except that the spare flip-flops are clocked behind the gate of their nearest register and stitched into the 16 scan chains. A metal-only fix connects spares in a copy of the final layout (`make metal-eco CHANGE=NAME`), changes only M1 to M7 and their vias, and is signed off under its own configuration with a `[frozen]` table. `make rehearsal` rehearses such a fix with one spare buffer; run r22 did so on release 1.2 and run r31 on grade `tsu` of release 2.0.
+A cluster holds two scan flip-flops, a clock gate of the block's own kind, NAND2, NOR2, AO22, OA22, XOR2, two inverters, a buffer and its own tie cell, 12 cells in one row (1.82 um2). The 55 clusters stand on a grid of at most 30 um over every standard-cell region, with a column in the east channel and one cluster above the plane cache, so that every placed cell lies within 30 um of a cluster. They are placed after the scan swap and before global placement and are FIXED. Every input is tied low and every output is open, except that the spare flip-flops are clocked by the tree and stitched into the 16 scan chains. In the closure runs of release 2.0 they sat behind the gate of their nearest register, which the sign-off's equivalence check cannot follow (r31), so they return to the free clock. A metal-only fix connects spares in a copy of the final layout (`make metal-eco CHANGE=NAME`), changes only M1 to M7 and their vias, and is signed off under its own configuration with a `[frozen]` table. `make rehearsal` rehearses such a fix with one spare buffer; run r22 did so on release 1.2 and run r31 on grade `tsu` of release 2.0.
 
 Known limits: DRC is judged in the sign-off command's sampled windows, and ASAP7 LVS traces metal to the pins only. OpenSTA, which the sign-off command's timing uses, does not read ASAP7's full-adder arcs from the output pin CON, while the router's timing includes them. The SRAM models are typical-only, so macro power and the IR drop that rests on it are estimates. The power figures come from zero-delay simulation, without glitch power, and the zero-slice enables save power only on operands with zero slices, such as the stereo workload's sparse matrices. One control mutant of release 1.2 survived the sign-off's sample: lane 1's last-slot bits without their reset, which `make equiv-mutant` proves equal to the committed lane from a reset of at least 15 cycles. The bench drives `rst_n` between clock edges only, so the later ready edge of an asynchronous release close to an edge is not simulated, and a ready output can still be sampled high for up to three edges after `rst_n` falls, before the internal reset acts. The register spread of the flow's clock report (44.9 ps in grade `tsu`, 45.2 ps in grade `tsu_1250`) is above the tree's aim of 30 ps. The drop case holds the field across runs of position writes and ignored addresses rather than a true idle period, which a case cannot express. The output ring shows other fields than the relay did on cycles without `out_valid`, where nothing reads them, so the lane's outputs equal the earlier RTL's only on `out_valid` cycles. Release 1.2's figures, tables and limits are kept in the history of this file (commit 80f2599).
 

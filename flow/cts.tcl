@@ -8,41 +8,6 @@ set_extraction_rules_file $::env(RCX_RULES)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
-# Spare flip-flops take the clock of the nearest gated register. As free leaves they drew the tree's
-# deepest branches across the whole core, balanced against the gated ones and switching in every
-# cycle, although their timing matters only in shift, where every gate is open.
-set gated_flops {}
-foreach inst [$block getInsts] {
-  if {[string match *spare* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [$inst findITerm SI] eq "NULL"} continue
-  foreach pin [[$clock_pin getNet] getITerms] {
-    if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
-      set box [$inst getBBox]
-      lappend gated_flops [list [$box xMin] [$box yMin] [$clock_pin getNet]]
-    }
-  }
-}
-set spares 0
-set farthest 0.0
-foreach inst [$block getInsts] {
-  if {![string match *spare* [$inst getName]] || [$inst findITerm SI] eq "NULL"} continue
-  set box [$inst getBBox]
-  set best {}
-  foreach flop $gated_flops {
-    set distance [expr {abs([lindex $flop 0] - [$box xMin]) + abs([lindex $flop 1] - [$box yMin])}]
-    if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance [lindex $flop 2]]
-    }
-  }
-  set clock_pin [$inst findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect [lindex $best 1]
-  set farthest [expr {max($farthest, [lindex $best 0] / double($dbu))}]
-  incr spares
-}
-puts [format "spare clock: %d spare flip-flops behind gates, farthest %.1f um from their register" $spares $farthest]
-
 # One tree from the north pin. The builder keeps each gate where it stands and balances the branches
 # behind the lane and stage gates against the free ones.
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -max_skew $::env(CLOCK_MAX_SKEW)

@@ -8,6 +8,23 @@ set_extraction_rules_file $::env(RCX_RULES)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
+# Spare flip-flops stay out of the tree's build. As free sinks they drew branches to all 55 clusters,
+# and in grade tsu_1250 the builder made 3,177 buffers for them and the registers, against 1,874 with
+# the spares left out (closure runs c5 and c6). Behind a gate they fail the sign-off's equivalence
+# check, which cannot decide their next state until the gate first opens. They return to the free
+# tree once it stands.
+set spare_clusters {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName]] || [$inst findITerm SI] eq "NULL"} continue
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] eq "NULL"} {
+    error "spare clock: [$inst getName] has no clock"
+  }
+  regexp {^spare_(\d+)_} [$inst getName] -> cluster
+  dict lappend spare_clusters $cluster $inst
+  $clock_pin disconnect
+}
+
 # One tree from the north pin. The builder keeps each gate where it stands and balances the branches
 # behind the lane and stage gates against the free ones.
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -max_skew $::env(CLOCK_MAX_SKEW)
@@ -44,6 +61,101 @@ proc fast_arrival {pin} {
   }
   return $late
 }
+
+# true for a net that the clock port reaches through buffers and inverters alone
+proc free_clock_net {net} {
+  for {set level 0} {$level < 40} {incr level} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [input_net [$driver getInst]]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Each cluster's two spare flip-flops join the free net of the nearest clock gate or free register
+# when that sink lies within SPARE_CLOCK_DIRECT, which adds a few femtofarads to a net that switches
+# anyway. Farther clusters take a buffer of their own, the smallest clock buffer, placed at that sink
+# and fed from its net: wired to those nets directly, up to 69 um away, the spares slowed the gates'
+# clock and spread the registers' arrivals from 45 to 105 ps. The spares' clock then arrives with the
+# gates' clock pins, ahead of the registers: their data is a constant, their shift hops get hold
+# repair with the other shift paths, and no chain starts or ends on a spare (scan order).
+set free_sinks {}
+set free_nets {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || !([$master isSequential] || [string match ICG* [$master getName]])} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set net [$clock_pin getNet]
+  set name [$net getName]
+  if {![dict exists $free_nets $name]} {
+    dict set free_nets $name [free_clock_net $net]
+  }
+  if {[dict get $free_nets $name]} {
+    set box [$inst getBBox]
+    lappend free_sinks [list [$box xMin] [$box yMin] $net]
+  }
+}
+if {![llength $free_sinks]} {
+  error "spare clock: no free clock net"
+}
+set spare_buffer [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) 0]]
+set farthest 0.0
+set direct 0
+dict for {cluster flops} $spare_clusters {
+  set x 0
+  set y 0
+  foreach flop $flops {
+    set box [$flop getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  set x [expr {$x / [llength $flops]}]
+  set y [expr {$y / [llength $flops]}]
+  set best {}
+  foreach sink $free_sinks {
+    set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance {*}$sink]
+    }
+  }
+  lassign $best distance sink_x sink_y free_net
+  set farthest [expr {max($farthest, $distance / double($dbu))}]
+  if {$distance <= $::env(SPARE_CLOCK_DIRECT) * $dbu} {
+    foreach flop $flops {
+      [$flop findITerm CLK] connect $free_net
+    }
+    incr direct
+    continue
+  }
+  set buffer [odb::dbInst_create $block $spare_buffer "clkbuf_cluster_$cluster"]
+  $buffer setLocation $sink_x $sink_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_cluster_$cluster"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $free_net
+  [$buffer findITerm Y] connect $net
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $net
+  }
+}
+estimate_parasitics -placement
+set spare_arrivals {}
+foreach flop [concat {*}[dict values $spare_clusters]] {
+  lappend spare_arrivals [fast_arrival [get_pins "[$flop getName]/CLK"]]
+}
+puts [format "spare clock: %d spare flip-flops, %d clusters on a free net within %s um and %d behind a buffer, farthest %.1f um from the sink, fast arrival %.1f to %.1f ps" \
+  [llength $spare_arrivals] $direct $::env(SPARE_CLOCK_DIRECT) [expr {[dict size $spare_clusters] - $direct}] $farthest \
+  [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals]]
 
 # mean of a sample of the register clock pins
 set arrivals {}
@@ -209,9 +321,31 @@ dict for {gate registers} $gate_registers {
     estimate_parasitics -placement
     lassign [port_state $registers $means] next_early next_slack
     if {$next_early > $limit} {
+      # A whole level is too early. Fed from that level through a small buffer of its own, lightly
+      # loaded, the gate's clock comes between the two, which still saves hold buffers on the port data.
       $clock_pin disconnect
-      $clock_pin connect $old
+      set box [$gate getBBox]
+      set step [odb::dbInst_create $block $spare_buffer "clkbuf_port_$moved"]
+      $step setLocation [$box xMin] [$box yMin]
+      $step setPlacementStatus PLACED
+      set step_net [odb::dbNet_create $block "clknet_port_$moved"]
+      $step_net setSigType CLOCK
+      [$step findITerm A] connect $upper
+      [$step findITerm Y] connect $step_net
+      $clock_pin connect $step_net
       estimate_parasitics -placement
+      lassign [port_state $registers $means] next_early next_slack
+      if {$next_early > $limit || $next_slack <= $slack} {
+        $clock_pin disconnect
+        odb::dbInst_destroy $step
+        odb::dbNet_destroy $step_net
+        $clock_pin connect $old
+        estimate_parasitics -placement
+        break
+      }
+      set early $next_early
+      set slack $next_slack
+      incr moved
       break
     }
     set early $next_early

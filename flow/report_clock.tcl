@@ -90,10 +90,14 @@ foreach pin [all_registers -clock_pins] {
   set full [get_full_name $pin]
   set inst [dict get $names [file dirname $full]]
   if {[gate_cell $inst]} continue
-  set depth [gates_above [[$inst findITerm [file tail $full]] getNet]]
+  set spare [string match *spare* [$inst getName]]
+  set depth [expr {$spare ? "spare" : [gates_above [[$inst findITerm [file tail $full]] getNet]]}]
   dict for {corner latency} [latencies $pin] {
     dict lappend groups "$depth $corner" $latency
     dict lappend groups "all $corner" $latency
+    if {!$spare} {
+      dict lappend groups "working $corner" $latency
+    }
   }
   set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
@@ -108,7 +112,7 @@ foreach inst [$block getInsts] {
 }
 
 clock_line [format "%-24s %-6s %7s %8s %8s %8s %8s" "clock pins" corner count "min ps" "mean ps" "max ps" "skew ps"]
-foreach {group label} {0 "free clock" 1 "behind one gate" 2 "behind two gates" macro "macro clock pins" all "all registers"} {
+foreach {group label} {0 "free clock" 1 "behind one gate" 2 "behind two gates" spare "spare flip-flops" macro "macro clock pins" working "registers, spares aside" all "all registers"} {
   foreach corner $corners {
     if {![dict exists $groups "$group $corner"]} continue
     lassign [spread [dict get $groups "$group $corner"]] count low mean high

@@ -132,10 +132,21 @@ foreach column [deal $pieces $sizes] {
   lassign [leg $east 0 $x $y] up
   set order [lmap flop [concat $down $up] {lindex $flop 2}]
 
-  # a synchronizer's first stage never ends a chain
-  if {[string match $::env(SCAN_SYNC_FIRST) [[lindex $order end] getName]]} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  # A synchronizer's first stage never ends a chain. A spare flip-flop, clocked ahead of the registers
+  # (clock tree stage), neither starts nor ends one, where the scan ports' budgets would hold its clock
+  # to the registers' mean: the nearest stage that may stand there takes its place.
+  set index 0
+  while {[string match spare_* [[lindex $order $index] getName]]} {
+    incr index
   }
+  set order [linsert [lreplace $order $index $index] 0 [lindex $order $index]]
+  set index [expr {[llength $order] - 1}]
+  while {[string match spare_* [[lindex $order $index] getName]] ||
+         [string match $::env(SCAN_SYNC_FIRST) [[lindex $order $index] getName]]} {
+    incr index -1
+  }
+  lappend order [lindex $order $index]
+  set order [lreplace $order $index $index]
   lappend orders $order
   incr chain
 }

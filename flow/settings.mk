@@ -91,6 +91,8 @@ export EAST_UNITS = u_plane_cache u_tri_out
 # clock tree
 export CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_MAX_SKEW = 30
+# reach (um) within which a spare cluster's flip-flops join a free clock net without a buffer of their own
+export SPARE_CLOCK_DIRECT = 15
 export CLOCK_WIRE_LAYER = M5
 export MIN_CLOCK_ROUTING_LAYER = M5
 export SETUP_MARGIN = 0

@@ -325,12 +325,12 @@ The power revision of release 2.0 (the view drop folded into the sources, and st
      - high
      - The target was judged only by the project's power script, which the breakdown changes, the plan quoted release 1.1's sign-off figures as release 1.2's, and a single measure's saving lies inside the layouts' spread of about 1 mW.
      - A locked goal records the sign-off's ``cell_power_mw``, which must fall by 10% against release 1.2's measured under the same configuration. Release 1.2 is measured again as the baseline, a spread is shown, and RTL measures are judged on placed layouts without a tree.
-     - run r28 (baseline 51.64 and 59.39 mW, ``cell_power_mw`` 47.84 and 55.19 mW, the spread between layouts); ``make power-placed`` in run r29; ``make check-power`` on both grades in run r30; ``cell_power_mw`` of release 2.0 in the release runs
+     - run r28 (baseline 51.64 and 59.39 mW, ``cell_power_mw`` 47.84 and 55.19 mW, the spread between layouts); ``make power-placed`` in run r29; ``make check-power`` on both grades in runs r30 and r32 (closure c7); ``cell_power_mw`` of release 2.0 in the recording and release runs
    * - P3
      - high
      - Tree and sizing measures judged on one grade would be shared by both, the tree's aim of 30 ps bounds nothing, and cloned gates or weaker tree buffers lengthen the unshared clock path at FF and load the enables of the kind "gate enables from valid".
      - Every tree and sizing measure is judged on both grades' tree layouts in both timers with each grade's settings. The tree's limits are the sign-off's clock bounds, hold at FF stays at least 0 in both timers with the hold margins kept, and the enables' kind is read at each stage.
-     - ``make kinds`` at placement, tree and final layout of both grades (run r30); the tree measures in both timers (run r29); the sign-off's clocks and hold at FF in the release runs
+     - ``make kinds`` at placement, tree and final layout of both grades (runs r30 and r32); the tree measures in both timers (run r29); the sign-off's clocks and hold at FF in the release runs
    * - P4
      - medium
      - The rehearsal's configurations had become the view drop's, so the rehearsal on release 2.0 had none, and a downsizing pass on paths with slack can resize spare cells, which the spare check rejects.

@@ -251,7 +251,7 @@ Spare cells and metal-only fixes
 
 From release 1.2 both grades carry spare cells, so that a functional fix found after the base masks are made can be done in metal alone. The 55 clusters of 12 cells stand on a grid of at most 30 um over the standard cells west of the plane cache, with a column in the channel east of it and one cluster above it, and every standard cell lies within 30 um of a cluster. The cells are named ``spare_NN_ROLE``, with NN from 00 to 54, and the specification gives the mix under Spare cells.
 
-Spare outputs are open, and every spare input is tied low to the cluster's tie net ``spare_NN_low``. The 110 spare flip-flops are the exception. They are leaves of the block's clock tree with D tied low, SE on ``scan_en``, and SI and QN in the scan chains. A chip-level test of release 2.0 therefore sees 38,548 scan stages in the 16 chains (2,409 or 2,410 a chain; 38,506 in releases 1.2 and 1.3), 110 of them spares, which capture 0 in functional mode. The chain file of each grade lists them as ordinary stages.
+Spare outputs are open, and every spare input is tied low to the cluster's tie net ``spare_NN_low``. The 110 spare flip-flops are the exception. They are clocked from the block's free clock tree with D tied low, SE on ``scan_en``, and SI and QN in the scan chains. From release 2.0 their clock comes from the free net of a nearby clock gate, or through a buffer of their own, ahead of the registers' clock; no chain starts or ends on a spare. A chip-level test of release 2.0 therefore sees 38,548 scan stages in the 16 chains (2,409 or 2,410 a chain; 38,506 in releases 1.2 and 1.3), 110 of them spares, which capture 0 in functional mode. The chain file of each grade lists them as ordinary stages.
 
 The abstract still equals that of release 1.0 byte for byte (sha256 0106376f...), so the chip's integration needs no change.
 

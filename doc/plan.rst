@@ -597,31 +597,46 @@ Connections
 
 Every spare input is tied low through the cluster's own TIELOx1, on the net ``spare_NN_low`` (22 inputs a cluster), and every spare output is left open with no net. The spare clock gates have CLK, ENA and SE tied low and clock nothing.
 
-In releases 1.2 and 1.3 the spare flip-flops were free leaves of the tree on ``clk``, which drew always-on branches to all 55 clusters. The closure runs of release 2.0 (r30) gave each spare flip-flop the clock net of the nearest gated register, so that its clock pin switched only while that gate was open. The sign-off's equivalence check then cannot decide the next state of a spare flip-flop whose gate has not yet opened (r31), so the spare flip-flops must return to the free clock before release 2.0 is released. A flip-flop whose clock pin is tied would be an unclocked register, which fails the sign-off's constraint check in both modes and in CI's early run. Their D is tied low, SE is on ``scan_en``, and SI and QN are stitched into the scan chains. The 110 spare flip-flops raise the free clock pins from 107 to 217, and the 16 chains hold 2,406 or 2,407 flip-flops each (38,506 in all, 110 of them spares). The scan shift simulation passes through them.
+In releases 1.2 and 1.3 the spare flip-flops were free leaves of the tree on ``clk``, which drew always-on branches to all 55 clusters. The closure runs of release 2.0 first gave each spare flip-flop the clock net of the nearest gated register (r30), which the sign-off's equivalence check cannot follow, since a spare's next state is undecided until its gate first opens (r31). From release 2.0 on the spare flip-flops are on the free clock again, but out of the tree builder's balance: the tree stage leaves them out of the build, then joins each cluster's two flip-flops to the free net of the nearest clock gate or free register when that sink lies within 15 um (``SPARE_CLOCK_DIRECT``), and otherwise hangs them on a buffer of their own (the smallest clock buffer) placed at that sink and fed from its net (r32). Their clock therefore arrives ahead of the registers'. Their own data is a constant, the shift hop from a spare into the next stage gets hold repair with the other shift paths, and the scan order never starts or ends a chain on a spare, so that no spare stands on a scan port's path, where the port budgets hold the clock to the registers' mean. A flip-flop whose clock pin is tied would be an unclocked register, which fails the sign-off's constraint check in both modes and in CI's early run. Their D is tied low, SE is on ``scan_en``, and SI and QN are stitched into the scan chains. The 110 spare flip-flops raise the free clock pins from 109 to 219, and in release 2.0 the 16 chains hold 2,409 or 2,410 flip-flops each (38,548 in all, 110 of them spares; 38,506 in releases 1.2 and 1.3). The scan shift simulation passes through them.
 
 .. list-table:: Clock tree and scan on the final layouts
    :header-rows: 1
 
    * - figure
-     - ``tsu`` (r20)
-     - ``tsu_1250`` (r21)
+     - ``tsu``, release 1.2 (r20)
+     - ``tsu_1250``, release 1.2 (r21)
+     - ``tsu``, release 2.0 (r32, c7)
+     - ``tsu_1250``, release 2.0 (r32, c7)
    * - free clock pins
      - 217
      - 217
-   * - mean insertion delay at SS
+     - 219
+     - 219
+   * - mean insertion delay of the registers at SS, spares aside
      - 292.7 ps
      - 309.0 ps
-   * - spread over the register clock pins at SS (flow's clock report)
+     - 324.7 ps
+     - 315.1 ps
+   * - spread over the register clock pins at SS, spares aside (flow's clock report)
      - 36.8 ps
      - 30.5 ps
+     - 56.3 ps
+     - 54.9 ps
+   * - spare flip-flops' clock at FF (flow's clock report)
+     - with the registers
+     - with the registers
+     - 63 to 225 ps (registers 168 to 209 ps)
+     - 73 to 218 ps (registers 173 to 209 ps)
    * - scan flip-flops, of which spares
      - 38,506, 110
      - 38,506, 110
+     - 38,548, 110
+     - 38,548, 110
 
 Spares in the flow
 ~~~~~~~~~~~~~~~~~~
 
-The flow stage ``spares`` runs after the scan swap and before global placement, and it inserts scan flip-flops directly. It cannot run at the floorplan, because the scan swap stops on a flip-flop outside its map and re-creates mapped ones as new unplaced instances. Every spare is FIXED. The gates and tie cells are also don't-touch, but the flip-flops are not, because a don't-touch flip-flop stops the clock tree builder. Global placement leaves the spares out of the cell area by which it sizes the lane bands.
+The flow stage ``spares`` runs after the scan swap and before global placement, and it inserts scan flip-flops directly. It cannot run at the floorplan, because the scan swap stops on a flip-flop outside its map and re-creates mapped ones as new unplaced instances. Every spare is FIXED. The gates and tie cells are also don't-touch, but the flip-flops are not, because a don't-touch flip-flop stops the clock tree builder, and from release 2.0 the tree stage takes their clock pins off the clock net for the build and puts them back after it. Global placement leaves the spares out of the cell area by which it sizes the lane bands.
 
 No repair, resizing, threshold-voltage swap or filler step moves, resizes, swaps or removes a spare. The floorplan check compares every spare on the placed and tree layouts with the spares stage's DEF (master, place, orientation and FIXED status), and ``make check-spares`` does the same on the final layout.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19, r21, r24 and r27) are timed at 800 ps and the others at 901 ps, and r22, r25, r28 and r30 give both grades, grade tsu first. A record of each run stands beside this table.
+Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19, r21, r24 and r27) are timed at 800 ps and the others at 901 ps, and r22, r25, r28, r30 and r32 give both grades, grade tsu first. A record of each run stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +390,15 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 164,185
      - 27,403
      - :doc:`r31_rehearsal_2_0`
+   * - r32
+     - cf9e5d5
+     - 2
+     - spare flip-flops back on the free clock, out of the tree's balance; closure runs c5 to c7 of both grades to the final layout with kinds and the power check; c7 meets every power target of both grades (idle of grade tsu 2.158 against 2.163 mW)
+     - +14.6, +5.4
+     - 0
+     - +8.0, +7.7
+     - 0
+     - 0
+     - 164,688, 164,699
+     - 27,445, 27,389
+     - :doc:`r32_spare_clock`

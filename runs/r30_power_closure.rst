@@ -1,7 +1,7 @@
 r30: closure of both grades for release 2.0
 ===========================================
 
-Four closure runs per grade, each from synthesis to the final layout with ``make final kinds check-power``, each grade with its own settings. c1 took the first RTL round with the output ring (commit c4b83b5), the clock gates of x3 and below, the macro gates moved up the tree and the tree stage's hold repair of missed ends (commit 0aa303d). c2 added the second RTL round of rings (commit 7051f70) and the input-port gates moved up the tree (commit c550f52). c3 added the spare flip-flops behind gates and, in grade ``tsu_1250``, the return of SLVT cells with slack to LVT (commit 5f1e03c). c4 took the ring reads as AND-OR selects (commit 70dcc3d), which the equivalence of the netlists with the RTL needed, and is the closure of release 2.0. Power is the own check's (routed netlist, extracted wires, TT, stereo window, zero delay); timing is the router's, at SS for setup and FF for hold.
+Four closure runs per grade, each from synthesis to the final layout with ``make final kinds check-power``, each grade with its own settings. c1 took the first RTL round with the output ring (commit c4b83b5), the clock gates of x3 and below, the macro gates moved up the tree and the tree stage's hold repair of missed ends (commit 0aa303d). c2 added the second RTL round of rings (commit 7051f70) and the input-port gates moved up the tree (commit c550f52). c3 added the spare flip-flops behind gates and, in grade ``tsu_1250``, the return of SLVT cells with slack to LVT (commit 5f1e03c). c4 took the ring reads as AND-OR selects (commit 70dcc3d), which the equivalence of the netlists with the RTL needed. c4 was meant as the closure of release 2.0, but its gated spare flip-flops fail the sign-off's equivalence check (r31); the closure of release 2.0 is c7 of r32, with the spare flip-flops on the free clock. Power is the own check's (routed netlist, extracted wires, TT, stereo window, zero delay); timing is the router's, at SS for setup and FF for hold.
 
 .. list-table:: Closure runs against release 1.2
    :header-rows: 1

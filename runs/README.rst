@@ -402,3 +402,15 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 164,688, 164,699
      - 27,445, 27,389
      - :doc:`r32_spare_clock`
+   * - r33
+     - bf9f9e9
+     - 2
+     - the sign-off's size, placement, bench, slack, power, routing, exceptions, clocks and goals checks on c7 of both grades with --record: all passed, runs/signoff.csv renewed (cell_power_mw 42.20 and 48.49 mW)
+     - +26.1, +12.9 (sign-off)
+     - 0
+     - +5.5, +1.4 (sign-off)
+     - 0
+     - 0
+     - 164,688, 164,699
+     - 27,445, 27,389
+     - :doc:`r33_record_2_0`

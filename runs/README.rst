@@ -414,3 +414,15 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 164,688, 164,699
      - 27,445, 27,389
      - :doc:`r33_record_2_0`
+   * - r34
+     - d4f4c5f
+     - 2
+     - release 2.0 of grade tsu from a clean checkout: SIGNOFF PASS tsu, 31 passed; all 7 own checks pass; final DEF equal to c7's
+     - +26.1 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0
+     - 164,688
+     - 27,445
+     - :doc:`r34_release_2_0`

@@ -426,3 +426,15 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 164,688
      - 27,445
      - :doc:`r34_release_2_0`
+   * - r35
+     - d4f4c5f
+     - 2
+     - release 2.0 of grade tsu_1250 from a clean checkout: SIGNOFF PASS tsu_1250, 31 passed; all 7 own checks pass; final DEF equal to c7's
+     - +12.9 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - 164,699
+     - 27,389
+     - :doc:`r34_release_2_0`

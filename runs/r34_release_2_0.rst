@@ -78,3 +78,72 @@ The equivalence check passed 6 of 6 items (323 s), the gate-level bench 24 of 24
      - 3.998 cycles, four cycles
 
 Idle power stands 0.005 mW under release 1.2's, which the power check passes; another layout of the grade may not (r32).
+
+r35: grade tsu_1250
+-------------------
+
+``make release GRADE=tsu_1250`` started once r34 had ended. Its final DEF equals that of closure run c7 (sha256 a48a0312..., the sum in ``flow/tsu_1250_layout.sha256``) and its abstract release 1.0's. The run took 5,767 s, exited 0, and peaked at 34.8 GB. Its last lines:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 3704 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 178 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tsu_1250: 31 passed; not applicable: frozen, antenna, levels
+   PASS  tsu_1250.gated_flops make check-gated
+   PASS  tsu_1250.slvt_share  make check-slvt
+   PASS  tsu_1250.four_state  make check-fourstate
+   PASS  tsu_1250.power       make check-power
+   PASS  tsu_1250.scan_shift  make check-scan
+   PASS  tsu_1250.spare_cells make check-spares
+   PASS  tsu_1250.route_check make route-check
+
+The equivalence check passed 6 of 6 items, the gate-level bench 24 of 24 runs, the mutants 28 of 30 (93.3%) and the control mutants 17 of 20 (85%, one set aside), coverage 99.78% of lines and 99.43% of branches, and the six faults were caught.
+
+.. list-table:: Grade tsu_1250 against its targets (r35)
+   :header-rows: 1
+
+   * - target
+     - r35 (release 2.0)
+     - release 1.2 (r24)
+   * - setup at SS, func, sign-off's timer
+     - +12.9 ps
+     - +15.9 ps
+   * - hold at FF, sign-off's timer
+     - +1.4 ps
+     - +4.0 ps
+   * - setup at SS, shift
+     - +5.08 ns
+     - see r24
+   * - static IR drop, VDD and VSS
+     - 1.26%, 1.09%
+     - see r24
+   * - port registers from the mean, largest clock-pin slew at TT (sign-off)
+     - 35.6 ps (bound 40 ps), 57.6 ps (bound 60 ps)
+     - see r24
+   * - SLVT, gated flip-flops (final netlist)
+     - 6.02%, 99.43%
+     - 9.87%, 99.44%
+   * - stereo, mono and idle standard-cell power (own check)
+     - 52.13, 28.42 and 2.379 mW (mono 54.51%, idle 4.56%)
+     - 59.39, 32.29 and 2.46 mW
+   * - sign-off's workload power, and ``cell_power_mw``
+     - 85.06 mW, 48.49 mW
+     - 91.77 mW, 55.19 mW (r28)
+   * - cells: synthesized, final; standard-cell area
+     - 152,122, 164,699; 27,389 um2
+     - 155,096; see r24
+   * - DRC
+     - 0 violations in the sampled windows, beside 57,382 stock markers
+     - 0 violations
+   * - scan, lane rate, plane read
+     - 16 chains of 2,409 and 2,410, shifted through; 3.998 cycles; four cycles
+     - 16 chains of 2,406 and 2,407; 3.998 cycles; four cycles
+
+Hold at FF (+1.4 ps), the clock-pin slew (57.6 of 60 ps) and the port registers' distance from the mean (35.6 of 40 ps) pass with thin margins.
+
+What was not run
+----------------
+
+The rehearsal of a metal-only fix on the released layouts of either grade was not run, because the release runs were not to share the machine with another heavy run.

@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and orderi
 
 ## Status
 
-Release 2.0 is closed in layout and not yet released. Its closure is run c7 of r32 (layouts of commit cf9e5d5, equal to the layout sums of that commit and later), with the spare flip-flops back on the free clock; the earlier closure c4 of r30 met the targets with the spare flip-flops behind gates, which the sign-off's equivalence check cannot follow (r31). The sign-off's slack, power, routing, exceptions, clocks and goals checks of both grades were run on c7 with `--record` (r33), which renewed `runs/signoff.csv`. The release runs of both grades under the release bars are open.
+Release 2.0 is released: commit d4f4c5f, signed off with SIGNOFF PASS in both grades under the release bars, with every own check passing and no open row (r34, r35). Its layouts are those of closure run c7 of r32 (commit cf9e5d5), with the spare flip-flops back on the free clock; the earlier closure c4 of r30 met the targets with the spare flip-flops behind gates, which the sign-off's equivalence check cannot follow (r31). `runs/signoff.csv` holds the sign-off's figures of c7 (r33), which the release runs matched. The figures below come from commit d4f4c5f (r32 to r35).
 
 | release 2.0 against release 1.2, standard-cell power at TT | grade `tsu` | grade `tsu_1250` | run |
 |---|---|---|---|
@@ -31,12 +31,12 @@ Release 2.0 is closed in layout and not yet released. Its closure is run c7 of r
 
 The power came from four kinds of change, each judged on its own (r29, power report section "Power revision"). Finer clock enables and rings in place of relays took the flip-flops clocked in a stereo cycle from 11,283 to 8,952, each enable with an assertion in the RTL that a dropped load would not have changed the register, and each ring with assertions on its pointers. The clock tree keeps its gates at x3 and below, which removed the builder's padding chains behind the lane gates. The macros' and input ports' clock gates take their clock higher up the tree, which removed most hold buffers. The spare flip-flops stay out of the tree's build and join the free tree after it (r32). In grade `tsu_1250`, SLVT data cells with 60 ps of slack go back to LVT after the ECO.
 
-Grade `tsu`'s idle power is 0.005 mW under release 1.2's, far inside the spread between layouts that differ in no function, so another layout of the grade may miss that target.
+Grade `tsu`'s idle power is 0.005 mW under release 1.2's, far inside the spread between layouts that differ in no function, so another layout of the grade may miss that target. Release 2.0 is built from its commit with `make release GRADE=...`.
 
-Open for release 2.0:
-- the sign-off of both grades under the release bars (`make release`), each from a clean checkout with the locked limits beside it, with every own check and no open row;
-- the rehearsal of a metal-only fix on both grades' c7 layouts (r31 rehearsed grade `tsu` on c4, whose gated spares failed equivalence);
-- proofs from reset of the dispatcher's and lanes' finer enables and of the output ring, which ended with no answer within 600 s and rest on their assertions and the bench (r29).
+Open after release 2.0:
+- the rehearsal of a metal-only fix on both grades' released layouts (`make rehearsal`), which could not share the machine with the release runs; r31 rehearsed grade `tsu` on c4, whose gated spares failed equivalence;
+- proofs from reset of the dispatcher's and lanes' finer enables and of the output ring, which ended with no answer within 600 s and rest on their assertions and the bench (r29);
+- thin margins in grade `tsu_1250`: hold at FF +1.4 ps in the sign-off's timer, largest clock-pin slew 57.6 ps against 60 ps, port registers 35.6 ps from the mean against 40 ps; and grade `tsu`'s idle power 0.005 mW under release 1.2's.
 
 Earlier releases stay buildable from their own commits with `make release GRADE=...`, each with its own bench and limits: release 1.0 is commit 2889b99, release 1.0.1 commit 68bf8f9, release 1.1 commit 2c6ade4, release 1.2 commit dd49064 (the spare-cell base) and release 1.3 commit ee91a38. Release 1.3 is built from its commit with `make release GRADE=... CHANGE=view_drop`, which builds release 1.2's layout of the grade first and then the view drop in metal alone on it, and signs off under that commit's `eco/GRADE.toml` (runs r25 to r27). The sign-off's lock now holds the bench with the drop test and limits with the recorded goal `cell_power_mw`, so a sign-off of a 1.x commit reports the locked bench as changed.
 

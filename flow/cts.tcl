@@ -365,16 +365,15 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup, then hold at both corners. The scan enable is free during hold repair, so that the shift
-# paths into the scan inputs are padded as well. Its own paths are cut, because the enable is static
-# in this mode and has the whole shift period in the other. Hold repair pads only the ends that miss
-# the margin, as on the routes. Padding the ends that met it narrowly added 600 to 950 buffers here,
-# most of them at macro write pins that were left 30 ps or more beyond the margin.
+# paths into the scan inputs and the enable's own paths to the SE pins and the clock gates' test
+# enables are padded as well. Its minimum input delay is the same in both modes, so these hold checks
+# are those of mode shift. Hold repair pads only the ends that miss the margin, as on the routes.
+# Padding the ends that met it narrowly added 600 to 950 buffers here, most of them at macro write
+# pins that were left 30 ps or more beyond the margin.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set scan_enable [get_ports $::env(SCAN_ENABLE)]
 unset_case_analysis $scan_enable
-set_false_path -from $scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_FLAGS)
-unset_path_exceptions -from $scan_enable
 set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement

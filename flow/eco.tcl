@@ -33,9 +33,7 @@ repair_design
 set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 unset_case_analysis $scan_enable
-set_false_path -from $scan_enable
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}$::env(HOLD_REPAIR_FLAGS)
-unset_path_exceptions -from $scan_enable
 set_case_analysis 0 $scan_enable
 
 # only new and resized cells move into place

@@ -61,10 +61,32 @@ foreach corner [lmap scene [sta::scenes] {$scene name}] {
     }
   }
 }
+
+# the scan enable's own paths, which mode shift times and mode func holds constant
+set untimed 0
+if {$mode eq "shift"} {
+  set enable [get_ports $::env(SCAN_ENABLE)]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach {check side} {setup max hold min} {
+      set paths [find_timing_paths -from $enable -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        puts $checks "enable_slack $check $corner none"
+        incr untimed
+        continue
+      }
+      set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      puts $checks [format "enable_slack %s %s %.1f" $check $corner $worst]
+    }
+  }
+}
 close $checks
 
 set ::env(REPORT_STEM) final_$mode
 source flow/report_timing.tcl
 if {$mode eq "func"} {
   source flow/report_clock.tcl
+}
+
+if {$untimed} {
+  error "final timing: $untimed checks find no path from $::env(SCAN_ENABLE) in mode shift"
 }

@@ -29,9 +29,7 @@ repair_design
 set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis $scan_enable
-set_false_path -from $scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_FLAGS)
-unset_path_exceptions -from $scan_enable
 set_case_analysis 0 $scan_enable
 detailed_placement
 check_placement

@@ -86,7 +86,7 @@ def layout_failures(path):
 
 def timing_failures(path, mode):
     seen, failures, lists = {}, [], {"unmatched": 0, "unconstrained": 0}
-    slacks = {}
+    slacks, enable = {}, {}
     for where, words in read_report(path):
         key = words[0]
         if key == "mode" and len(words) == 2:
@@ -105,6 +105,8 @@ def timing_failures(path, mode):
             slacks[(words[1], words[2])] = number(words[3], where, float)
         elif key == "violation" and len(words) == 5 and words[1] in ("setup", "hold") and words[2] in CORNERS:
             number(words[3], where, float)
+        elif key == "enable_slack" and mode == "shift" and len(words) == 4 and words[1] in ("setup", "hold") and words[2] in CORNERS:
+            enable[(words[1], words[2])] = None if words[3] == "none" else number(words[3], where, float)
         else:
             raise CheckError(f"{where}: unparsed line: {' '.join(words)}")
 
@@ -119,6 +121,15 @@ def timing_failures(path, mode):
                 raise CheckError(f"{path}: no line slack {check} {corner}")
             if slacks[(check, corner)] < 0:
                 failures.append(("slack", f"{check}/{mode}/{label}", f"{slacks[(check, corner)]:.1f} ps"))
+            # mode shift times the scan enable's own paths
+            if mode != "shift":
+                continue
+            if (check, corner) not in enable:
+                raise CheckError(f"{path}: no line enable_slack {check} {corner}")
+            if enable[(check, corner)] is None:
+                failures.append(("constrained", f"scan_en/{check}/{mode}/{label}", "no timed path from the scan enable"))
+            elif enable[(check, corner)] < 0:
+                failures.append(("slack", f"scan_en/{check}/{mode}/{label}", f"{enable[(check, corner)]:.1f} ps"))
     return failures
 
 

@@ -27,6 +27,12 @@ slack setup fast 200.0
 slack hold fast 6.0
 """
 
+ENABLE = """enable_slack setup slow 5400.0
+enable_slack hold slow 40.0
+enable_slack setup fast 5600.0
+enable_slack hold fast 30.0
+"""
+
 # name, configuration, file to change, old text, new text, pending rows, exit code wanted
 CASES = [
     ("good reports", "tsu", None, "", "", "", 0),
@@ -55,6 +61,10 @@ CASES = [
      "tsu*:slack:setup/func/SS  closing in the next ECO\n", 0),
     ("faster grade's own check row left alone", "tsu_1250", "final_func_checks.txt", "slack setup slow 12.0", "slack setup slow -3.5",
      "tsu_1250.route_check  closing at 800 ps\n", 1),
+    ("scan enable untimed in shift mode", "tsu", "final_shift_checks.txt", "enable_slack hold fast 30.0", "enable_slack hold fast none", "", 1),
+    ("scan enable line missing", "tsu", "final_shift_checks.txt", "enable_slack setup slow 5400.0\n", "", "", 1),
+    ("scan enable hold miss", "tsu", "final_shift_checks.txt", "enable_slack hold fast 30.0", "enable_slack hold fast -2.0", "", 1),
+    ("scan enable line in functional mode", "tsu", "final_func_checks.txt", "slack hold fast 6.0\n", "slack hold fast 6.0\nenable_slack hold fast 30.0\n", "", 1),
 ]
 
 
@@ -64,7 +74,7 @@ def run(case, folder):
     reports.mkdir()
     files = {"final_layout_checks.txt": LAYOUT}
     for mode in ("func", "shift"):
-        files[f"final_{mode}_checks.txt"] = TIMING.format(mode=mode)
+        files[f"final_{mode}_checks.txt"] = TIMING.format(mode=mode) + (ENABLE if mode == "shift" else "")
     if target and old is None:
         del files[target]
     elif target:

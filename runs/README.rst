@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19, r21, r24 and r27) are timed at 800 ps and the others at 901 ps, and r22, r25, r28, r30 and r32 give both grades, grade tsu first. A record of each run stands beside this table.
+Each row is one run of the flow that decided something. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF with 8 ps), as the flow's own reports give it for the last stage reached. Overflow is the global router's, DRC the detailed router's violation count, cells the standard cells without taps and fill, and cell area their area. Runs of speed grade 1250 (r16, r17, r19, r21, r24 and r27) are timed at 800 ps and the others at 901 ps, and r22, r25, r28, r30, r32 and r36 give both grades, grade tsu first. A record of each run stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -438,3 +438,15 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 164,699
      - 27,389
      - :doc:`r34_release_2_0`
+   * - r36
+     - d385b1e
+     - 2
+     - scan enable timed in mode shift, hold repair on its paths at every stage: both grades laid out again from the tree stage to the final layout with the power check; the sign-off's timing checks with --record (all passed, timed endpoints 196,824, exceptions 5); every power target met (idle of grade tsu 2.157 against 2.163 mW)
+     - +18.4, +5.6
+     - 0
+     - +7.6, +8.1
+     - 0
+     - 0
+     - 164,639, 164,905
+     - 27,445, 27,414
+     - :doc:`r36_scan_enable`

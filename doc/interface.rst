@@ -3,7 +3,7 @@ Mayville-TSU interface
 
 The tile setup unit ``tsu`` receives shared vertex positions and primitive packets from the geometry front end on its west edge. It sends one triangle descriptor to the binner for each visible triangle-view, and the rasterizer reads the matching plane-cache entry by index on the east edge. Clock, reset and scan enter on the north edge. All ports belong to the one clock ``clk``.
 
-A transfer on a valid/ready port takes place at a rising edge of ``clk`` at which valid and ready are both high. Every ready output comes from a register, so a sender must not make valid depend on ready in the same cycle. Data must be stable while valid is high and ready is low.
+A transfer on a valid/ready port takes place at a rising edge of ``clk`` at which valid and ready are both high. Every ready output comes from a register, so a sender must not make valid depend on ready in the same cycle. A sender keeps valid high, with its data stable, until the transfer.
 
 Ports
 -----
@@ -144,6 +144,8 @@ Position writes
 
 A position write stores x, y, z and w of entry ``pos_index``. The entry keeps them until the next write to the same index. A primitive may name index i only after a write to i has been accepted since reset. A triangle-view that names an entry not written since reset is culled.
 
+``pos_ready`` and ``prim_ready`` can be low while earlier writes and packets are queued, culled primitives included, and are high while the block holds no work.
+
 Packets
 -------
 
@@ -218,10 +220,10 @@ A primitive with an empty view mask produces nothing, but keeps its place in the
      - FP32
    * - 0x40 + 8v + 4
      - viewport x range of view v
-     - bits 12:0 first pixel column, bits 28:16 column after the last
+     - bits 12:0 first pixel column, bits 28:16 column after the last, bits 15:13 and 31:29 ignored
    * - 0x40 + 8v + 5
      - viewport y range of view v
-     - bits 12:0 first pixel row, bits 28:16 row after the last
+     - bits 12:0 first pixel row, bits 28:16 row after the last, bits 15:13 and 31:29 ignored
    * - 0x60
      - setup control
      - see the setup control table
@@ -341,7 +343,7 @@ Barycentric weight 0 is one minus the other two. The exact edge vectors in words
 Plane entries
 -------------
 
-The plane cache holds 256 entries. View v owns entries 64v to 64v + 63. When a lane writes the planes of a triangle-view, it takes the lowest free entry of the view, which stays taken until the rasterizer releases it on the release port. A lane holds, with all its views, while any of its views has fewer than two free entries, so the entries of a view can only all be taken when the rasterizer holds them.
+The plane cache holds 256 entries. View v owns entries 64v to 64v + 63. When a lane writes the planes of a triangle-view, it takes the lowest free entry of the view, which stays taken until the rasterizer releases it on the release port. A release names an entry of a descriptor that has been taken and not released since. A release of an entry whose descriptor is still to be sent frees it, and the block can then give it to a second triangle-view. A lane holds, with all its views, while any of its views has fewer than two free entries, so at most 63 entries of a view are taken at once.
 
 The rasterizer must release each entry once it no longer reads it, without waiting for any further descriptor of any view. If it waits for a descriptor while holding entries, a lane can stop with work for another view behind the held view, and the block can stop for good.
 
@@ -388,9 +390,9 @@ Requests that meet
 Reset
 -----
 
-``rst_n`` is asynchronous. It passes through a two-flop synchronizer, and the internal reset follows ``rst_n`` two or three rising edges later. The minimum reset length is 16 rising edges of ``clk`` with ``rst_n`` low. At its end every queue is empty, every position entry counts as unwritten, every TVC entry is invalid, every plane entry is free and every configuration register is zero.
+``rst_n`` is asynchronous. It passes through a two-flop synchronizer, and the internal reset follows ``rst_n`` two or three rising edges later. The minimum reset length is 16 rising edges of ``clk`` with ``rst_n`` low. At its end every queue is empty, every position entry counts as unwritten, every TVC entry is invalid, every plane entry is free and keeps its content, and every configuration register is zero.
 
-Every ready output is low in every cycle of internal reset, and ``tri_valid`` and ``plane_rsp_valid`` are low too. No port accepts a transfer while the logic behind it is in reset. There is one clock domain, so a reset always resets the whole block.
+The ready outputs, ``tri_valid`` and ``plane_rsp_valid`` fall one edge after the internal reset, so each can be sampled high at up to three edges after ``rst_n`` falls (four when it falls close to an edge). Transfers at those edges are cleared by the reset, a descriptor taken at one of them included, and a read whose response would come later gets none. There is one clock domain, so a reset always resets the whole block.
 
 After reset the ready outputs rise at fixed edges. Edges are counted from edge 1, the first rising edge of ``clk`` that samples ``rst_n`` high. The table gives the first edge that samples each ready output high. The edges before it, from edge 1 on, sample it low. The queues are empty after reset, so a transfer offered at that edge is accepted.
 
@@ -418,4 +420,4 @@ Throughput
 
 A vertex is new to a view when the view's TVC misses on it. A lane finishes one triangle-view every four cycles while at most one vertex of each triangle-view is new to its view, the binner takes descriptors as they come and the rasterizer keeps to its read budget. Each further new vertex costs four cycles.
 
-The lanes move through the primitives together. The dispatcher looks up a primitive only once every beat of the one before has been loaded into every lane, so a lane whose views have more new vertices in a primitive sets the pace of the others for that primitive. With two lanes, eight plane writes and eight reads in sixteen cycles fill the plane cache's one access a cycle exactly. With three busy lanes the writes alone need three accesses in four cycles, so under the full read budget the plane cache, not the lanes, sets the rate (6.1 cycles a triangle-view a lane in the bench's tags case at three lanes).
+The lanes move through the primitives together. The dispatcher looks up a primitive only once every beat of the one before has been loaded into every lane, so a lane whose views have more new vertices in a primitive sets the pace of the others for that primitive. The cycle counts of this section are upper bounds, because with masks that load the lanes unevenly a run of primitives can take fewer cycles than the sum of each primitive's busiest lane. With two lanes, eight plane writes and eight reads in sixteen cycles fill the plane cache's one access a cycle exactly. With three busy lanes the writes alone need three accesses in four cycles, so under the full read budget the plane cache, not the lanes, sets the rate (6.1 cycles a triangle-view a lane in the bench's tags case at three lanes).

@@ -44,7 +44,7 @@ Earlier releases stay buildable from their own commits with `make release GRADE=
 
 A cluster holds two scan flip-flops, a clock gate of the block's own kind, NAND2, NOR2, AO22, OA22, XOR2, two inverters, a buffer and its own tie cell, 12 cells in one row (1.82 um2). The 55 clusters stand on a grid of at most 30 um over every standard-cell region, with a column in the east channel and one cluster above the plane cache, so that every placed cell lies within 30 um of a cluster. They are placed after the scan swap and before global placement and are FIXED. Every input is tied low and every output is open, except that the spare flip-flops are clocked by the tree and stitched into the 16 scan chains. In the closure runs of r30 they sat behind the gate of their nearest register, which the sign-off's equivalence check cannot follow (r31); from release 2.0 on the tree stage leaves them out of the build and then joins them to the free tree, on the net of a nearby clock gate or behind a buffer of their own (r32). A metal-only fix connects spares in a copy of the final layout (`make metal-eco CHANGE=NAME`), changes only M1 to M7 and their vias, and is signed off under its own configuration with a `[frozen]` table. `make rehearsal` rehearses such a fix with one spare buffer; run r22 did so on release 1.2 and run r31 on grade `tsu` of release 2.0.
 
-Known limits: DRC is judged in the sign-off command's sampled windows, and ASAP7 LVS traces metal to the pins only. OpenSTA, which the sign-off command's timing uses, does not read ASAP7's full-adder arcs from the output pin CON, while the router's timing includes them. The SRAM models are typical-only, so macro power and the IR drop that rests on it are estimates. The power figures come from zero-delay simulation, without glitch power, and the zero-slice enables save power only on operands with zero slices, such as the stereo workload's sparse matrices. One control mutant of release 1.2 survived the sign-off's sample: lane 1's last-slot bits without their reset, which `make equiv-mutant` proves equal to the committed lane from a reset of at least 15 cycles. The bench drives `rst_n` between clock edges only, so the later ready edge of an asynchronous release close to an edge is not simulated, and a ready output can still be sampled high for up to three edges after `rst_n` falls, before the internal reset acts. The register spread of the flow's clock report (56.3 ps in grade `tsu`, 54.9 ps in grade `tsu_1250`, spares aside) is above the tree's aim of 30 ps, and the spare flip-flops' clock arrives up to 105 ps ahead of the registers' at FF. The drop case holds the field across runs of position writes and ignored addresses rather than a true idle period, which a case cannot express. The output ring shows other fields than the relay did on cycles without `out_valid`, where nothing reads them, so the lane's outputs equal the earlier RTL's only on `out_valid` cycles. The stamp check reads the flow's Tcl scripts and the SDCs, but not the synthesis script, the Python steps or settings used only in make recipes, and the metal-only stage's second routing round after DRT-1231 has not been exercised. Release 1.2's figures, tables and limits are kept in the history of this file (commit 80f2599).
+Known limits: DRC is judged in the sign-off command's sampled windows, and ASAP7 LVS traces metal to the pins only. OpenSTA, which the sign-off command's timing uses, does not read ASAP7's full-adder arcs from the output pin CON, while the router's timing includes them. The SRAM models are typical-only, so macro power and the IR drop that rests on it are estimates. The power figures come from zero-delay simulation, without glitch power, and the zero-slice enables save power only on operands with zero slices, such as the stereo workload's sparse matrices. One control mutant of release 1.2 survived the sign-off's sample: lane 1's last-slot bits without their reset, which `make equiv-mutant` proves equal to the committed lane from a reset of at least 15 cycles. The ready outputs, `tri_valid` and `plane_rsp_valid` fall only some edges after `rst_n` does (section Reset of the interface document), and the bench drives `rst_n` between clock edges only, so it does not simulate the edge that a change of `rst_n` close to an edge can add. The register spread of the flow's clock report (56.3 ps in grade `tsu`, 54.9 ps in grade `tsu_1250`, spares aside) is above the tree's aim of 30 ps, and the spare flip-flops' clock arrives up to 105 ps ahead of the registers' at FF. The drop case holds the field across runs of position writes and ignored addresses rather than a true idle period, which a case cannot express. The output ring shows other fields than the relay did on cycles without `out_valid`, where nothing reads them, so the lane's outputs equal the earlier RTL's only on `out_valid` cycles. The stamp check reads the flow's Tcl scripts and the SDCs, but not the synthesis script, the Python steps or settings used only in make recipes, and the metal-only stage's second routing round after DRT-1231 has not been exercised. Release 1.2's figures, tables and limits are kept in the history of this file (commit 80f2599).
 
 ## Building and testing
 

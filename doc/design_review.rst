@@ -335,7 +335,7 @@ The power revision of release 2.0 (the view drop folded into the sources, and st
      - medium
      - The rehearsal's configurations had become the view drop's, so the rehearsal on release 2.0 had none, and a downsizing pass on paths with slack can resize spare cells, which the spare check rejects.
      - The rehearsal has configurations of its own for release 2.0, and spare cells are left out of every recovery step by name.
-     - ``eco/rehearsal_tsu.toml`` and ``eco/rehearsal_tsu_1250.toml`` with ``make rehearsal``: run r31 on grade ``tsu``'s c4 layout (metal-only fix and 16 checks passed, equivalence failed on the gated spare flip-flops, since taken back); not yet run on the released c7 layouts of either grade; the spare check on both final layouts (CI); the return of SLVT cells to LVT skips spare cells by name, and the downsizing step, which also held them by name, was dropped (run r29)
+     - ``eco/rehearsal_tsu.toml`` and ``eco/rehearsal_tsu_1250.toml`` with ``make rehearsal``: run r31 on grade ``tsu``'s c4 layout (metal-only fix and 16 checks passed, equivalence failed on the gated spare flip-flops, since taken back); not yet run on the released layouts of release 2.0 (c7) or release 2.1 (r36) of either grade; the spare check on both final layouts (CI); the return of SLVT cells to LVT skips spare cells by name, and the downsizing step, which also held them by name, was dropped (run r29)
    * - P5
      - medium
      - The lock now holds the folded bench, so a sign-off of a 1.x commit reports it as changed, and a bare ``*`` row is not of the form NAME:CHECK.

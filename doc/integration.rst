@@ -53,31 +53,34 @@ Supply
 
 The supply nets are ``VDD`` and ``VSS`` at 0.7 V. The block's supply pins are its M9 straps, 2.0 um wide on a 21.6 um pitch for each net, running north to south across the whole block. Below them, M8 straps run east to west on a 10.8 um pitch, M5 and M6 straps on a 5.4 um pitch, and M1 and M2 rails follow the rows. The chip joins its supply to the M9 straps along their length.
 
-Static IR drop was judged with feed points on the M9 straps under a bump array of 40 um pitch, one point every 4 um under each 16 um pad. With the SRAM macros at 1.5 mW (256x128) and 0.8 mW (128x64) and the standard cells at their stereo activity, the block's own worst drop is 1.18% of the supply on VDD and 1.05% on VSS (release run r13). The levels' drops add, so the chip's grid must keep its share within the rest of the 3% limit.
+Static IR drop was judged with feed points on the M9 straps under a bump array of 40 um pitch, one point every 4 um under each 16 um pad. With the SRAM macros at 1.5 mW (256x128) and 0.8 mW (128x64) and the standard cells at their stereo activity, the block's own worst drop in release 2.0 is 1.17% of the supply on VDD and 1.23% on VSS (run r34). The levels' drops add, so the chip's grid must keep its share within the rest of the 3% limit, 1.83% on VDD and 1.77% on VSS.
 
 Clock
 -----
 
-``clk`` enters at the north pin and drives one tree, with lane and stage clock gates inside it. The figures below are the insertion delay from the pin to the registers' clock pins on the final layout, with extracted wires.
+``clk`` enters at the north pin and drives one tree, with lane and stage clock gates inside it. The figures below are the insertion delay from the pin to the clock pins on the layout of release 2.1, with extracted wires. The register figures leave out the 110 spare flip-flops, which are clocked outside the tree's balance.
 
-.. list-table::
+.. list-table:: Insertion delay, grade ``tsu``
    :header-rows: 1
 
-   * - corner
-     - least
-     - mean
-     - most
-     - spread
-   * - SS, 0.63 V, 100 C
-     - 311 ps
-     - 322 ps
-     - 334 ps
-     - 23 ps
-   * - FF
-     - 182 ps
-     - 195 ps
-     - 206 ps
-     - 24 ps
+   * - figure
+     - value
+     - run
+   * - registers' mean at SS, 0.63 V, 100 C
+     - 324.5 ps
+     - r36
+   * - spread over the registers at SS
+     - 56.1 ps
+     - r36
+   * - registers at FF
+     - 168.2 to 207.8 ps
+     - r36
+   * - spare flip-flops at FF
+     - 63.5 to 222.7 ps
+     - r36
+   * - port registers from the registers' mean
+     - at most 36.6 ps at SS
+     - r36
 
 The port budgets below count from the mean arrival at the registers, so the chip's clock must reach the ``clk`` pin of each instance early by the mean insertion delay above, balanced against the flip-flops of the neighbouring blocks. The Liberty views include the insertion delay in their arcs, referred to the ``clk`` pin.
 
@@ -119,7 +122,7 @@ Inputs are timed with a driver of the strength of BUFx2 and outputs into 4 fF, 8
 Reset
 -----
 
-``rst_n`` is active low and asynchronous. It enters a two-flop synchronizer, and the internal reset, which is synchronous, follows ``rst_n`` two or three rising edges later. Hold ``rst_n`` low for at least 16 rising edges of ``clk``. During the internal reset every ready output is low, ``tri_valid`` and ``plane_rsp_valid`` are low, and no port accepts a transfer. ``plane_req_ready`` and ``plane_free_ready`` are first sampled high at the fourth rising edge after the first edge that samples ``rst_n`` high, and ``pos_ready`` and ``prim_ready`` at the fifth (one edge later when ``rst_n`` rises close to an edge), and a transfer in the first cycle of ready is accepted. Reset clears every queue, position entry, TVC entry, plane entry and configuration register, so the chip must reload the configuration after each reset.
+``rst_n`` is active low and asynchronous. It enters a two-flop synchronizer, and the internal reset, which is synchronous, follows ``rst_n`` two or three rising edges later. Hold ``rst_n`` low for at least 16 rising edges of ``clk``. The interface document gives under Reset what the ports do at the edges after ``rst_n`` falls. Counting the first edge that samples ``rst_n`` high as edge 1, ``plane_req_ready`` and ``plane_free_ready`` are first sampled high at edge 4, and ``pos_ready`` and ``prim_ready`` at edge 5 (one edge later when ``rst_n`` rises close to an edge), and a transfer in the first cycle of ready is accepted. At the end of reset every queue is empty, every position entry is unwritten, every TVC entry is invalid, every plane entry is free and keeps its content, and every configuration register is zero, so the chip must reload the configuration after each reset.
 
 Plane reads
 -----------
@@ -129,7 +132,7 @@ A request offered in cycle n returns its 512-bit entry on ``plane_rsp_data`` in 
 Scan
 ----
 
-The block has full scan in 16 chains of SDFH flip-flops, shifted in mode ``shift`` at 100 MHz with ``scan_en`` high. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the chains hold 2,409 or 2,410 flip-flops in release 2.0 (2,406 or 2,407 in releases 1.2 and 1.3), 110 of them spare flip-flops (see "Spare cells and metal-only fixes" below). The SDFH cell has only an inverted output, so every stage inverts and the chain's data comes out inverted or not by the parity of the stages, which the chain file gives stage by stage. While ``scan_en`` is high the clock gates pass the clock. In mode ``shift`` it is timed like the other north inputs, at 45% of the 10 ns period. In mode ``func`` the chip must hold it low, and it is held there by case analysis, so the timing models give it no arcs. The SRAM macros are not in the chains.
+The block has full scan in 16 chains of SDFH flip-flops, shifted in mode ``shift`` at 100 MHz with ``scan_en`` high. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the chains hold 2,409 or 2,410 flip-flops in release 2.0 (2,406 or 2,407 in releases 1.2 and 1.3), 110 of them spare flip-flops (see "Spare cells and metal-only fixes" below). The SDFH cell has only an inverted output, so every stage inverts and the chain's data comes out inverted or not by the parity of the stages, which the chain file gives stage by stage. While ``scan_en`` is high the clock gates pass the clock. In mode ``shift`` it is timed like the other north inputs, at 45% of the 10 ns period, into the SE pin of every scan flip-flop and the test enable of every clock gate, and its hold is met at FF in both grades (run r36). In mode ``func`` the chip must hold it low, and it is held there by case analysis, so the timing models, which are of mode ``func``, give it no arcs. The SRAM macros are not in the chains.
 
 Views
 -----
@@ -219,30 +222,31 @@ The GPU's faster bin takes the block's second speed grade, ``tsu_1250``, with ``
 
 The port rows give what the outside may take, as under Port timing. Each is the 1.11 GHz share of the period applied to 800 ps, so the neighbours of the faster grade must meet their side of the interface at 800 ps as well.
 
-The grade's clock tree is built with the same settings, but its faster logic gives a shorter insertion delay. The chip takes it from the grade's timing models, which include it in their arcs, and brings the clock early by that amount as for the 1.11 GHz grade. On the grade's final layout (run r17, extracted wires) the insertion delay to the registers' clock pins is:
+The grade's clock tree is built with the same settings, but its faster logic gives a shorter insertion delay. The chip takes it from the grade's timing models, which include it in their arcs, and brings the clock early by that amount as for the 1.11 GHz grade. On the grade's layout of release 2.1, with extracted wires, the insertion delay is:
 
-.. list-table::
+.. list-table:: Insertion delay, grade ``tsu_1250``
    :header-rows: 1
 
-   * - corner
-     - least
-     - mean
-     - most
-     - spread
-   * - SS, 0.63 V, 100 C
-     - 285 ps
-     - 301 ps
-     - 323 ps
-     - 38 ps
-   * - FF
-     - 168 ps
-     - 181 ps
-     - 196 ps
-     - 28 ps
+   * - figure
+     - value
+     - run
+   * - registers' mean at SS, 0.63 V, 100 C
+     - 315.8 ps
+     - r36
+   * - spread over the registers at SS
+     - 55.2 ps
+     - r36
+   * - registers at FF
+     - 174.1 to 210.5 ps
+     - r36
+   * - spare flip-flops at FF
+     - 73.9 to 219.1 ps
+     - r36
+   * - port registers from the registers' mean
+     - at most 35.6 ps at SS
+     - r36
 
-At the 826 port registers the mean arrival is 304 ps at SS and 183 ps at FF, with 10.9 ps of skew.
-
-The grade can use SLVT cells, so the chip's GDS merge, timing and LVS read ASAP7's SLVT library as well as the RVT and LVT ones. The faster clock and the SLVT cells both raise power, so the chip's supply and thermal budgets need the grade's figures and not those of the 1.11 GHz grade. The grade's targets are those of the 1.11 GHz grade: static IR drop at most 3% of the supply on each rail with the macro power above, idle at most 15% and mono at most 60% of stereo standard-cell power. In run r17 the static IR drop is 1.32% on VDD and 1.14% on VSS. Standard cells take 58.9 mW in stereo, 31.6 mW in mono (53.7%) and 2.1 mW idle (3.6%) at TT, and with the macros' estimates the block takes 84.8, 46.7 and 3.4 mW. The power report gives the breakdown and the leakage of each threshold voltage.
+The grade can use SLVT cells, so the chip's GDS merge, timing and LVS read ASAP7's SLVT library as well as the RVT and LVT ones. The faster clock and the SLVT cells both raise power, so the chip's supply and thermal budgets need the grade's figures and not those of the 1.11 GHz grade. The grade's targets are those of the 1.11 GHz grade: static IR drop at most 3% of the supply on each rail with the macro power above, idle at most 15% and mono at most 60% of stereo standard-cell power. Release 2.0 of the grade (run r35) has a static IR drop of 1.26% on VDD and 1.09% on VSS, which leaves the chip's grid 1.74% on VDD and 1.91% on VSS of the 3% limit. Its standard cells take 52.13 mW in stereo, 28.42 mW in mono (54.51%) and 2.379 mW idle (4.56%) at TT, and the sign-off's workload takes 85.06 mW with the macros' estimates. The power report gives the breakdown and the leakage of each threshold voltage.
 
 Scan is the same, 16 chains shifted at 100 MHz. The chain order follows the layout, so test patterns take the chain file of the grade that the chip places. ``make views GRADE=tsu_1250`` builds the same set of views, under the same file names, into ``build/tsu_1250/views``, with the timing models and constraints at 800 ps.
 

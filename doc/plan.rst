@@ -346,28 +346,31 @@ Flip-flops are swapped for scan flip-flops (SDFH cells) after the floorplan and 
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the middle of the north edge, and the farthest registers, the port registers at the south-west and south-east corners, lie about 310 um away (135 um across and 178 um down). The longest branch passes both levels of gating. The root and trunk reach the two lane gates, one near the middle of each lane's band, and each lane gate covers its band of about 165 x 89 um ahead of the stage gates and their leaf buffers. The tree aims at about 300 ps of insertion delay at SS, a third of the period, with the free branches padded to match. The final two-lane layout comes out at 322 ps on average, with a trunk that also runs half the core's height down to lane 1's gate, and its registers' arrivals spread over 23 ps at SS.
+The clock enters at the middle of the north edge, and the farthest registers, the port registers at the south-west and south-east corners, lie about 310 um away (135 um across and 178 um down). The longest branch passes both levels of gating. The root and trunk reach the two lane gates, one near the middle of each lane's band, and each lane gate covers its band of about 165 x 89 um ahead of the stage gates and their leaf buffers. The tree aims at about 300 ps of insertion delay at SS, a third of the period, with the free branches padded to match. The layout of release 2.1 of grade ``tsu`` comes out at 324.5 ps on average, with a trunk that also runs half the core's height down to lane 1's gate, and its registers' arrivals spread over 56.1 ps at SS (run r36).
 
-The skew bound of 30 ps follows from the port registers, which must lie within 5% of the period (45 ps) of the mean arrival. It leaves 15 ps for routing and the ECO, and keeps the hold repair on scan paths small against the 8 ps hold uncertainty. The macro clock pins stay on the register tree, behind their own clock gates.
+The skew bound of 30 ps follows from the port registers, which must lie within 5% of the period (45 ps) of the mean arrival. It leaves 15 ps for routing and the ECO, and keeps the hold repair on scan paths small against the 8 ps hold uncertainty. The spread of release 2.1 exceeds that bound, and its port registers lie within 36.6 ps of the mean at SS (run r36). The macro clock pins stay on the register tree, behind their own clock gates.
 
-.. list-table:: Clock tree of the final two-lane layout (run r12)
+.. list-table:: Clock tree of grade ``tsu``, release 2.1
    :header-rows: 1
 
    * - figure
-     - SS
-     - FF
-   * - mean insertion delay
-     - 322 ps
-     - 195 ps
-   * - spread over all registers
-     - 23.2 ps
-     - 23.8 ps
-   * - largest clock-pin slew
-     - 38.6 ps
-     -
-   * - clock buffers
-     - 3,340, of which 2,466 drive leaves
-     -
+     - value
+     - run
+   * - mean insertion delay of the registers at SS
+     - 324.5 ps
+     - r36
+   * - spread over the registers at SS, spares aside
+     - 56.1 ps
+     - r36
+   * - registers' arrivals at FF
+     - 168.2 to 207.8 ps
+     - r36
+   * - largest register clock slew over the corners (flow's report)
+     - 56.7 ps
+     - r36
+   * - largest clock-pin slew at TT (sign-off)
+     - 45.8 ps
+     - r36
 
 Timing budgets
 --------------

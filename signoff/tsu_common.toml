@@ -8,11 +8,11 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# reset pin into its two-flop synchronizer
+# reset pin into its two-flop synchronizer, in both modes since mode shift leaves scan_en free
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pin, synchronized by two flip-flops before any other use"
 
 # reserved packet bits

@@ -53,7 +53,7 @@ Supply
 
 The supply nets are ``VDD`` and ``VSS`` at 0.7 V. The block's supply pins are its M9 straps, 2.0 um wide on a 21.6 um pitch for each net, running north to south across the whole block. Below them, M8 straps run east to west on a 10.8 um pitch, M5 and M6 straps on a 5.4 um pitch, and M1 and M2 rails follow the rows. The chip joins its supply to the M9 straps along their length.
 
-Static IR drop was judged with feed points on the M9 straps under a bump array of 40 um pitch, one point every 4 um under each 16 um pad. With the SRAM macros at 1.5 mW (256x128) and 0.8 mW (128x64) and the standard cells at their stereo activity, the block's own worst drop in release 2.0 is 1.17% of the supply on VDD and 1.23% on VSS (run r34). The levels' drops add, so the chip's grid must keep its share within the rest of the 3% limit, 1.83% on VDD and 1.77% on VSS.
+Static IR drop was judged with feed points on the M9 straps under a bump array of 40 um pitch, one point every 4 um under each 16 um pad. With the SRAM macros at 1.5 mW (256x128) and 0.8 mW (128x64) and the standard cells at their stereo activity, the block's own worst drop in release 2.1 is 1.25% of the supply on VDD and 1.22% on VSS (run r37). The levels' drops add, so the chip's grid must keep its share within the rest of the 3% limit, 1.75% on VDD and 1.78% on VSS.
 
 Clock
 -----
@@ -246,7 +246,7 @@ The grade's clock tree is built with the same settings, but its faster logic giv
      - at most 35.6 ps at SS
      - r36
 
-The grade can use SLVT cells, so the chip's GDS merge, timing and LVS read ASAP7's SLVT library as well as the RVT and LVT ones. The faster clock and the SLVT cells both raise power, so the chip's supply and thermal budgets need the grade's figures and not those of the 1.11 GHz grade. The grade's targets are those of the 1.11 GHz grade: static IR drop at most 3% of the supply on each rail with the macro power above, idle at most 15% and mono at most 60% of stereo standard-cell power. Release 2.0 of the grade (run r35) has a static IR drop of 1.26% on VDD and 1.09% on VSS, which leaves the chip's grid 1.74% on VDD and 1.91% on VSS of the 3% limit. Its standard cells take 52.13 mW in stereo, 28.42 mW in mono (54.51%) and 2.379 mW idle (4.56%) at TT, and the sign-off's workload takes 85.06 mW with the macros' estimates. The power report gives the breakdown and the leakage of each threshold voltage.
+The grade can use SLVT cells, so the chip's GDS merge, timing and LVS read ASAP7's SLVT library as well as the RVT and LVT ones. The faster clock and the SLVT cells both raise power, so the chip's supply and thermal budgets need the grade's figures and not those of the 1.11 GHz grade. The grade's targets are those of the 1.11 GHz grade: static IR drop at most 3% of the supply on each rail with the macro power above, idle at most 15% and mono at most 60% of stereo standard-cell power. Release 2.1 of the grade has a static IR drop of 1.26% on VDD and 1.09% on VSS (run r38), which leaves the chip's grid 1.74% on VDD and 1.91% on VSS of the 3% limit. In release 2.1 its standard cells take 52.15 mW in stereo, 28.43 mW in mono (54.51%) and 2.360 mW idle (4.53%) at TT (run r36), and the sign-off's workload takes 85.08 mW with the macros' estimates (run r38). The power report gives the breakdown and the leakage of each threshold voltage.
 
 Scan is the same, 16 chains shifted at 100 MHz. The chain order follows the layout, so test patterns take the chain file of the grade that the chip places. ``make views GRADE=tsu_1250`` builds the same set of views, under the same file names, into ``build/tsu_1250/views``, with the timing models and constraints at 800 ps.
 

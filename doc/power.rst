@@ -416,7 +416,7 @@ Each measure was written down with its predicted saving before its layout was ru
 Results
 ~~~~~~~
 
-The closure runs of r30 took every measure above into both grades; its last run, c4, met every target with the spare flip-flops behind gates (44.68 and 51.49 mW in stereo, 1.42 and 1.78 mW idle). With the spare flip-flops back on the free clock, the closure of release 2.0 is run c7 of r32, whose figures by this report's method stand below. The spares on the free clock cost about 0.5 to 0.6 mW in every mode against c4. Grade ``tsu``'s idle is 0.005 mW under release 1.2's 2.163 mW, far inside the spread between layouts (r28), so it meets the target on this layout only. The sign-off's power check under each grade's configuration gives ``cell_power_mw`` of 42.20 mW (``tsu``, 88.2% of release 1.2's 47.84 mW) and 48.49 mW (``tsu_1250``, 87.9% of 55.19 mW) on the c7 layouts (r33), from ``power_mw`` of 74.83 and 85.06 mW less 32.62 and 36.57 mW of macros. Release 2.1 lays both grades out again from the tree stage with the scan enable's hold repaired (r36), and its figures by this report's method stand beside those of release 2.0.
+The closure runs of r30 took every measure above into both grades; its last run, c4, met every target with the spare flip-flops behind gates (44.68 and 51.49 mW in stereo, 1.42 and 1.78 mW idle). With the spare flip-flops back on the free clock, the closure of release 2.0 is run c7 of r32, whose figures by this report's method stand below. The spares on the free clock cost about 0.5 to 0.6 mW in every mode against c4. Grade ``tsu``'s idle is 0.005 mW under release 1.2's 2.163 mW, far inside the spread between layouts (r28), so it meets the target on this layout only. The sign-off's power check under each grade's configuration gives ``cell_power_mw`` of 42.20 mW (``tsu``, 88.2% of release 1.2's 47.84 mW) and 48.49 mW (``tsu_1250``, 87.9% of 55.19 mW) on the c7 layouts (r33), from ``power_mw`` of 74.83 and 85.06 mW less 32.62 and 36.57 mW of macros. Release 2.1 lays both grades out again from the tree stage with the scan enable's hold repaired (r36), and its figures by this report's method stand beside those of release 2.0. Its ``cell_power_mw`` is 42.19 mW (``tsu``, 88.2%) and 48.50 mW (``tsu_1250``, 87.9%) in the release runs r37 and r38.
 
 .. list-table:: Standard-cell power at TT, releases 2.0 (r32, c7) and 2.1 (r36) against release 1.2 (r23, r24), mW
    :header-rows: 1

@@ -450,3 +450,27 @@ Each row is one run of the flow that decided something. Timing is at SS with 5% 
      - 164,639, 164,905
      - 27,445, 27,414
      - :doc:`r36_scan_enable`
+   * - r37
+     - c3df2bd
+     - 2
+     - release 2.1 of grade tsu from a clean checkout: SIGNOFF PASS tsu, 31 passed; all 7 own checks pass; final DEF equal to r36's; a first try at 2a73573 failed the crossings check in mode shift
+     - +24.8 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - 164,639
+     - 27,445
+     - :doc:`r37_release_2_1`
+   * - r38
+     - c3df2bd
+     - 2
+     - release 2.1 of grade tsu_1250 from a clean checkout: SIGNOFF PASS tsu_1250, 31 passed; all 7 own checks pass; final DEF equal to r36's
+     - +12.9 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 164,905
+     - 27,414
+     - :doc:`r37_release_2_1`

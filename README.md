@@ -57,7 +57,7 @@ The test command, which continuous integration runs, is
 
 It regenerates the constraints and compares them with the committed ones, checks that every stage's stamp holds the files, scripts and settings that the stage's recipe and scripts read, runs the sign-off command's lock, design, bench, mutant and coverage checks, the own checks' failure tests, and the bench at one and three lanes. Then, for each grade, it builds synthesis and layout at full size through the final layout and views, with the spare cells, and runs the floorplan, scan and spare-cell check of the placed design, the early sign-off of the placed design, the spare-cell check of the final layout, the check of the routed layout's reports against `signoff/pending`, and the comparison of the final DEF and abstract with the committed sums (`make layout-sums`). Grade `tsu` adds the equivalence proof of the final netlist against the RTL, the equivalence proof of the surviving control mutant (`make equiv-mutant`) with its bad input, and the proofs from reset of the finer clock enables (`make equiv-enables`) with theirs, beside grade `tsu_1250`'s layout. The planted fault of a finer enable (`make check-enable-fault`) must fail its assertion in the bench.
 
-Every layout and check target takes the grade: `GRADE=tsu` (the default) or `GRADE=tsu_1250`, which builds into `build/GRADE/` with the settings of `flow/settings.mk`, and for the faster grade those of `flow/tsu_1250.mk` on top. `make signoff GRADE=...` rebuilds the final layout and the views from the committed files and runs the whole sign-off (`signoff/GRADE.toml`) and the own checks. `make release GRADE=...` does the same under the sign-off's release bars, which add the faults that need a layout and allow nothing open, with the own checks' inputs built first and no open row taken for the own checks; a release is made with it from a clean checkout with the locked limits beside it. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/GRADE/views/` and reads each back. `make kinds` gives the worst setup and hold by kind of path at placement, tree and final layout, `make check-spares` holds the final layout's spare cells to the spares stage, `make power-placed` and `make power-kinds` give the power of the placed layout without a tree and the power of the final layout by kind of cell with the changed-load tables of each gate and register, `make rehearsal GRADE=...` takes one spare buffer into a net of the final layout as a metal-only fix in `build/eco/GRADE/` and judges it by the sign-off's frozen, timing, routing, logic, DRC and LVS checks under `eco/rehearsal_GRADE.toml` and by the spare check, `make congestion` draws the congestion map of the placed design, and `make constraints` writes each grade's standalone SDC from the shared template and the table of periods and budgets in `constraints/grades.toml`. On the build machine `make ci` took 61 minutes (3,668 s) from a clean clone with an empty HOME at commit d385b1e, with the sign-off's recording runs of both grades beside it. Later commits change only documents, records and `runs/signoff.csv`.
+Every layout and check target takes the grade: `GRADE=tsu` (the default) or `GRADE=tsu_1250`, which builds into `build/GRADE/` with the settings of `flow/settings.mk`, and for the faster grade those of `flow/tsu_1250.mk` on top. `make signoff GRADE=...` rebuilds the final layout and the views from the committed files and runs the whole sign-off (`signoff/GRADE.toml`) and the own checks. `make release GRADE=...` does the same under the sign-off's release bars, which add the faults that need a layout and allow nothing open, with the own checks' inputs built first and no open row taken for the own checks; a release is made with it from a clean checkout with the locked limits beside it. `make views` writes the hand-off views (GDS, abstract LEF, SS and FF Liberty, netlist with its scan chain definitions, SPEF, and the SDC of each mode) into `build/GRADE/views/` and reads each back. `make kinds` gives the worst setup and hold by kind of path at placement, tree and final layout, `make check-spares` holds the final layout's spare cells to the spares stage, `make power-placed` and `make power-kinds` give the power of the placed layout without a tree and the power of the final layout by kind of cell with the changed-load tables of each gate and register, `make rehearsal GRADE=...` takes one spare buffer into a net of the final layout as a metal-only fix in `build/eco/GRADE/` and judges it by the sign-off's frozen, timing, routing, logic, DRC and LVS checks under `eco/rehearsal_GRADE.toml` and by the spare check, `make congestion` draws the congestion map of the placed design, and `make constraints` writes each grade's standalone SDC from the shared template and the table of periods and budgets in `constraints/grades.toml`. On the build machine `make ci` took 61 minutes (3,668 s) from a clean clone with an empty HOME at commit d385b1e, with the sign-off's recording runs of both grades beside it. Later commits change the reset pin's crossing entry in the sign-off configuration, which both release runs passed, and only documents, records and `runs/signoff.csv` besides.
 
 The project needs these tools on the path:
 
